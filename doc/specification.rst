@@ -1,0 +1,376 @@
+.. ============================================================================
+.. specification.rst : Gerenuk-CPE functional specification
+.. ============================================================================
+
+====================================
+Gerenuk-CPE Functional Specification
+====================================
+
+1 Design
+========
+
+Gerenuk-CPE chooses the chroma coding tree and the chroma intra mode of each
+128x128 CTU of 4:2:0 10-bit video. It copies the luma split tree into the
+chroma tree down to a programmed bound, searches chroma's own quad and binary
+splits below it, and costs every candidate node for planar, DC, luma-derived
+angular (DM) and cross-component linear-model (LM) prediction. The cost is the
+4x4 Hadamard SATD of both chroma components plus lambda times the bits of the
+mode and of the split flags.
+
+The block is one flat level, ``gerenuk_cpe``, hardened on ASAP7 at 1.0 GHz.
+Its ports, registers and the duties of the SoC are given in the interface
+specification (doc/interface.rst). This document gives the rules by which the
+decisions are computed. The Python model in ``model/`` implements them and is
+bit-exact with the RTL.
+
+2 Coordinates and Notation
+==========================
+
+All positions are in chroma samples. A CTU holds 64x64 samples of Cb and of
+Cr. CTU (cx, cy) of a picture has its origin at (64 cx, 64 cy). The picture
+is Wc x Hc chroma samples, where Wc and Hc are half the luma width and height
+set in the registers PIC_WIDTH and PIC_HEIGHT. Both are multiples of 4.
+
+Inside a CTU, a position (x, y) is relative to the CTU origin. The CTU is
+divided into 256 units of 4x4 chroma samples (one 8x8 luma unit each). Unit
+(ux, uy) covers x = 4ux .. 4ux+3 and y = 4uy .. 4uy+3, and has index
+16 uy + ux.
+
+A node is a rectangle (x0, y0, w, h) with x0 and y0 multiples of 4 and w and h
+in {4, 8, 16, 32}. Its area depth is d = log2(4096 / (w h)). A node also has a
+quad depth q (the number of quad splits on its path from the CTU) and a binary
+depth b (the number of binary splits on its path), so d = 2q + b. The split
+choices are NONE, QUAD, HOR (top and bottom halves) and VER (left and right
+halves). A quad split yields four children in the order top-left, top-right,
+bottom-left, bottom-right. A binary split yields the top (left) child first.
+
+Arithmetic is on integers. ``>>`` is an arithmetic right shift (a floor
+division by a power of two for negative values too). ``sat(v)`` is
+min(v, 2^24 - 1). Every cost adder saturates, so every cost below is the
+saturated sum of its terms.
+
+3 Luma Split State
+==================
+
+Each luma map word describes one unit (the word format is in the interface
+specification). Its fields are read as:
+
+- ``q``: quad depth of the luma node that covers the whole unit, 1 to 4;
+- ``b``: binary depth of that luma node, 0 to 7;
+- ``dir[k]``: direction of the binary split at binary level k (0 HOR, 1 VER);
+- ``below``: the luma node is split further into blocks that do not cover
+  the whole unit (a luma split below chroma 4x4 granularity);
+- ``mode``: the luma intra mode of the unit, 0 planar, 1 DC, 2 to 66 angular.
+
+The luma choice of a node n = (x0, y0, w, h, q_n, b_n) is read from the word
+of its top-left unit (x0/4, y0/4) with the first rule that applies:
+
+.. table:: Luma choice of a node
+
+   ====  ==========================================  ===============  ===========
+   rule  condition on the unit's word                luma choice      MAP_ERROR
+   ====  ==========================================  ===============  ===========
+   1     2q + b > 8                                  NONE             set
+   2     q > q_n and b_n > 0                         NONE             set
+   3     q > q_n and b_n = 0                         QUAD             no
+   4     q < q_n                                     NONE             set
+   5     q = q_n and b < b_n                         NONE             set
+   6     q = q_n and b > b_n                         dir[b_n]         no
+   7     q = q_n, b = b_n and below = 1              BELOW            no
+   8     q = q_n, b = b_n and below = 0              NONE             no
+   ====  ==========================================  ===============  ===========
+
+A choice read under rules 1, 2, 4 or 5 is malformed. It sets the MAP_ERROR
+status bit and is then treated exactly as NONE. BELOW means that luma splits
+the node into parts that chroma cannot follow. A luma choice is copyable when
+it is QUAD, HOR with h >= 8, or VER with w >= 8.
+
+The DM mode of a node is taken from the word of the unit that holds its
+centre sample, unit ((x0 + w/2)/4, (y0 + h/2)/4). Mode 0 or 1 gives DM mode
+66. A mode of 67 to 127 also gives 66 and sets MAP_ERROR.
+
+4 Tree Rules
+============
+
+4.1 Walk of the CTU
+-------------------
+
+The CTU root (64x64) is always quad split and carries no flag. Its four 32x32
+children (q = 1, b = 0, d = 2) are visited in order. A node n that is visited
+is handled by the first of these rules that applies:
+
+1. n lies wholly outside the picture. It is skipped: it is not evaluated,
+   emits no leaf and adds nothing to the CTU total.
+2. n crosses the right or bottom picture edge. It is split and never
+   evaluated unsplit. If d < B and its luma choice is copyable, it takes the
+   luma choice. Otherwise it takes the implicit split: HOR when it crosses
+   only the bottom edge, VER when it crosses only the right edge, and when it
+   crosses both, QUAD if b_n = 0 and HOR otherwise. The split carries no flag.
+   Its children are visited in order.
+3. d < B and the luma choice is copyable. n is a copied split. Its flag adds
+   lambda x FLAG_INHERITED[choice] to the CTU total. Its children are visited
+   in order.
+4. d < B otherwise. n is an inherited leaf. It is evaluated, emits one leaf
+   and adds ``leafcost(n)`` (section 6) to the CTU total.
+5. d >= B. n is a search root. It is searched (section 4.2), emits the leaves
+   of its best candidate and adds ``best(n)`` to the CTU total.
+
+B is the working BOUND register, 4 to 8. Nodes with d = 2 or 3 are therefore
+never search roots, and no search root is larger than 256 samples.
+
+4.2 Search
+----------
+
+``search(n)`` evaluates the candidates of n in this order and keeps the
+cheapest, taking the earlier candidate on a tie:
+
+1. unsplit: n is evaluated, cost ``leafcost(n)``;
+2. HOR, when h >= 8: both halves are evaluated as leaves, cost
+   ``leafcost(top) + leafcost(bottom) + flag(n, HOR)``;
+3. VER, when w >= 8: both halves are evaluated as leaves, cost
+   ``leafcost(left) + leafcost(right) + flag(n, VER)``;
+4. QUAD, when w = h, w >= 8 and no binary split lies above n (b_n = 0):
+   ``search`` is applied to each quad child in order, cost
+   ``best(child0) + best(child1) + best(child2) + best(child3) + flag(n, QUAD)``.
+
+``best(n)`` is the cost of the kept candidate. Binary children are leaves of
+the search and are not searched further. A search root lies wholly inside the
+picture, so every candidate does too.
+
+4.3 Evaluation Order
+--------------------
+
+Nodes are evaluated in the order of the walk, and inside a search root in the
+candidate order of section 4.2, depth first. This order is the order of the
+evaluation passes, and it defines reference availability (section 5.2).
+
+5 References
+============
+
+5.1 Reference Arrays
+--------------------
+
+For node n = (x0, y0, w, h) and one component, the references are the source
+samples (not reconstructed samples) at these positions:
+
+- ``top[i]``, i = 0 .. 2w-1, at (x0 + i, y0 - 1);
+- ``left[j]``, j = 0 .. 2h-1, at (x0 - 1, y0 + j);
+- ``corner`` at (x0 - 1, y0 - 1).
+
+5.2 Availability
+----------------
+
+The corner is always unavailable. It is not stored, and it takes its value by
+substitution like any other unavailable reference.
+
+A reference at a CTU-relative position (x, y) is available when it lies inside
+the picture and one of these holds:
+
+- y < 0 and cy > 0 (the CTU row above, held in the above line). Positions up
+  to x = 127 are covered.
+- x < 0, 0 <= y < 64 and cx > 0 (the CTU to the left, held in the left column).
+- 0 <= x < 64, 0 <= y < 64, and the unit holding (x, y) is coded before n.
+
+References below the CTU (y >= 64) and right of it (x >= 64, y >= 0) are
+unavailable.
+
+A unit P inside the CTU is coded before node n in one of two cases:
+
+1. P belongs to an item of the walk (an inherited leaf or a search root) that
+   comes before the item that holds n.
+2. n is a candidate node inside search root r, P lies inside r but not inside
+   n, and P precedes n in candidate order. Take the path r = a0, a1, ..., ak = n
+   by which the search reaches n, and the one step i at which P lies in a_i
+   but not in a_(i+1). P lies in a sibling s of a_(i+1) under the split taken
+   at a_i. P precedes n when s comes before a_(i+1) among the children of a_i.
+
+The first case means that the full unsplit root is never a reference for
+itself. The second means that, for instance, the bottom half of a HOR
+candidate sees its top half, and the top-right quad child sees the top-left
+child but not the bottom-left one.
+
+5.3 Substitution
+----------------
+
+The references are scanned in the order left[2h-1], left[2h-2], ..., left[0],
+corner, top[0], ..., top[2w-1]. If none is available, every reference takes
+the value 512. Otherwise each unavailable reference takes the value of the
+nearest available reference before it in the scan, or, when none lies before
+it, the value of the first available reference of the scan. The substituted
+arrays are written top', left' and corner'.
+
+6 Prediction and Cost
+=====================
+
+6.1 Modes
+---------
+
+Each evaluated node is predicted in four modes for each component: planar
+(mode index 0), DC (1), DM (2) and LM (3). For a sample at (x, y) inside the
+node, 0 <= x < w and 0 <= y < h, with W2 = log2 w and H2 = log2 h:
+
+**Planar**::
+
+   v    = (h - 1 - y) * top'[x] + (y + 1) * left'[h]
+   u    = (w - 1 - x) * left'[y] + (x + 1) * top'[w]
+   pred = (v * w + u * h + w * h) >> (W2 + H2 + 1)
+
+**DC**::
+
+   w = h:  dc = (sum(top'[0..w-1]) + sum(left'[0..h-1]) + w) >> (W2 + 1)
+   w > h:  dc = (sum(top'[0..w-1]) + w/2) >> W2
+   w < h:  dc = (sum(left'[0..h-1]) + h/2) >> H2
+
+**DM** uses the angular mode m of section 3 and the angle A from the table
+below. For m >= 34 the main array is top' and the side array is left', with
+(W, H, px, py) = (w, h, x, y). For m < 34 the roles are transposed: the main
+array is left', the side array is top', and (W, H, px, py) = (h, w, y, x). The
+reference line ``ref[k]`` is:
+
+- ``ref[0] = corner'``;
+- ``ref[k] = main[k-1]`` for k = 1 .. 2W, and ``ref[k] = ref[2W]`` for k > 2W;
+- for A < 0 and k < 0, ``ref[k] = side[((k * iA + 256) >> 9) - 1]``, where an
+  index of -1 reads corner'.
+
+The sample is::
+
+   t    = (py + 1) * A
+   i    = t >> 5
+   f    = t & 31
+   pred = ((32 - f) * ref[px + i + 1] + f * ref[px + i + 2] + 16) >> 5
+
+The angles A and, for negative A, the inverse angles iA = round(16384 / A) are
+given in the next table.
+
+.. table:: Angles of the angular modes
+
+   ============  ======================================================
+   modes         A
+   ============  ======================================================
+   2 .. 18       32, 29, 26, 23, 20, 18, 16, 14, 12, 10, 8, 6, 4, 3, 2, 1, 0
+   19 .. 34      -1, -2, -3, -4, -6, -8, -10, -12, -14, -16, -18, -20, -23, -26, -29, -32
+   35 .. 50      -29, -26, -23, -20, -18, -16, -14, -12, -10, -8, -6, -4, -3, -2, -1, 0
+   51 .. 66      1, 2, 3, 4, 6, 8, 10, 12, 14, 16, 18, 20, 23, 26, 29, 32
+   ============  ======================================================
+
+.. table:: Inverse angles
+
+   ======  ======  ======  ======  ======  ======  ======  ======
+   A       iA      A       iA      A       iA      A       iA
+   ======  ======  ======  ======  ======  ======  ======  ======
+   -1      -16384  -6      -2731   -14     -1170   -23     -712
+   -2      -8192   -8      -2048   -16     -1024   -26     -630
+   -3      -5461   -10     -1638   -18     -910    -29     -565
+   -4      -4096   -12     -1365   -20     -819    -32     -512
+   ======  ======  ======  ======  ======  ======  ======  ======
+
+With abs(A) <= 32 every negative index reached is at least (H A) >> 5, and its
+side index lies in 0 .. H-1.
+
+**LM** predicts chroma from the downsampled luma sample Y(x, y) that the luma
+read port returns for the same position. Above neighbours are usable when
+y0 > 0 (never on the CTU's top row, since the above line holds no luma). Left
+neighbours are usable when the picture column x0 - 1 exists (x0 > 0 or
+cx > 0). Four neighbour pairs (Y, C) are taken, C being the source sample of
+the component:
+
+- both sides usable: above at x0 + w/4 and x0 + 3w/4, then left at y0 + h/4
+  and y0 + 3h/4;
+- above only: x0 + w/8 + k w/4 for k = 0 .. 3 (integer division);
+- left only: y0 + h/8 + k h/4 for k = 0 .. 3;
+- neither: a = 0, k = 0 and b = 512.
+
+Each pair gets a rank, the number of pairs with a smaller Y, or an equal Y and
+a lower position in the list. The two pairs of rank 0 and 1 form the minimum
+group and the other two the maximum group. Then::
+
+   minY = (Y0 + Y1 + 1) >> 1 over the minimum group, minC alike
+   maxY, maxC alike over the maximum group
+   diff = maxY - minY
+   diff = 0:  a = 0, k = 0, b = minC
+   else:      dC   = maxC - minC
+              x    = floor(log2(diff))
+              nd   = ((diff << 4) >> x) & 15
+              x    = x + (nd != 0)
+              y    = floor(log2(|dC|)) + 1 when dC != 0, else 0
+              v    = DIV[nd] | 8, with DIV = 0 7 6 5 5 4 4 3 3 2 2 1 1 1 1 0
+              a    = (dC * v + ((1 << y) >> 1)) >> y
+              k    = 3 + x - y, and when k < 1: k = 1, a = 15 * sign(a)
+              b    = minC - ((a * minY) >> k)
+   pred = clip(((a * Y(x, y)) >> k) + b, 0, 1023)
+
+The slope a lies in -15 .. 15, which fits its signed 8-bit register.
+
+6.2 SATD
+--------
+
+For each 4x4 block of the node, the residual r = source - prediction is
+transformed as T = H r H with the Hadamard matrix::
+
+   H = [ 1  1  1  1 ]
+       [ 1  1 -1 -1 ]
+       [ 1 -1 -1  1 ]
+       [ 1 -1  1 -1 ]
+
+and the block's SATD is (sum of abs(T) + 1) >> 1. SATD(n, c, m) is the sum over
+the blocks of n in component c and mode m.
+
+6.3 Costs
+---------
+
+The register values are lambda (LAMBDA), the mode prices PRICE[m] and the flag
+prices FLAG_INHERITED[choice] and FLAG_NEW[choice]. With that::
+
+   modecost(n, m) = SATD(n, Cb, m) + SATD(n, Cr, m) + lambda * PRICE[m]
+   mode(n)        = the m of least modecost, the lowest m on a tie
+   flag(n, c)     = 0 when w = h = 4
+                    lambda * FLAG_INHERITED[c] when n is in the luma tree and
+                                               its luma choice equals c
+                    lambda * FLAG_NEW[c] otherwise
+   leafcost(n)    = modecost(n, mode(n)) + flag(n, NONE)
+
+A product lambda x price has at most 24 bits and does not saturate. The sums
+saturate at 2^24 - 1.
+
+A node is in the luma tree when it is a 32x32 child of the CTU root, or when
+its parent is in the luma tree and the parent's luma choice equals the split
+that produced the node. Every copied split, inherited leaf and search root is
+therefore in the luma tree, and so is a node reached through an implicit edge
+split only when the split equals its parent's luma choice.
+
+The CTU total is the sum of the terms that section 4.1 names.
+
+7 Decisions
+===========
+
+The leaves of the chosen chroma tree are emitted in evaluation order of the
+chosen tree, which is the coding order. A leaf of an inherited node is marked
+inherited. A search root emits the leaves of its best candidate: itself, its
+two binary halves, or the leaves of each quad child's best candidate in quad
+order. Each leaf carries its position, size, mode(n) and its DM mode m. The
+CTU ends with its total. At most 256 leaves are emitted for one CTU. A CTU
+that lies wholly outside the picture emits no leaf and a total of 0.
+
+The leaf and total words are given in the interface specification.
+
+8 Registers in Use
+==================
+
+Each CTU uses one working register set from its first evaluation to its total.
+Writes over the ring go to a shadow set, which is copied into the working set
+when a CTU starts whose sequence number equals the armed APPLY_INDEX (see the
+interface specification). The bound, the picture size, lambda and every price
+are taken from the working set.
+
+9 Throughput
+============
+
+A node takes (w h / 16) x 2 components x 4 modes = w h / 2 evaluation cycles,
+so one pass over the CTU costs 2,048 cycles. At B = 4 the worst CTU has
+sixteen 16x16 search roots, each of 3 passes at 16x16 (unsplit and two binary
+pairs), 3 passes at 8x8 and 1 at 4x4. That is 7 x 2,048 = 14,336 cycles of
+evaluation. The luma state load adds at most 256 cycles, and the pipeline fill
+about 20. The design target is 15,000 cycles for the worst CTU. The
+requirement is that the longest interval between consecutive ``dec_last``
+transfers stays at or below 16,000 clk cycles in a sustained workload of
+worst-case CTUs, with West always offering and East always ready.

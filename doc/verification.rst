@@ -1,0 +1,164 @@
+.. ============================================================================
+.. verification.rst : testbench, test cases and vector format
+.. ============================================================================
+
+=============================
+Gerenuk-CPE Verification Plan
+=============================
+
+1 Method
+========
+
+The top-level testbench (``tb/gerenuk_cpe_tb.sv``) drives every port of
+``gerenuk_cpe`` as the SoC would and checks the decisions word for word
+against the Python reference model (``model/``). The model generates each test
+case into ``tests/cases/<case>/``. The testbench reads the case files with
+``$readmemh``, follows the case's script, and compares every East word with
+the expected words. Its own assertions check the port protocols and the
+properties that hold for every case. The testbench was written from the
+functional and interface specifications, separately from the RTL.
+
+A run passes when its last line is ``BENCH PASS``. Every run has a watchdog.
+All runs together take under 40 seconds.
+
+2 Case Files
+============
+
+Each case folder holds the files in the next table. Every file is plain hex,
+one value per line, as ``$readmemh`` reads it.
+
+.. table:: Case files
+
+   ==============  =======  ======================================================
+   file            width    content
+   ==============  =======  ======================================================
+   map.hex         32       every West word of the case, in send order
+   source.hex      160      source CTUs, 768 lines each (section 2.1)
+   expect.hex      40       expected East words, in output order (section 2.2)
+   script.hex      64       the commands that the testbench carries out (section 3)
+   ==============  =======  ======================================================
+
+2.1 Source CTUs
+---------------
+
+Source CTU j occupies lines 768 j to 768 j + 767 of ``source.hex``. Lines 0 to
+255 of it are the Cb blocks, 256 to 511 the Cr blocks and 512 to 767 the
+downsampled luma blocks, each in block raster order (block index 16 row +
+column). Sample i of a block is on bits [10i+9 : 10i], as on the north ports.
+Blocks outside the picture hold any value.
+
+2.2 Expected Words
+------------------
+
+Each line of ``expect.hex`` is a 40-bit value: bits [33:0] are ``dec_data``,
+bit 34 is ``dec_last`` and bits [39:36] are the phase (section 3.2). Bit 35 is
+0. Words of one phase are in output order, and phases follow each other.
+
+3 Script
+========
+
+3.1 Commands
+------------
+
+Each line of ``script.hex`` is a 64-bit command. Bits [63:56] hold the opcode.
+The commands are carried out in order by the main thread of the testbench,
+except that MAP and FILL are queued to the West driver, which carries them out
+in its own order while the main thread goes on.
+
+.. table:: Script commands
+
+   ======  ===========  ========================================  ====================================================
+   opcode  name         arguments                                  action
+   ======  ===========  ========================================  ====================================================
+   0x01    FILL         [47:32] sequence number k, [31:0] source  West driver: wait until the CTU with sequence
+                        CTU j                                      number k - 2 of this phase has sent its total word,
+                                                                   then write source CTU j into slot k mod 2
+   0x02    MAP          [47:32] count n, [31:0] first index i      West driver: send map words i to i + n - 1
+   0x03    WRITE        [23:16] register, [15:0] data              send a write frame, repeat it until it returns DONE
+   0x04    READ         [39:32] register, [31:16] mask,            send a read frame, repeat it until DONE, and check
+                        [15:0] expected data                       the masked data
+   0x05    WAIT_DEC     [31:0] count                               wait until this many total words of the phase
+   0x06    WAIT         [31:0] cycles                              wait this many clk cycles
+   0x07    CORE_RESET   [31:0] cycles                              drop queued West work, assert rst_n for this many
+                                                                   cycles, release it, start the next phase
+   0x08    RING_RESET   [31:0] cycles                              assert ring_rst_n for this many ring_clk cycles
+                                                                   while a frame is passing, then release it
+   0x09    ENUMERATE    none                                       send an enumerate frame with DATA_LO = 0 and check
+                                                                   that it returns with DATA_LO = 1 and DONE
+   0x0A    STALLS       [15:8] East stall percent,                 from now on, hold dec_ready low and lmap_valid low
+                        [7:0] West gap percent                     at random in these shares of cycles
+   0x0B    READ_CORE    [39:32] register                           send a read frame while rst_n is held low and check
+                        in reset                                   that it returns REFUSED
+   0x0C    THROUGH      none                                       send a frame addressed to another node and check
+                                                                   that it returns unchanged
+   0x00    END          none                                       wait for every expected word of the phase, then
+                                                                   finish with BENCH PASS
+   ======  ===========  ========================================  ====================================================
+
+Frames that the testbench sends are well formed and address node 0 unless
+the command says otherwise. A frame must return within 64 ring_clk cycles.
+
+3.2 Phases
+----------
+
+A case starts in phase 0. CORE_RESET ends the phase: every expected word of
+the phase that has not been received by then is dropped, and the East words
+that follow must be those of the next phase. The testbench also checks that
+no East word arrives while the core is in reset.
+
+4 Checks of the Testbench
+=========================
+
+Besides the comparison with the model, the testbench checks in every run:
+
+- no West or East transfer while rst_n is low;
+- ``dec_data`` and ``dec_last`` hold while ``dec_valid`` is high and
+  ``dec_ready`` low;
+- the leaves of each CTU tile the part of the CTU that lies inside the picture,
+  with no overlap;
+- no leaf of a searched region lies under a quad split that follows a binary
+  split (a quad-split region whose leaves are searched is square and aligned
+  to its size);
+- the total word's sequence field counts up by one for each CTU of a phase;
+- the ring frames return within their time limit, with a correct CHECK byte;
+- ``ring_out`` carries only IDLE while ring_rst_n is low.
+
+The sustained workload prints ``FIGURE ctu_cycles N``, where N is the longest
+interval in clk cycles between consecutive ``dec_last`` transfers.
+
+5 Runs
+======
+
+The runs are given in the next table. Each names its case with
+``+case=<name>`` and its random seed with ``+seed=<n>``.
+
+.. table:: Runs
+
+   ==============  ==============================================================
+   case            content
+   ==============  ==============================================================
+   workload        five worst-case CTUs back to back at B = 4, every luma node
+                   split to the bound, West always offering, East always ready
+   random          random luma trees, intra modes and sources over eight CTUs
+                   at random bounds
+   bounds          every BOUND value 0 to 15 written, with the clamps, each
+                   applied to its own CTU
+   edges           partial CTUs at the right and bottom picture edges, a
+                   picture with the bottom edge of 2160 lines, and a
+                   4,096-wide picture
+   stalls          East stalls and West gaps over random CTUs
+   ring            register writes at random phase under traffic, each set
+                   applied by its index, with reads of STATUS and APPLIED_SEQ
+   core_reset      a core reset in mid-traffic, a map word and a ring read in
+                   the first cycle after it ends, and ring reads during it
+   ring_reset      a ring reset in mid-frame, re-enumeration, a frame in the
+                   first cycle after it ends, and a frame passing through
+   saturation      lambda and prices at their maximum, so costs saturate
+   directed        the design review cases: both luma orders of DR-1 at B = 4
+                   and 5, the DR-2 tree with DM modes near 66 and planar, DR-3
+                   binary splits above the bound, DR-4 cases at B = 7 and 8
+                   with 16x4 and 4x16 luma, malformed words, and a misplaced
+                   ctu_start flag
+   pictures        pictures with an odd number of CTUs back to back (slots run
+                   on), and late source fills
+   ==============  ==============================================================
