@@ -270,8 +270,9 @@ gives the registers and their values after a clk reset.
    =====  ===============  ======  =========  ============================================
 
 Unused bits read 0 and ignore writes. A write of 0 to 3 to BOUND stores 4, a
-write of 9 to 15 stores 8, and both set BOUND_CLAMPED. PIC_WIDTH and
-PIC_HEIGHT of 0 are read as 1. Writes to read-only registers (0x12, 0x13) and
+write of 9 to 15 stores 8, and both set BOUND_CLAMPED. A PIC_WIDTH or
+PIC_HEIGHT of 0 is used as 1 by the evaluation, and a read returns the 0 that
+was written. Writes to read-only registers (0x12, 0x13) and
 to indices above 0x13 are ignored and answered DONE. Reads of indices above
 0x13 return 0.
 

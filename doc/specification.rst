@@ -85,6 +85,11 @@ status bit and is then treated exactly as NONE. BELOW means that luma splits
 the node into parts that chroma cannot follow. A luma choice is copyable when
 it is QUAD, HOR with h >= 8, or VER with w >= 8.
 
+The luma choice is read only for nodes in the luma tree (section 6.3). A node
+outside the luma tree has no luma choice. It is never copyable, no flag price
+of the inherited table applies to it, and it cannot set MAP_ERROR, so a legal
+map never sets the bit however the search departs from it.
+
 The DM mode of a node is taken from the word of the unit that holds its
 centre sample, unit ((x0 + w/2)/4, (y0 + h/2)/4). Mode 0 or 1 gives DM mode
 66. A mode of 67 to 127 also gives 66 and sets MAP_ERROR.
@@ -107,7 +112,7 @@ is handled by the first of these rules that applies:
    only the bottom edge, VER when it crosses only the right edge, and when it
    crosses both, QUAD if b_n = 0 and HOR otherwise. The split carries no flag.
    Its children are visited in order.
-3. d < B and the luma choice is copyable. n is a copied split. Its flag adds
+3. d < B and n has a copyable luma choice. n is a copied split. Its flag adds
    lambda x FLAG_INHERITED[choice] to the CTU total. Its children are visited
    in order.
 4. d < B otherwise. n is an inherited leaf. It is evaluated, emits one leaf
@@ -334,9 +339,9 @@ saturate at 2^24 - 1.
 
 A node is in the luma tree when it is a 32x32 child of the CTU root, or when
 its parent is in the luma tree and the parent's luma choice equals the split
-that produced the node. Every copied split, inherited leaf and search root is
-therefore in the luma tree, and so is a node reached through an implicit edge
-split only when the split equals its parent's luma choice.
+that produced the node. A node reached through an implicit edge split that
+differs from its parent's luma choice is therefore outside the luma tree, and
+so is every node below it.
 
 The CTU total is the sum of the terms that section 4.1 names.
 
