@@ -1,0 +1,275 @@
+// ============================================================================
+// cpe_lm_derive.sv : LM neighbour pairs to slope, shift and offset
+// ============================================================================
+
+module cpe_lm_derive
+  import cpe_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   start,
+  input  logic                   usable,
+  input  logic [3:0][9:0]        luma,
+  input  logic [1:0][3:0][9:0]   chroma,
+  input  logic [1:0]             take,
+  output logic                   busy,
+  output logic [1:0]             out_valid,
+  output logic [1:0][7:0]        slope,
+  output logic [1:0][3:0]        shift,
+  output logic [1:0][15:0]       offset
+);
+
+  localparam int STAGES = 5;
+
+  // --------------------------------------------------------------------------
+  // Stage valids
+  // --------------------------------------------------------------------------
+
+  logic [STAGES-1:0] stage_valid;
+  logic              finish;
+
+  assign finish = stage_valid[STAGES-1];
+  assign busy   = (|stage_valid) || (|out_valid);
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      stage_valid <= '0;
+    else
+      stage_valid <= {stage_valid[STAGES-2:0], start};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      out_valid <= '0;
+    else if (finish)
+      out_valid <= 2'b11;
+    else
+      out_valid <= out_valid & ~take;
+  end
+
+  // --------------------------------------------------------------------------
+  // Ranks and group averages
+  // --------------------------------------------------------------------------
+
+  // The pairs are read from the caller's registers in the start cycle only.
+
+  logic [3:0] in_low_group;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      logic [1:0] rank;
+      rank = '0;
+      for (int j = 0; j < 4; j++) begin
+        if (j < i && luma[j] <= luma[i])
+          rank = rank + 2'd1;
+        if (j > i && luma[j] < luma[i])
+          rank = rank + 2'd1;
+      end
+      in_low_group[i] = !rank[1];
+    end
+  end
+
+  logic [10:0]      low_luma_sum;
+  logic [10:0]      high_luma_sum;
+  logic [1:0][10:0] low_chroma_sum;
+  logic [1:0][10:0] high_chroma_sum;
+
+  always_comb begin
+    low_luma_sum    = 11'd1;
+    high_luma_sum   = 11'd1;
+    low_chroma_sum  = {11'd1, 11'd1};
+    high_chroma_sum = {11'd1, 11'd1};
+    for (int i = 0; i < 4; i++) begin
+      if (in_low_group[i]) begin
+        low_luma_sum      = low_luma_sum + 11'(luma[i]);
+        low_chroma_sum[0] = low_chroma_sum[0] + 11'(chroma[0][i]);
+        low_chroma_sum[1] = low_chroma_sum[1] + 11'(chroma[1][i]);
+      end else begin
+        high_luma_sum      = high_luma_sum + 11'(luma[i]);
+        high_chroma_sum[0] = high_chroma_sum[0] + 11'(chroma[0][i]);
+        high_chroma_sum[1] = high_chroma_sum[1] + 11'(chroma[1][i]);
+      end
+    end
+  end
+
+  logic [9:0]      min_luma;
+  logic [9:0]      max_luma;
+  logic [1:0][9:0] min_chroma;
+  logic [1:0][9:0] max_chroma;
+  logic            average_usable;
+
+  always_ff @(posedge clk) begin
+    min_luma       <= low_luma_sum[10:1];
+    max_luma       <= high_luma_sum[10:1];
+    min_chroma[0]  <= low_chroma_sum[0][10:1];
+    min_chroma[1]  <= low_chroma_sum[1][10:1];
+    max_chroma[0]  <= high_chroma_sum[0][10:1];
+    max_chroma[1]  <= high_chroma_sum[1][10:1];
+    average_usable <= usable;
+  end
+
+  // --------------------------------------------------------------------------
+  // Normalisation
+  // --------------------------------------------------------------------------
+
+  logic [9:0]              luma_range;
+  logic [1:0][10:0]        chroma_range;
+  logic [3:0]              range_log;
+  logic [3:0]              range_fraction;
+  logic [1:0][3:0]         chroma_bits;
+
+  assign luma_range = max_luma - min_luma;
+
+  always_comb begin
+    range_log = '0;
+    for (int b = 0; b < 10; b++) begin
+      if (luma_range[b])
+        range_log = 4'(b);
+    end
+  end
+
+  assign range_fraction = 4'((14'(luma_range) << 4) >> range_log);
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      logic [10:0] size;
+      chroma_range[c] = 11'(max_chroma[c]) - 11'(min_chroma[c]);
+      size            = chroma_range[c][10] ? 11'(-chroma_range[c]) : chroma_range[c];
+      chroma_bits[c]  = '0;
+      for (int b = 0; b < 11; b++) begin
+        if (size[b])
+          chroma_bits[c] = 4'(b + 1);
+      end
+    end
+  end
+
+  function automatic logic [3:0] divisor(input logic [3:0] fraction);
+    logic [15:0][2:0] table_values;
+    table_values = {3'd0, 3'd1, 3'd1, 3'd1, 3'd1, 3'd2, 3'd2, 3'd3,
+                    3'd3, 3'd4, 3'd4, 3'd5, 3'd5, 3'd6, 3'd7, 3'd0};
+    return {1'b1, table_values[fraction]};
+  endfunction
+
+  logic                    norm_flat;
+  logic                    norm_usable;
+  logic [3:0]              norm_log;
+  logic [3:0]              norm_divisor;
+  logic [1:0][3:0]         norm_chroma_bits;
+  logic [1:0][10:0]        norm_chroma_range;
+  logic [9:0]              norm_min_luma;
+  logic [1:0][9:0]         norm_min_chroma;
+
+  always_ff @(posedge clk) begin
+    norm_flat         <= luma_range == '0;
+    norm_usable       <= average_usable;
+    norm_log          <= range_log + 4'(range_fraction != '0);
+    norm_divisor      <= divisor(range_fraction);
+    norm_chroma_bits  <= chroma_bits;
+    norm_chroma_range <= chroma_range;
+    norm_min_luma     <= min_luma;
+    norm_min_chroma   <= min_chroma;
+  end
+
+  // --------------------------------------------------------------------------
+  // Slope product
+  // --------------------------------------------------------------------------
+
+  logic                    product_flat;
+  logic                    product_usable;
+  logic [3:0]              product_log;
+  logic [1:0][15:0]        slope_product;
+  logic [1:0][3:0]         product_chroma_bits;
+  logic [9:0]              product_min_luma;
+  logic [1:0][9:0]         product_min_chroma;
+
+  always_ff @(posedge clk) begin
+    product_flat        <= norm_flat;
+    product_usable      <= norm_usable;
+    product_log         <= norm_log;
+    product_chroma_bits <= norm_chroma_bits;
+    product_min_luma    <= norm_min_luma;
+    product_min_chroma  <= norm_min_chroma;
+    for (int c = 0; c < 2; c++)
+      slope_product[c] <= 16'($signed(norm_chroma_range[c]) * $signed({1'b0, norm_divisor}));
+  end
+
+  // --------------------------------------------------------------------------
+  // Slope and shift
+  // --------------------------------------------------------------------------
+
+  logic [1:0][7:0]  next_slope;
+  logic [1:0][3:0]  next_shift;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      logic signed [16:0] rounded;
+      logic signed [16:0] scaled;
+      logic signed [5:0]  exponent;
+      rounded  = 17'($signed(slope_product[c])) + 17'((17'd1 << product_chroma_bits[c]) >> 1);
+      scaled   = rounded >>> product_chroma_bits[c];
+      exponent = 6'sd3 + 6'($signed({2'b0, product_log})) - 6'($signed({2'b0, product_chroma_bits[c]}));
+      if (!product_usable || product_flat) begin
+        next_slope[c] = '0;
+        next_shift[c] = '0;
+      end else if (exponent < 6'sd1) begin
+        next_shift[c] = 4'd1;
+        if (scaled > 0)
+          next_slope[c] = 8'sd15;
+        else if (scaled < 0)
+          next_slope[c] = -8'sd15;
+        else
+          next_slope[c] = '0;
+      end else begin
+        next_shift[c] = 4'(exponent);
+        next_slope[c] = 8'(scaled);
+      end
+    end
+  end
+
+  logic [1:0][7:0]  fit_slope;
+  logic [1:0][3:0]  fit_shift;
+  logic             fit_usable;
+  logic [9:0]       fit_min_luma;
+  logic [1:0][9:0]  fit_min_chroma;
+
+  always_ff @(posedge clk) begin
+    fit_slope      <= next_slope;
+    fit_shift      <= next_shift;
+    fit_usable     <= product_usable;
+    fit_min_luma   <= product_min_luma;
+    fit_min_chroma <= product_min_chroma;
+  end
+
+  // --------------------------------------------------------------------------
+  // Offset
+  // --------------------------------------------------------------------------
+
+  logic [1:0][15:0] offset_product;
+  logic [1:0][7:0]  offset_slope;
+  logic [1:0][3:0]  offset_shift;
+  logic             offset_usable;
+  logic [1:0][9:0]  offset_min_chroma;
+
+  always_ff @(posedge clk) begin
+    offset_slope      <= fit_slope;
+    offset_shift      <= fit_shift;
+    offset_usable     <= fit_usable;
+    offset_min_chroma <= fit_min_chroma;
+    for (int c = 0; c < 2; c++)
+      offset_product[c] <= 16'($signed(fit_slope[c]) * $signed({1'b0, fit_min_luma}));
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish) begin
+      for (int c = 0; c < 2; c++) begin
+        slope[c] <= offset_slope[c];
+        shift[c] <= offset_shift[c];
+        if (offset_usable)
+          offset[c] <= 16'($signed({6'b0, offset_min_chroma[c]}) - ($signed(offset_product[c]) >>> offset_shift[c]));
+        else
+          offset[c] <= 16'd512;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,646 @@
+// ============================================================================
+// cpe_ref_prep.sv : reference gather, substitution, DC and projection
+// ============================================================================
+
+module cpe_ref_prep
+  import cpe_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    scan_en,
+
+  // Node stream
+  input  logic                    node_valid,
+  output logic                    node_ready,
+  input  logic                    node_ctu_first,
+  input  logic [4:0]              node_ctu_x,
+  input  logic                    node_ctu_top,
+  input  logic                    node_slot,
+  input  logic [3:0]              node_x,
+  input  logic [3:0]              node_y,
+  input  logic [1:0]              node_width,
+  input  logic [1:0]              node_height,
+  input  logic [6:0]              node_dm_mode,
+  input  logic [15:0]             node_avail_top,
+  input  logic [15:0]             node_avail_left,
+  input  logic                    node_lm_above,
+  input  logic                    node_lm_left,
+  input  logic                    node_item_start,
+  input  logic                    node_item_root,
+
+  // Store writes still in flight
+  input  logic                    writes_pending,
+
+  // Store access
+  output logic [3:0]              read_x,
+  output logic [3:0]              read_y,
+  output logic [3:0]              top_index,
+  output logic [3:0]              left_index,
+  output logic                    root_open,
+  output logic [3:0]              root_x,
+  output logic [3:0]              root_y,
+  output logic [1:0]              root_width,
+  output logic [1:0]              root_height,
+  output logic                    saving,
+  input  logic [2:0][39:0]        top_group,
+  input  logic [2:0][39:0]        left_group,
+  output logic                    save_top,
+  output logic                    save_left,
+  output logic                    line_start,
+  output logic                    line_store,
+  output logic                    line_load,
+  output logic [4:0]              line_previous_x,
+  output logic [4:0]              line_x,
+  input  logic                    line_busy,
+
+  // LM derivation
+  output logic                    lm_start,
+  output logic                    lm_usable,
+  output logic [3:0][9:0]         lm_luma,
+  output logic [1:0][3:0][9:0]    lm_chroma,
+  input  logic                    lm_busy,
+
+  // Staged node
+  output logic                    staged_valid,
+  input  logic [1:0]              staged_take,
+  output logic [3:0]              staged_x,
+  output logic [3:0]              staged_y,
+  output logic [1:0]              staged_width,
+  output logic [1:0]              staged_height,
+  output logic                    staged_slot,
+  output logic                    staged_writer,
+  output logic                    staged_interior,
+  output logic signed [6:0]       staged_angle,
+  output logic                    staged_transposed,
+  output logic [1:0][15:0][39:0]  staged_top,
+  output logic [1:0][15:0][39:0]  staged_left,
+  output logic [1:0][9:0]         staged_corner,
+  output logic [1:0][31:0][9:0]   staged_projection,
+  output logic [1:0][9:0]         staged_dc
+);
+
+  // --------------------------------------------------------------------------
+  // Angle tables
+  // --------------------------------------------------------------------------
+
+  function automatic logic signed [6:0] angle_of(input logic [6:0] mode);
+    logic [15:0][5:0] positive;
+    positive = {6'd32, 6'd29, 6'd26, 6'd23, 6'd20, 6'd18, 6'd16, 6'd14,
+                6'd12, 6'd10, 6'd8, 6'd6, 6'd4, 6'd3, 6'd2, 6'd1};
+    if (mode < 7'd18)
+      return 7'(positive[5'(7'd17 - mode)]);
+    else if (mode == 7'd18)
+      return 7'sd0;
+    else if (mode < 7'd35)
+      return -7'(positive[5'(mode - 7'd19)]);
+    else if (mode < 7'd50)
+      return -7'(positive[5'(7'd49 - mode)]);
+    else if (mode == 7'd50)
+      return 7'sd0;
+    else
+      return 7'(positive[5'(mode - 7'd51)]);
+  endfunction
+
+  function automatic logic [14:0] inverse_of(input logic [5:0] magnitude);
+    case (magnitude)
+      6'd1:    return 15'd16384;
+      6'd2:    return 15'd8192;
+      6'd3:    return 15'd5461;
+      6'd4:    return 15'd4096;
+      6'd6:    return 15'd2731;
+      6'd8:    return 15'd2048;
+      6'd10:   return 15'd1638;
+      6'd12:   return 15'd1365;
+      6'd14:   return 15'd1170;
+      6'd16:   return 15'd1024;
+      6'd18:   return 15'd910;
+      6'd20:   return 15'd819;
+      6'd23:   return 15'd712;
+      6'd26:   return 15'd630;
+      6'd29:   return 15'd565;
+      default: return 15'd512;
+    endcase
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Sequence
+  // --------------------------------------------------------------------------
+
+  typedef enum logic [2:0] {
+    PREP_IDLE,
+    PREP_LINE_WAIT,
+    PREP_LINE,
+    PREP_WAIT,
+    PREP_SCAN,
+    PREP_FIX,
+    PREP_FINISH,
+    PREP_DONE
+  } prep_state_t;
+
+  prep_state_t state;
+  logic        accept;
+  logic [3:0]  step;
+  logic [3:0]  last_step;
+  logic [1:0]  taken;
+  logic        previous_valid;
+  logic [4:0]  previous_x;
+  logic        ctu_top;
+  logic        projection_done;
+  logic        lm_started;
+  logic [3:0]  projection_steps;
+
+  logic release_stage;
+  logic scan_begin;
+
+  assign release_stage = state == PREP_DONE && (taken | staged_take) == 2'b11;
+  assign node_ready    = state == PREP_IDLE || release_stage;
+  assign accept        = node_ready && node_valid;
+  assign staged_valid  = state == PREP_DONE;
+  assign scan_begin    = (accept && !node_ctu_first && !writes_pending)
+                      || (state == PREP_WAIT && !writes_pending);
+
+  // Node fields
+  logic [15:0] avail_top;
+  logic [15:0] avail_left;
+  logic [15:0] leading_top;
+  logic [15:0] leading_left;
+  logic [4:0]  top_count;
+  logic [4:0]  left_count;
+  logic [14:0] inverse;
+  logic [3:0][4:0] pair_offset;
+  logic [3:0]  pair_top;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state          <= PREP_IDLE;
+      step           <= '0;
+      taken          <= '0;
+      previous_valid <= 1'b0;
+      root_open      <= 1'b0;
+      line_start     <= 1'b0;
+    end else begin
+      line_start <= 1'b0;
+      if (accept) begin
+        if (node_ctu_first || node_item_start)
+          root_open <= node_item_start && node_item_root;
+      end
+      case (state)
+        PREP_IDLE: begin
+          taken <= '0;
+          step  <= '0;
+          if (node_valid)
+            state <= node_ctu_first ? PREP_LINE_WAIT : (writes_pending ? PREP_WAIT : PREP_SCAN);
+        end
+        PREP_LINE_WAIT: begin
+          if (!writes_pending) begin
+            line_start <= 1'b1;
+            state      <= PREP_LINE;
+          end
+        end
+        PREP_LINE: begin
+          if (!line_start && !line_busy) begin
+            previous_valid <= 1'b1;
+            state          <= PREP_WAIT;
+          end
+        end
+        PREP_WAIT: begin
+          step <= '0;
+          if (!writes_pending)
+            state <= PREP_SCAN;
+        end
+        PREP_SCAN: begin
+          step <= step + 4'd1;
+          if (step == last_step)
+            state <= PREP_FIX;
+        end
+        PREP_FIX: begin
+          step  <= '0;
+          state <= PREP_FINISH;
+        end
+        PREP_FINISH: begin
+          step <= step + 4'd1;
+          if ((projection_done || step == projection_steps) && (lm_started || lm_start))
+            state <= PREP_DONE;
+        end
+        default: begin
+          taken <= taken | staged_take;
+          step  <= '0;
+          if (release_stage) begin
+            taken <= '0;
+            if (node_valid)
+              state <= node_ctu_first ? PREP_LINE_WAIT : (writes_pending ? PREP_WAIT : PREP_SCAN);
+            else
+              state <= PREP_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      read_x            <= node_x;
+      read_y            <= node_y;
+      staged_x          <= node_x;
+      staged_y          <= node_y;
+      staged_width      <= node_width;
+      staged_height     <= node_height;
+      staged_slot       <= node_slot;
+      staged_writer     <= node_item_start;
+      staged_interior   <= node_item_start && node_item_root;
+      saving            <= node_item_start && node_item_root;
+      staged_angle      <= angle_of(node_dm_mode);
+      staged_transposed <= node_dm_mode < 7'd34;
+      inverse           <= inverse_of(6'(angle_of(node_dm_mode) < 0 ? -angle_of(node_dm_mode) : angle_of(node_dm_mode)));
+      avail_top         <= node_avail_top;
+      avail_left        <= node_avail_left;
+      top_count         <= 5'd2 << node_width;
+      left_count        <= 5'd2 << node_height;
+      last_step         <= 4'((5'd2 << ((node_width > node_height) ? node_width : node_height)) - 5'd1);
+      ctu_top           <= node_ctu_top;
+      line_x            <= node_ctu_x;
+      lm_usable         <= node_lm_above || node_lm_left;
+      if (node_item_start && node_item_root) begin
+        root_x      <= node_x;
+        root_y      <= node_y;
+        root_width  <= node_width;
+        root_height <= node_height;
+      end
+      for (int g = 0; g < 16; g++) begin
+        leading_top[g]  <= !node_avail_top[g] && (node_avail_top & ((16'd1 << g) - 16'd1)) == '0;
+        leading_left[g] <= !node_avail_left[g] && (node_avail_left & ~((16'd2 << g) - 16'd1)) == '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == PREP_LINE && !line_start && !line_busy)
+      previous_x <= line_x;
+  end
+
+  assign line_previous_x = previous_x;
+  assign line_store      = previous_valid;
+  assign line_load       = !ctu_top;
+
+  // LM pair positions, in list order
+  logic [4:0] quarter_width;
+  logic [4:0] quarter_height;
+
+  assign quarter_width  = 5'd1 << node_width;
+  assign quarter_height = 5'd1 << node_height;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      for (int p = 0; p < 4; p++) begin
+        if (node_lm_above && node_lm_left) begin
+          pair_top[p]    <= p < 2;
+          pair_offset[p] <= (p % 2 == 0) ? ((p < 2) ? quarter_width : quarter_height)
+                                         : 5'(3 * ((p < 2) ? quarter_width : quarter_height));
+        end else if (node_lm_above) begin
+          pair_top[p]    <= 1'b1;
+          pair_offset[p] <= (quarter_width >> 1) + 5'(p * quarter_width);
+        end else begin
+          pair_top[p]    <= 1'b0;
+          pair_offset[p] <= (quarter_height >> 1) + 5'(p * quarter_height);
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Scan
+  // --------------------------------------------------------------------------
+
+  logic       scanning;
+  logic [3:0] left_step;
+  logic       top_active;
+  logic       left_active;
+
+  assign scanning    = state == PREP_SCAN;
+  assign left_step   = 4'(left_count - 5'd1) - step;
+  assign top_index   = step;
+  assign left_index  = left_step;
+  assign top_active  = scanning && 5'(step) < top_count;
+  assign left_active = scanning && 5'(step) < left_count;
+  assign save_top    = saving && top_active && 5'(step) < (5'd1 << root_width);
+  assign save_left   = saving && left_active && 5'(left_step) < (5'd1 << root_height);
+
+  logic [1:0][9:0]  top_carry;
+  logic [1:0][9:0]  left_carry;
+  logic [1:0][9:0]  top_first;
+  logic [1:0][9:0]  left_first;
+  logic             top_seen;
+  logic             left_seen;
+  logic [1:0][14:0] top_sum;
+  logic [1:0][14:0] left_sum;
+  logic [3:0]       top_leading_count;
+  logic [3:0]       left_leading_count;
+
+  logic top_available;
+  logic left_available;
+  logic top_in_dc;
+  logic left_in_dc;
+
+  assign top_available  = avail_top[step];
+  assign left_available = avail_left[left_step];
+  assign top_in_dc      = 5'(step) < (top_count >> 1);
+  assign left_in_dc     = 5'(left_step) < (left_count >> 1);
+
+  function automatic logic [11:0] group_sum(input logic [39:0] group);
+    return 12'(group[9:0]) + 12'(group[19:10]) + 12'(group[29:20]) + 12'(group[39:30]);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (scan_begin) begin
+      top_seen           <= 1'b0;
+      left_seen          <= 1'b0;
+      top_sum            <= '0;
+      left_sum           <= '0;
+      top_leading_count  <= '0;
+      left_leading_count <= '0;
+    end
+    if (top_active) begin
+      if (top_available) begin
+        top_seen <= 1'b1;
+        for (int c = 0; c < 2; c++) begin
+          top_carry[c] <= top_group[c][39:30];
+          if (!top_seen)
+            top_first[c] <= top_group[c][9:0];
+          if (top_in_dc)
+            top_sum[c] <= top_sum[c] + 15'(group_sum(top_group[c]));
+        end
+      end else if (leading_top[step]) begin
+        if (top_in_dc)
+          top_leading_count <= top_leading_count + 4'd1;
+      end else if (top_in_dc) begin
+        for (int c = 0; c < 2; c++)
+          top_sum[c] <= top_sum[c] + 15'({top_carry[c], 2'b00});
+      end
+    end
+    if (left_active) begin
+      if (left_available) begin
+        left_seen <= 1'b1;
+        for (int c = 0; c < 2; c++) begin
+          left_carry[c] <= left_group[c][9:0];
+          if (!left_seen)
+            left_first[c] <= left_group[c][39:30];
+          if (left_in_dc)
+            left_sum[c] <= left_sum[c] + 15'(group_sum(left_group[c]));
+        end
+      end else if (leading_left[left_step]) begin
+        if (left_in_dc)
+          left_leading_count <= left_leading_count + 4'd1;
+      end else if (left_in_dc) begin
+        for (int c = 0; c < 2; c++)
+          left_sum[c] <= left_sum[c] + 15'({left_carry[c], 2'b00});
+      end
+    end
+  end
+
+  // LM pairs
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if ((pair_top[p] && top_active && 4'(pair_offset[p][4:2]) == step)
+          || (!pair_top[p] && left_active && 4'(pair_offset[p][4:2]) == left_step)) begin
+        lm_luma[p] <= pair_top[p] ? top_group[2][10 * pair_offset[p][1:0] +: 10]
+                                  : left_group[2][10 * pair_offset[p][1:0] +: 10];
+        for (int c = 0; c < 2; c++)
+          lm_chroma[c][p] <= pair_top[p] ? top_group[c][10 * pair_offset[p][1:0] +: 10]
+                                         : left_group[c][10 * pair_offset[p][1:0] +: 10];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Fill values
+  // --------------------------------------------------------------------------
+
+  logic            any_top;
+  logic            any_left;
+  logic [1:0][9:0] left_fill;
+  logic [1:0][9:0] corner_fill;
+  logic [1:0][9:0] top_end;
+
+  assign any_top  = avail_top != '0;
+  assign any_left = avail_left != '0;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      if (any_left)
+        left_fill[c] = left_first[c];
+      else if (any_top)
+        left_fill[c] = top_first[c];
+      else
+        left_fill[c] = 10'd512;
+      corner_fill[c] = any_left ? left_carry[c] : left_fill[c];
+      top_end[c]     = any_top ? top_carry[c] : corner_fill[c];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Reference arrays
+  // --------------------------------------------------------------------------
+
+  logic fixing;
+
+  assign fixing = state == PREP_FIX;
+
+  // One write value per cycle is shared by every group. The top groups past
+  // 2w take top'[2w-1] in the first finishing cycle, for the DM line clamp.
+  logic            top_end_fill;
+  logic [1:0][39:0] top_data;
+  logic [1:0][39:0] left_data;
+
+  assign top_end_fill = state == PREP_FINISH && step == 4'd0;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      if (scanning)
+        top_data[c] = top_available ? top_group[c] : {4{top_carry[c]}};
+      else if (fixing)
+        top_data[c] = {4{corner_fill[c]}};
+      else
+        top_data[c] = {4{top_end[c]}};
+      if (scanning)
+        left_data[c] = left_available ? left_group[c] : {4{left_carry[c]}};
+      else
+        left_data[c] = {4{left_fill[c]}};
+    end
+  end
+
+  for (genvar g = 0; g < 16; g++) begin : g_group
+    logic             top_enable;
+    logic             top_clock;
+    logic [1:0][39:0] top_value;
+    logic             left_enable;
+    logic             left_clock;
+    logic [1:0][39:0] left_value;
+
+    assign top_enable  = (top_active && step == 4'(g) && !leading_top[g])
+                      || (fixing && leading_top[g])
+                      || (top_end_fill && 5'(g) >= top_count);
+    assign left_enable = (left_active && left_step == 4'(g) && !leading_left[g])
+                      || (fixing && (5'(g) >= left_count || leading_left[g]));
+
+    cpe_clock_gate u_top_gate (
+      .clk         (clk),
+      .enable      (top_enable),
+      .force_on    (reset),
+      .scan_enable (scan_en),
+      .gated_clk   (top_clock)
+    );
+
+    cpe_clock_gate u_left_gate (
+      .clk         (clk),
+      .enable      (left_enable),
+      .force_on    (reset),
+      .scan_enable (scan_en),
+      .gated_clk   (left_clock)
+    );
+
+    always_ff @(posedge top_clock) begin
+      top_value <= top_data;
+    end
+
+    always_ff @(posedge left_clock) begin
+      left_value <= left_data;
+    end
+
+    assign staged_top[0][g]  = top_value[0];
+    assign staged_top[1][g]  = top_value[1];
+    assign staged_left[0][g] = left_value[0];
+    assign staged_left[1][g] = left_value[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (fixing)
+      staged_corner <= corner_fill;
+  end
+
+  // --------------------------------------------------------------------------
+  // DC
+  // --------------------------------------------------------------------------
+
+  logic [1:0][15:0] top_total;
+  logic [1:0][15:0] left_total;
+  logic [2:0]       width_log;
+  logic [2:0]       height_log;
+
+  assign width_log  = 3'(staged_width) + 3'd2;
+  assign height_log = 3'(staged_height) + 3'd2;
+
+  always_ff @(posedge clk) begin
+    if (fixing) begin
+      for (int c = 0; c < 2; c++) begin
+        top_total[c]  <= 16'(top_sum[c]) + 16'({top_leading_count, 2'b00} * corner_fill[c]);
+        left_total[c] <= 16'(left_sum[c]) + 16'({left_leading_count, 2'b00} * left_fill[c]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == PREP_FINISH && step == 4'd0) begin
+      for (int c = 0; c < 2; c++) begin
+        if (staged_width == staged_height)
+          staged_dc[c] <= 10'((17'(top_total[c]) + 17'(left_total[c]) + (17'd1 << width_log)) >> (width_log + 3'd1));
+        else if (staged_width > staged_height)
+          staged_dc[c] <= 10'((17'(top_total[c]) + (17'd1 << (width_log - 3'd1))) >> width_log);
+        else
+          staged_dc[c] <= 10'((17'(left_total[c]) + (17'd1 << (height_log - 3'd1))) >> height_log);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Projected side references
+  // --------------------------------------------------------------------------
+
+  // A projected index that DM reaches lies below H <= 32, so only the first
+  // 32 side references are kept in reach; farther entries are never read.
+  logic [1:0][31:0][9:0] side;
+  logic [19:0]           projection_product;
+  logic [1:0][4:0]       projection_index;
+  logic [1:0]            projection_corner;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      side[c] = staged_transposed ? staged_top[c][7:0] : staged_left[c][7:0];
+    end
+  end
+
+  assign projection_steps = staged_transposed ? 4'((5'd2 << staged_width) - 5'd1)
+                                              : 4'((5'd2 << staged_height) - 5'd1);
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      logic [19:0] product;
+      logic [10:0] index;
+      product              = projection_product + (e == 1 ? 20'(inverse) : 20'd0);
+      index                = 11'((product + 20'd256) >> 9);
+      projection_corner[e] = index == 11'd0;
+      projection_index[e]  = 5'(index - 11'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == PREP_FIX)
+      projection_product <= 20'(inverse);
+    else if (state == PREP_FINISH)
+      projection_product <= projection_product + 20'({inverse, 1'b0});
+  end
+
+  for (genvar j = 0; j < 16; j++) begin : g_projection
+    logic                 projection_enable;
+    logic                 projection_clock;
+    logic [1:0][1:0][9:0] projection_value;
+
+    assign projection_enable = state == PREP_FINISH && !projection_done && step == 4'(j);
+
+    cpe_clock_gate u_projection_gate (
+      .clk         (clk),
+      .enable      (projection_enable),
+      .force_on    (reset),
+      .scan_enable (scan_en),
+      .gated_clk   (projection_clock)
+    );
+
+    always_ff @(posedge projection_clock) begin
+      for (int c = 0; c < 2; c++) begin
+        for (int e = 0; e < 2; e++) begin
+          projection_value[c][e] <= projection_corner[e] ? staged_corner[c]
+                                                         : side[c][projection_index[e]];
+        end
+      end
+    end
+
+    for (genvar c = 0; c < 2; c++) begin : g_component
+      assign staged_projection[c][2 * j]     = projection_value[c][0];
+      assign staged_projection[c][2 * j + 1] = projection_value[c][1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      projection_done <= 1'b0;
+    else if (state == PREP_FIX)
+      projection_done <= staged_angle >= 0;
+    else if (state == PREP_FINISH && step == projection_steps)
+      projection_done <= 1'b1;
+  end
+
+  // --------------------------------------------------------------------------
+  // LM start
+  // --------------------------------------------------------------------------
+
+  assign lm_start = (state == PREP_FIX || state == PREP_FINISH) && !lm_started && !lm_busy;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      lm_started <= 1'b0;
+    else if (scan_begin)
+      lm_started <= 1'b0;
+    else if (lm_start)
+      lm_started <= 1'b1;
+  end
+
+endmodule

@@ -1,0 +1,343 @@
+// ============================================================================
+// cpe_ring_node.sv : ring frames, addressing and the ring side of accesses
+// ============================================================================
+
+module cpe_ring_node
+  import cpe_pkg::*;
+(
+  input  logic        ring_clk,
+  input  logic        ring_reset,
+  input  logic        scan_en,
+
+  input  logic [7:0]  ring_in,
+  output logic [7:0]  ring_out,
+
+  output logic        ring_request,
+  output logic        ring_write,
+  output logic [7:0]  ring_index,
+  output logic [15:0] ring_wdata,
+  input  logic [15:0] ring_rdata,
+  input  logic        ring_acknowledge,
+  input  logic        core_active
+);
+
+  localparam logic [1:0] OP_ENUMERATE = 2'd0;
+  localparam logic [1:0] OP_WRITE     = 2'd1;
+  localparam logic [1:0] OP_READ      = 2'd2;
+
+  localparam logic [7:0] STATUS_DONE    = 8'h01;
+  localparam logic [7:0] STATUS_REFUSED = 8'h02;
+
+  // Remaining byte count at each position of an access frame
+  localparam logic [7:0] AT_DEST    = 8'd7;
+  localparam logic [7:0] AT_OP      = 8'd6;
+  localparam logic [7:0] AT_REG     = 8'd5;
+  localparam logic [7:0] AT_DATA_LO = 8'd4;
+  localparam logic [7:0] AT_DATA_HI = 8'd3;
+  localparam logic [7:0] AT_CHECK   = 8'd1;
+
+  // ==========================================================================
+  // Synchronizers
+  // ==========================================================================
+
+  logic acknowledge_sync;
+  logic core_active_sync;
+
+  cpe_bit_sync u_acknowledge_sync (
+    .clk      (ring_clk),
+    .data_in  (ring_acknowledge),
+    .data_out (acknowledge_sync)
+  );
+
+  cpe_bit_sync u_core_active_sync (
+    .clk      (ring_clk),
+    .data_in  (core_active),
+    .data_out (core_active_sync)
+  );
+
+  // ==========================================================================
+  // Frame parse
+  // ==========================================================================
+
+  logic       expect_length;
+  logic [7:0] remaining;
+  logic       outside;
+  logic       forward;
+  logic       access_frame;
+  logic [7:0] sum;
+
+  assign outside = ~expect_length & (remaining == 8'd0);
+  assign forward = ~ring_reset & (~outside | (ring_in == RING_START));
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset) begin
+      expect_length <= 1'b0;
+      remaining     <= '0;
+    end else if (outside) begin
+      expect_length <= ring_in == RING_START;
+    end else if (expect_length) begin
+      expect_length <= 1'b0;
+      remaining     <= ring_in;
+    end else begin
+      remaining <= remaining - 8'd1;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (expect_length) begin
+      access_frame <= ring_in == RING_LENGTH;
+      sum          <= ring_in;
+    end else begin
+      sum <= sum + ring_in;
+    end
+  end
+
+  // Positions of an access frame
+  logic at_dest;
+  logic at_op;
+  logic at_reg;
+  logic at_data_lo;
+  logic at_data_hi;
+  logic at_check;
+  logic check_ok;
+
+  assign at_dest    = access_frame & (remaining == AT_DEST);
+  assign at_op      = access_frame & (remaining == AT_OP);
+  assign at_reg     = access_frame & (remaining == AT_REG);
+  assign at_data_lo = access_frame & (remaining == AT_DATA_LO);
+  assign at_data_hi = access_frame & (remaining == AT_DATA_HI);
+  assign at_check   = access_frame & (remaining == AT_CHECK);
+  assign check_ok   = (sum + ring_in) == 8'hFF;
+
+  // ==========================================================================
+  // Addressing and access decode
+  // ==========================================================================
+
+  logic [7:0] address;
+  logic       has_address;
+  logic       dest_match;
+  logic       op_enumerate;
+  logic       op_write;
+  logic       op_read;
+  logic       refused;
+  logic       handshake_open;
+
+  assign handshake_open = ring_request | acknowledge_sync;
+
+  always_ff @(posedge ring_clk) begin
+    if (at_dest) begin
+      dest_match <= has_address & (ring_in == address);
+    end
+    if (at_op) begin
+      op_enumerate <= ring_in == {6'd0, OP_ENUMERATE};
+      op_write     <= ring_in == {6'd0, OP_WRITE};
+      op_read      <= ring_in == {6'd0, OP_READ};
+      refused      <= ~core_active_sync | handshake_open;
+    end
+  end
+
+  // ==========================================================================
+  // Handshake, ring side
+  // ==========================================================================
+
+  // A read is requested as soon as REG is known, a write only once CHECK
+  // has passed. The request data stay frozen while the request is high.
+  logic raise_read;
+  logic raise_write;
+  logic acknowledged;
+  logic access_done;
+
+  assign raise_read   = at_reg & op_read & dest_match & ~refused;
+  assign raise_write  = at_check & check_ok & op_write & dest_match & ~refused;
+  assign acknowledged = ring_request & acknowledge_sync;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset) begin
+      ring_request <= 1'b0;
+    end else if (raise_read | raise_write) begin
+      ring_request <= 1'b1;
+    end else if (acknowledged) begin
+      ring_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (raise_read | raise_write) begin
+      ring_write  <= raise_write;
+      access_done <= 1'b0;
+    end else if (acknowledged) begin
+      access_done <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (~ring_request) begin
+      if (at_reg) begin
+        ring_index <= ring_in;
+      end
+      if (at_data_lo) begin
+        ring_wdata[7:0] <= ring_in;
+      end
+      if (at_data_hi) begin
+        ring_wdata[15:8] <= ring_in;
+      end
+    end else if (acknowledged & ~ring_write) begin
+      ring_wdata <= ring_rdata;
+    end
+  end
+
+  // ==========================================================================
+  // Delay line
+  // ==========================================================================
+
+  // The eight entries are written on the falling edge of ring_clk and read
+  // on the rising edge, which gives every path in the line half a cycle of
+  // hold margin against the large ring_clk uncertainty. Each entry is read
+  // 7.5 cycles after it is written, half a cycle before it is rewritten.
+  logic            ring_clk_inverted;
+  logic [2:0]      pointer;
+  logic [7:0]      line_in;
+  logic [7:0][7:0] entry;
+  logic [7:0]      line_byte;
+
+  assign ring_clk_inverted = ~ring_clk;
+  assign line_in           = forward ? ring_in : RING_IDLE;
+
+  always_ff @(posedge ring_clk) begin
+    pointer <= pointer + 3'd1;
+  end
+
+  for (genvar slot = 0; slot < 8; slot++) begin : g_entry
+    logic       entry_clk;
+    logic [7:0] stored;
+
+    cpe_clock_gate u_gate (
+      .clk         (ring_clk_inverted),
+      .enable      (pointer == slot[2:0]),
+      .force_on    (ring_reset),
+      .scan_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored <= line_in;
+    end
+
+    assign entry[slot] = stored;
+  end
+
+  assign line_byte = entry[pointer + 3'd1];
+
+  // ==========================================================================
+  // Answer
+  // ==========================================================================
+
+  // An answered frame's START is read from the line in the cycle its CHECK
+  // arrives, so the output position runs from there.
+  logic [3:0] out_position;
+  logic       answer;
+  logic       answer_enumerate;
+  logic       answer_read;
+  logic       answer_refused;
+  logic       read_done;
+  logic       done_now;
+  logic [7:0] out_sum;
+  logic [7:0] out_byte;
+
+  assign answer   = at_check & check_ok & (op_enumerate | ((op_write | op_read) & dest_match));
+  assign done_now = ~answer_refused & access_done;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset) begin
+      out_position <= '0;
+    end else if (answer) begin
+      out_position <= 4'd2;
+    end else if (out_position == 4'd8) begin
+      out_position <= '0;
+    end else if (out_position != 4'd0) begin
+      out_position <= out_position + 4'd1;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (answer) begin
+      answer_enumerate <= op_enumerate;
+      answer_read      <= op_read;
+      answer_refused   <= refused;
+    end
+  end
+
+  always_comb begin
+    out_byte = line_byte;
+    case (out_position)
+      4'd5 : begin
+        if (answer_enumerate) begin
+          out_byte = line_byte + 8'd1;
+        end else if (answer_read & done_now) begin
+          out_byte = ring_wdata[7:0];
+        end
+      end
+      4'd6 : begin
+        if (answer_read & read_done) begin
+          out_byte = ring_wdata[15:8];
+        end
+      end
+      4'd7 : begin
+        if (answer_enumerate | (answer_read ? read_done : done_now)) begin
+          out_byte = line_byte | STATUS_DONE;
+        end else begin
+          out_byte = line_byte | STATUS_REFUSED;
+        end
+      end
+      4'd8 : begin
+        out_byte = ~out_sum;
+      end
+      default : begin
+        out_byte = line_byte;
+      end
+    endcase
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (out_position == 4'd5) begin
+      read_done <= done_now;
+    end
+  end
+
+  // CHECK is rebuilt from LENGTH and the bytes as they leave
+  always_ff @(posedge ring_clk) begin
+    if (answer) begin
+      out_sum <= RING_LENGTH;
+    end else begin
+      out_sum <= out_sum + out_byte;
+    end
+  end
+
+  // Enumeration takes the address as DATA_LO leaves
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset) begin
+      has_address <= 1'b0;
+    end else if ((out_position == 4'd5) & answer_enumerate) begin
+      has_address <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if ((out_position == 4'd5) & answer_enumerate) begin
+      address <= line_byte;
+    end
+  end
+
+  // ==========================================================================
+  // Output
+  // ==========================================================================
+
+  logic [7:0] out_register;
+
+  always_ff @(posedge ring_clk) begin
+    out_register <= out_byte;
+  end
+
+  assign ring_out = ring_reset ? RING_IDLE : out_register;
+
+endmodule
