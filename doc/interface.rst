@@ -320,7 +320,10 @@ first CTU of a picture, and start the luma map at a picture start.
 --------------
 
 ``ring_rst_n`` is asserted asynchronously and released synchronously inside
-the ring node. While it is asserted, ``ring_out`` carries IDLE, so a frame that
+the ring node, which leaves reset at the second rising edge of ring_clk after
+``ring_rst_n`` rises. The first frame that it takes is one whose START it
+samples at the third rising edge, and the host must send IDLE until then.
+While the reset is asserted, ``ring_out`` carries IDLE, so a frame that
 was leaving the node is cut and fails its CHECK downstream. The reset loses at
 most the frame in flight. The register set and the core are not affected. A
 handshake that was open completes in the clk domain. After the release the

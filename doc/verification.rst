@@ -116,12 +116,15 @@ Besides the comparison with the model, the testbench checks in every run:
   ``dec_ready`` low;
 - the leaves of each CTU tile the part of the CTU that lies inside the picture,
   with no overlap;
-- no leaf of a searched region lies under a quad split that follows a binary
-  split (a quad-split region whose leaves are searched is square and aligned
-  to its size);
+- inherited leaves have an area depth below the bound and searched leaves
+  one at or above it;
 - the total word's sequence field counts up by one for each CTU of a phase;
 - the ring frames return within their time limit, with a correct CHECK byte;
 - ``ring_out`` carries only IDLE while ring_rst_n is low.
+
+A quad split that follows a binary split cannot be told from the leaf words
+alone, so the RTL asserts it where the search expands quad children, and the
+``directed`` case compares the decisions of such trees with the model.
 
 The sustained workload prints ``FIGURE ctu_cycles N``, where N is the longest
 interval in clk cycles between consecutive ``dec_last`` transfers.

@@ -72,20 +72,16 @@ module cpe_datapath
   // ==========================================================================
 
   logic                   writes_pending;
-  logic [3:0]             read_x;
-  logic [3:0]             read_y;
-  logic [3:0]             top_index;
-  logic [3:0]             left_index;
-  logic                   root_open;
-  logic [3:0]             root_x;
-  logic [3:0]             root_y;
-  logic [1:0]             root_width;
-  logic [1:0]             root_height;
-  logic                   saving;
-  logic [2:0][39:0]       top_group;
+  logic [4:0]             top_column;
+  logic                   top_interior;
+  logic [3:0]             top_block;
+  logic [3:0]             left_row;
+  logic                   left_interior;
+  logic [3:0]             left_block;
+  logic [1:0][39:0]       top_group;
   logic [2:0][39:0]       left_group;
-  logic                   save_top;
-  logic                   save_left;
+  logic                   commit_top;
+  logic                   commit_left;
   logic                   line_start;
   logic                   line_store;
   logic                   line_load;
@@ -97,6 +93,10 @@ module cpe_datapath
   logic [3:0][9:0]        lm_luma;
   logic [1:0][3:0][9:0]   lm_chroma;
   logic                   lm_busy;
+  logic                   luma_request;
+  logic [8:0]             luma_address;
+  logic                   luma_grant;
+  logic [LANES-1:0][9:0]  luma_sample;
   logic                   staged_valid;
   logic [1:0]             staged_take;
   logic [3:0]             staged_x;
@@ -136,20 +136,16 @@ module cpe_datapath
     .node_item_start   (node_item_start),
     .node_item_root    (node_item_root),
     .writes_pending    (writes_pending),
-    .read_x            (read_x),
-    .read_y            (read_y),
-    .top_index         (top_index),
-    .left_index        (left_index),
-    .root_open         (root_open),
-    .root_x            (root_x),
-    .root_y            (root_y),
-    .root_width        (root_width),
-    .root_height       (root_height),
-    .saving            (saving),
+    .top_column        (top_column),
+    .top_interior      (top_interior),
+    .top_block         (top_block),
+    .left_row          (left_row),
+    .left_interior     (left_interior),
+    .left_block        (left_block),
     .top_group         (top_group),
     .left_group        (left_group),
-    .save_top          (save_top),
-    .save_left         (save_left),
+    .commit_top        (commit_top),
+    .commit_left       (commit_left),
     .line_start        (line_start),
     .line_store        (line_store),
     .line_load         (line_load),
@@ -161,6 +157,10 @@ module cpe_datapath
     .lm_luma           (lm_luma),
     .lm_chroma         (lm_chroma),
     .lm_busy           (lm_busy),
+    .luma_request      (luma_request),
+    .luma_address      (luma_address),
+    .luma_grant        (luma_grant),
+    .luma_block        (luma_sample),
     .staged_valid      (staged_valid),
     .staged_take       (staged_take),
     .staged_x          (staged_x),
@@ -192,31 +192,23 @@ module cpe_datapath
   logic [39:0] chroma_bottom;
   logic [39:0] chroma_right;
   logic        luma_write;
-  logic [3:0]  luma_x;
   logic [3:0]  luma_y;
-  logic        luma_interior;
-  logic [3:0]  luma_block;
-  logic [39:0] luma_bottom;
   logic [39:0] luma_right;
 
   cpe_ref_store u_store (
     .clk             (clk),
     .reset           (reset),
     .scan_en         (scan_en),
-    .read_x          (read_x),
-    .read_y          (read_y),
-    .top_index       (top_index),
-    .left_index      (left_index),
-    .root_open       (root_open),
-    .root_x          (root_x),
-    .root_y          (root_y),
-    .root_width      (root_width),
-    .root_height     (root_height),
-    .saving          (saving),
+    .top_column      (top_column),
+    .top_interior    (top_interior),
+    .top_block       (top_block),
+    .left_row        (left_row),
+    .left_interior   (left_interior),
+    .left_block      (left_block),
     .top_group       (top_group),
     .left_group      (left_group),
-    .save_top        (save_top),
-    .save_left       (save_left),
+    .commit_top      (commit_top),
+    .commit_left     (commit_left),
     .chroma_write    (chroma_write),
     .chroma_plane    (chroma_plane),
     .chroma_x        (chroma_x),
@@ -226,11 +218,7 @@ module cpe_datapath
     .chroma_bottom   (chroma_bottom),
     .chroma_right    (chroma_right),
     .luma_write      (luma_write),
-    .luma_x          (luma_x),
     .luma_y          (luma_y),
-    .luma_interior   (luma_interior),
-    .luma_block      (luma_block),
-    .luma_bottom     (luma_bottom),
     .luma_right      (luma_right),
     .line_start      (line_start),
     .line_store      (line_store),
@@ -533,8 +521,9 @@ module cpe_datapath
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < 4; r++) begin
-      angle_position[r] <= 12'(($signed({2'b0, (stage_1.transposed ? stage_1.column : stage_1.row), 2'(r)}) + 7'sd1)
-                               * stage_1.angle);
+      logic signed [6:0] sample_row;
+      sample_row        = $signed({2'b0, (stage_1.transposed ? stage_1.column : stage_1.row), 2'(r)}) + 7'sd1;
+      angle_position[r] <= 12'(sample_row * stage_1.angle);
     end
     main_start <= {1'b0, stage_1.transposed ? stage_1.row : stage_1.column, 2'b00};
   end
@@ -613,7 +602,6 @@ module cpe_datapath
   logic [3:0][3:0]  lane_offset;
   logic [3:0][4:0]  lane_fraction;
   logic [3:0][4:0]  product_fraction;
-  logic [9:0]       product_left_end;
   logic [4:0]       lane_slope;
   logic [4:0]       product_slope;
   logic [3:0]       lane_shift;
@@ -663,7 +651,6 @@ module cpe_datapath
     lane_shift        <= lm_set[stage_3.component].shift;
     lane_offset_value <= lm_set[stage_3.component].offset;
     product_fraction  <= lane_fraction;
-    product_left_end  <= window[9];
     product_slope     <= lane_slope;
     product_shift     <= lane_shift;
     product_offset    <= lane_offset_value;
@@ -677,27 +664,40 @@ module cpe_datapath
 
   logic [3:0] luma_row;
   logic [3:0] luma_column;
+  logic       luma_edge_read;
+  logic       luma_edge_block;
+
+  // Writer blocks in the CTU's right column also feed the luma column frontier
+  assign luma_edge_read  = stage_2.writer && !stage_2.component && stage_2.mode == MODE_PLANAR
+                        && stage_2.x + 4'(stage_2.column) == 4'd15;
+  assign luma_edge_block = stage_5.writer && !stage_5.component && stage_5.mode == MODE_PLANAR
+                        && stage_5.x + 4'(stage_5.column) == 4'd15;
   logic [3:0] chroma_row;
   logic [3:0] chroma_column;
 
-  assign luma_row      = stage_2.y + 4'(stage_2.row);
-  assign luma_column   = stage_2.x + 4'(stage_2.column);
-  assign chroma_row    = stage_4.y + 4'(stage_4.row);
-  assign chroma_column = stage_4.x + 4'(stage_4.column);
+  // The luma port also serves the LM neighbour reads of the prepared node in
+  // the cycles that the blocks leave free.
+  logic luma_block_read;
+
+  assign luma_row        = stage_2.y + 4'(stage_2.row);
+  assign luma_column     = stage_2.x + 4'(stage_2.column);
+  assign chroma_row      = stage_4.y + 4'(stage_4.row);
+  assign chroma_column   = stage_4.x + 4'(stage_4.column);
+  assign luma_block_read = stage_2_valid && (stage_2.mode == MODE_LM || luma_edge_read);
+  assign luma_grant      = luma_request && !luma_block_read;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       src_y_re <= 1'b0;
       src_c_re <= 1'b0;
     end else begin
-      src_y_re <= stage_2_valid && (stage_2.mode == MODE_LM
-                                    || (stage_2.writer && !stage_2.component && stage_2.mode == MODE_PLANAR));
+      src_y_re <= luma_block_read || luma_request;
       src_c_re <= stage_4_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    src_y_addr <= {stage_2.slot, luma_row, luma_column};
+    src_y_addr <= luma_block_read ? {stage_2.slot, luma_row, luma_column} : luma_address;
     src_c_addr <= {stage_4.slot, stage_4.component, chroma_row, chroma_column};
   end
 
@@ -706,7 +706,6 @@ module cpe_datapath
   // ==========================================================================
 
   logic [LANES-1:0][9:0]  chroma_sample;
-  logic [LANES-1:0][9:0]  luma_sample;
   logic [LANES-1:0][9:0]  prediction;
   logic [LANES-1:0][10:0] residual;
   logic [LANES-1:0][12:0] row_term;
@@ -735,7 +734,6 @@ module cpe_datapath
       .dm_fraction          (product_fraction),
       .product_transposed   (stage_5.transposed),
       .planar_row_weight    (planar_row_weight),
-      .planar_left_end      (product_left_end),
       .lm_slope             (product_slope),
       .final_mode           (stage_6.mode),
       .planar_row_term      (planar_row_term),
@@ -770,12 +768,8 @@ module cpe_datapath
   assign chroma_bottom   = {chroma_sample[15], chroma_sample[14], chroma_sample[13], chroma_sample[12]};
   assign chroma_right    = {chroma_sample[15], chroma_sample[11], chroma_sample[7], chroma_sample[3]};
 
-  assign luma_write      = stage_5_valid && stage_5.writer && !stage_5.component && stage_5.mode == MODE_PLANAR;
-  assign luma_x          = stage_5.x + 4'(stage_5.column);
+  assign luma_write      = stage_5_valid && luma_edge_block;
   assign luma_y          = stage_5.y + 4'(stage_5.row);
-  assign luma_interior   = stage_5.interior;
-  assign luma_block      = (4'(stage_5.row) << stage_5.width) + 4'(stage_5.column);
-  assign luma_bottom     = {luma_sample[15], luma_sample[14], luma_sample[13], luma_sample[12]};
   assign luma_right      = {luma_sample[15], luma_sample[11], luma_sample[7], luma_sample[3]};
 
   // ==========================================================================

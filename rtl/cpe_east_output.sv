@@ -158,7 +158,6 @@ module cpe_east_output (
   logic        total_bank;
   logic [33:0] skid_data;
   logic        skid_last;
-  logic        take_flight;
   logic        fill_skid;
   logic        output_free;
   logic        output_load;
@@ -176,8 +175,8 @@ module cpe_east_output (
   end
 
   assign output_free = ~output_valid | accept;
-  assign take_flight = flight_valid & output_free & ~skid_valid;
-  assign fill_skid   = flight_valid & ~take_flight;
+  // The skid entry and a word in flight are never both valid
+  assign fill_skid   = flight_valid & ~output_free;
   assign output_load = output_free & (skid_valid | flight_valid);
 
   always_ff @(posedge clk) begin

@@ -74,23 +74,18 @@ module cpe_lm_derive
   logic [1:0][10:0] low_chroma_sum;
   logic [1:0][10:0] high_chroma_sum;
 
-  always_comb begin
-    low_luma_sum    = 11'd1;
-    high_luma_sum   = 11'd1;
-    low_chroma_sum  = {11'd1, 11'd1};
-    high_chroma_sum = {11'd1, 11'd1};
-    for (int i = 0; i < 4; i++) begin
-      if (in_low_group[i]) begin
-        low_luma_sum      = low_luma_sum + 11'(luma[i]);
-        low_chroma_sum[0] = low_chroma_sum[0] + 11'(chroma[0][i]);
-        low_chroma_sum[1] = low_chroma_sum[1] + 11'(chroma[1][i]);
-      end else begin
-        high_luma_sum      = high_luma_sum + 11'(luma[i]);
-        high_chroma_sum[0] = high_chroma_sum[0] + 11'(chroma[0][i]);
-        high_chroma_sum[1] = high_chroma_sum[1] + 11'(chroma[1][i]);
-      end
-    end
-  end
+  // Each group sum is one five-term addition, so that it maps to a carry-save tree
+  function automatic logic [10:0] group_sum(input logic [3:0][9:0] values, input logic [3:0] select);
+    return 11'd1 + (select[0] ? 11'(values[0]) : 11'd0) + (select[1] ? 11'(values[1]) : 11'd0)
+                 + (select[2] ? 11'(values[2]) : 11'd0) + (select[3] ? 11'(values[3]) : 11'd0);
+  endfunction
+
+  assign low_luma_sum       = group_sum(luma, in_low_group);
+  assign high_luma_sum      = group_sum(luma, ~in_low_group);
+  assign low_chroma_sum[0]  = group_sum(chroma[0], in_low_group);
+  assign high_chroma_sum[0] = group_sum(chroma[0], ~in_low_group);
+  assign low_chroma_sum[1]  = group_sum(chroma[1], in_low_group);
+  assign high_chroma_sum[1] = group_sum(chroma[1], ~in_low_group);
 
   logic [9:0]      min_luma;
   logic [9:0]      max_luma;

@@ -26,7 +26,6 @@ module cpe_pred_lane
   input  logic [3:0][4:0]        dm_fraction,
   input  logic                   product_transposed,
   input  logic [3:0][5:0]        planar_row_weight,
-  input  logic [9:0]             planar_left_end,
   input  logic signed [4:0]      lm_slope,
 
   // Final stage
@@ -54,9 +53,12 @@ module cpe_pred_lane
   // Tap selection
   // --------------------------------------------------------------------------
 
-  logic [3:0] tap_index;
-  logic [9:0] next_first;
-  logic [9:0] next_second;
+  // DM takes ref[i] and ref[i + 1], planar takes T(x) and L(h). Only the
+  // first tap and the difference of the two are kept.
+  logic [3:0]         tap_index;
+  logic [9:0]         next_first;
+  logic [9:0]         next_second;
+  logic signed [10:0] next_difference;
 
   assign tap_index = dm_offset[tap_transposed ? COLUMN : ROW] + 4'(tap_transposed ? ROW : COLUMN);
 
@@ -64,7 +66,7 @@ module cpe_pred_lane
     case (tap_mode)
       MODE_PLANAR: begin
         next_first  = window[COLUMN];
-        next_second = window[4 + ROW];
+        next_second = window[9];
       end
       MODE_DM: begin
         next_first  = window[tap_index];
@@ -77,12 +79,14 @@ module cpe_pred_lane
     endcase
   end
 
-  logic [9:0] first_tap;
-  logic [9:0] second_tap;
+  assign next_difference = $signed({1'b0, next_second}) - $signed({1'b0, next_first});
+
+  logic [9:0]         first_tap;
+  logic signed [10:0] tap_difference;
 
   always_ff @(posedge clk) begin
-    first_tap  <= next_first;
-    second_tap <= next_second;
+    first_tap      <= next_first;
+    tap_difference <= next_difference;
   end
 
   // --------------------------------------------------------------------------
@@ -97,23 +101,23 @@ module cpe_pred_lane
   // The row term is formed once per block row outside the lanes, and each
   // lane adds its column's share of it.
   logic signed [6:0]  first_weight;
-  logic signed [11:0] first_operand;
+  logic signed [10:0] first_operand;
   logic [15:0]        first_base;
   always_comb begin
     case (product_mode)
       MODE_PLANAR: begin
         first_weight  = $signed({1'b0, planar_row_weight[ROW]});
-        first_operand = $signed({2'b0, planar_left_end}) - $signed({2'b0, first_tap});
+        first_operand = tap_difference;
         first_base    = {1'b0, first_tap, 5'd0};
       end
       MODE_DM: begin
         first_weight  = $signed({2'b0, dm_fraction[product_transposed ? COLUMN : ROW]});
-        first_operand = $signed({2'b0, second_tap}) - $signed({2'b0, first_tap});
+        first_operand = tap_difference;
         first_base    = {1'b0, first_tap, 5'd16};
       end
       MODE_LM: begin
         first_weight  = 7'(lm_slope);
-        first_operand = $signed({2'b0, luma_sample});
+        first_operand = $signed({1'b0, luma_sample});
         first_base    = '0;
       end
       default: begin

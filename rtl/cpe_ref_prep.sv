@@ -32,20 +32,16 @@ module cpe_ref_prep
   input  logic                    writes_pending,
 
   // Store access
-  output logic [3:0]              read_x,
-  output logic [3:0]              read_y,
-  output logic [3:0]              top_index,
-  output logic [3:0]              left_index,
-  output logic                    root_open,
-  output logic [3:0]              root_x,
-  output logic [3:0]              root_y,
-  output logic [1:0]              root_width,
-  output logic [1:0]              root_height,
-  output logic                    saving,
-  input  logic [2:0][39:0]        top_group,
+  output logic [4:0]              top_column,
+  output logic                    top_interior,
+  output logic [3:0]              top_block,
+  output logic [3:0]              left_row,
+  output logic                    left_interior,
+  output logic [3:0]              left_block,
+  input  logic [1:0][39:0]        top_group,
   input  logic [2:0][39:0]        left_group,
-  output logic                    save_top,
-  output logic                    save_left,
+  output logic                    commit_top,
+  output logic                    commit_left,
   output logic                    line_start,
   output logic                    line_store,
   output logic                    line_load,
@@ -59,6 +55,12 @@ module cpe_ref_prep
   output logic [3:0][9:0]         lm_luma,
   output logic [1:0][3:0][9:0]    lm_chroma,
   input  logic                    lm_busy,
+
+  // Luma port reads of the LM neighbours
+  output logic                    luma_request,
+  output logic [8:0]              luma_address,
+  input  logic                    luma_grant,
+  input  logic [15:0][9:0]        luma_block,
 
   // Staged node
   output logic                    staged_valid,
@@ -139,6 +141,8 @@ module cpe_ref_prep
 
   prep_state_t state;
   logic        accept;
+  logic        release_stage;
+  logic        scan_begin;
   logic [3:0]  step;
   logic [3:0]  last_step;
   logic [1:0]  taken;
@@ -148,12 +152,30 @@ module cpe_ref_prep
   logic        projection_done;
   logic        lm_started;
   logic [3:0]  projection_steps;
+  logic        commit_needed;
+  logic        commit_start;
+  logic        commit_active;
+  logic [3:0]  commit_step;
+  logic [3:0]  commit_last;
+  logic        fetch_complete;
+  logic [3:0]  left_step;
+  logic        top_end_fill;
+  logic [1:0][39:0] top_data;
+  logic [1:0][39:0] left_data;
+  logic        root_open;
+  logic [3:0]  root_x;
+  logic [3:0]  root_y;
+  logic [1:0]  root_width;
+  logic [1:0]  root_height;
+  logic [4:0]  root_columns;
+  logic [4:0]  root_rows;
 
-  logic release_stage;
-  logic scan_begin;
-
+  // A node is taken only once the root before it is committed and its LM
+  // neighbour luma has arrived.
   assign release_stage = state == PREP_DONE && (taken | staged_take) == 2'b11;
-  assign node_ready    = state == PREP_IDLE || release_stage;
+  assign commit_needed = node_valid && node_item_start && root_open;
+  assign node_ready    = (state == PREP_IDLE || release_stage) && !commit_needed && !commit_active
+                      && fetch_complete;
   assign accept        = node_ready && node_valid;
   assign staged_valid  = state == PREP_DONE;
   assign scan_begin    = (accept && !node_ctu_first && !writes_pending)
@@ -169,6 +191,7 @@ module cpe_ref_prep
   logic [14:0] inverse;
   logic [3:0][4:0] pair_offset;
   logic [3:0]  pair_top;
+  logic [3:0]  pair_port;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -184,11 +207,13 @@ module cpe_ref_prep
         if (node_ctu_first || node_item_start)
           root_open <= node_item_start && node_item_root;
       end
+      if (commit_active && commit_step == commit_last)
+        root_open <= 1'b0;
       case (state)
         PREP_IDLE: begin
           taken <= '0;
           step  <= '0;
-          if (node_valid)
+          if (accept)
             state <= node_ctu_first ? PREP_LINE_WAIT : (writes_pending ? PREP_WAIT : PREP_SCAN);
         end
         PREP_LINE_WAIT: begin
@@ -227,7 +252,7 @@ module cpe_ref_prep
           step  <= '0;
           if (release_stage) begin
             taken <= '0;
-            if (node_valid)
+            if (accept)
               state <= node_ctu_first ? PREP_LINE_WAIT : (writes_pending ? PREP_WAIT : PREP_SCAN);
             else
               state <= PREP_IDLE;
@@ -239,8 +264,6 @@ module cpe_ref_prep
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      read_x            <= node_x;
-      read_y            <= node_y;
       staged_x          <= node_x;
       staged_y          <= node_y;
       staged_width      <= node_width;
@@ -248,7 +271,6 @@ module cpe_ref_prep
       staged_slot       <= node_slot;
       staged_writer     <= node_item_start;
       staged_interior   <= node_item_start && node_item_root;
-      saving            <= node_item_start && node_item_root;
       staged_angle      <= angle_of(node_dm_mode);
       staged_transposed <= node_dm_mode < 7'd34;
       inverse           <= inverse_of(6'(angle_of(node_dm_mode) < 0 ? -angle_of(node_dm_mode) : angle_of(node_dm_mode)));
@@ -282,48 +304,229 @@ module cpe_ref_prep
   assign line_store      = previous_valid;
   assign line_load       = !ctu_top;
 
-  // LM pair positions, in list order
-  logic [4:0] quarter_width;
-  logic [4:0] quarter_height;
+  // --------------------------------------------------------------------------
+  // LM neighbour luma
+  // --------------------------------------------------------------------------
+
+  // The luma of a neighbour inside the CTU is read over the luma port while
+  // the node is still offered, so that the pairs are complete when it is
+  // taken. Neighbours left of the CTU come from the luma column frontier
+  // during the scan. Pairs that share a block share its read.
+  logic [4:0]      quarter_width;
+  logic [4:0]      quarter_height;
+  logic [3:0]      offer_top;
+  logic [3:0][4:0] offer_offset;
+  logic [3:0]      offer_port;
+  logic [3:0][7:0] offer_block;
+  logic [3:0][3:0] offer_lane;
 
   assign quarter_width  = 5'd1 << node_width;
   assign quarter_height = 5'd1 << node_height;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      for (int p = 0; p < 4; p++) begin
-        if (node_lm_above && node_lm_left) begin
-          pair_top[p]    <= p < 2;
-          pair_offset[p] <= (p % 2 == 0) ? ((p < 2) ? quarter_width : quarter_height)
-                                         : 5'(3 * ((p < 2) ? quarter_width : quarter_height));
-        end else if (node_lm_above) begin
-          pair_top[p]    <= 1'b1;
-          pair_offset[p] <= (quarter_width >> 1) + 5'(p * quarter_width);
-        end else begin
-          pair_top[p]    <= 1'b0;
-          pair_offset[p] <= (quarter_height >> 1) + 5'(p * quarter_height);
-        end
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      if (node_lm_above && node_lm_left) begin
+        offer_top[p]    = p < 2;
+        offer_offset[p] = (p < 2) ? quarter_width : quarter_height;
+        if (p % 2 == 1)
+          offer_offset[p] = 5'(3 * offer_offset[p]);
+      end else if (node_lm_above) begin
+        offer_top[p]    = 1'b1;
+        offer_offset[p] = (quarter_width >> 1) + 5'(p) * quarter_width;
+      end else begin
+        offer_top[p]    = 1'b0;
+        offer_offset[p] = (quarter_height >> 1) + 5'(p) * quarter_height;
       end
+      offer_port[p]  = (node_lm_above || node_lm_left) && (offer_top[p] || node_x != '0);
+      offer_block[p] = offer_top[p] ? {node_y - 4'd1, node_x + 4'(offer_offset[p][4:2])}
+                                    : {node_y + 4'(offer_offset[p][4:2]), node_x - 4'd1};
+      offer_lane[p]  = offer_top[p] ? {2'b11, offer_offset[p][1:0]} : {offer_offset[p][1:0], 2'b11};
     end
   end
+
+  logic [3:0]      fetch_requested;
+  logic [3:0]      fetch_done;
+  logic [3:0][9:0] fetch_luma;
+  logic [2:0]      flight_valid;
+  logic [2:0][7:0] flight_block;
+  logic [1:0]      fetch_pick;
+  logic [3:0]      fetch_open;
+
+  logic [3:0]      fetch_arrival;
+
+  assign fetch_open     = offer_port & ~fetch_requested;
+  assign luma_request   = node_valid && fetch_open != '0;
+  assign luma_address   = {node_slot, offer_block[fetch_pick]};
+
+  always_comb begin
+    fetch_pick = '0;
+    for (int p = 3; p >= 0; p--) begin
+      if (fetch_open[p])
+        fetch_pick = 2'(p);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      flight_valid <= '0;
+    end else begin
+      flight_valid <= {flight_valid[1:0], luma_grant};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flight_block <= {flight_block[1:0], offer_block[fetch_pick]};
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++)
+      fetch_arrival[p] = flight_valid[2] && offer_block[p] == flight_block[2];
+  end
+
+  // Registered, so that node_ready does not wait on the offered fields
+  always_ff @(posedge clk) begin
+    if (reset || accept) begin
+      fetch_requested <= '0;
+      fetch_done      <= '0;
+      fetch_complete  <= 1'b0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (luma_grant && offer_block[p] == offer_block[fetch_pick])
+          fetch_requested[p] <= 1'b1;
+      end
+      fetch_done     <= fetch_done | fetch_arrival;
+      fetch_complete <= (offer_port & ~(fetch_done | fetch_arrival)) == '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (fetch_arrival[p])
+        fetch_luma[p] <= luma_block[offer_lane[p]];
+    end
+  end
+
+  // LM pair positions of the taken node, in list order
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      pair_top    <= offer_top;
+      pair_offset <= offer_offset;
+      pair_port   <= offer_port;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Root commit
+  // --------------------------------------------------------------------------
+
+  // The bottom row and right column of a search root go from the interior
+  // store to the frontier once the next item is offered, before it is taken.
+  assign root_columns = 5'd1 << root_width;
+  assign root_rows    = 5'd1 << root_height;
+  assign commit_last  = 4'((root_width > root_height ? root_columns : root_rows) - 5'd1);
+  assign commit_top   = commit_active && 5'(commit_step) < root_columns;
+  assign commit_left  = commit_active && 5'(commit_step) < root_rows;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      commit_active <= 1'b0;
+      commit_step   <= '0;
+    end else if (commit_active) begin
+      commit_step <= commit_step + 4'd1;
+      if (commit_step == commit_last)
+        commit_active <= 1'b0;
+    end else if (commit_start) begin
+      commit_active <= 1'b1;
+      commit_step   <= '0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Store addressing
+  // --------------------------------------------------------------------------
+
+  // The source of each group (frontier or interior, and which entry) is
+  // reduced to bounds and bases when a node is taken or a commit starts, so
+  // that a scan step only adds and compares its 4-bit index.
+  logic              next_root_open;
+  logic [3:0]        next_root_x;
+  logic [3:0]        next_root_y;
+  logic [1:0]        next_root_width;
+  logic [1:0]        next_root_height;
+  logic [3:0]        column_base;
+  logic              top_root_ok;
+  logic signed [5:0] top_low;
+  logic signed [5:0] top_high;
+  logic [3:0]        top_block_base;
+  logic [3:0]        row_base;
+  logic              left_root_ok;
+  logic signed [5:0] left_low;
+  logic signed [5:0] left_high;
+  logic [3:0]        left_block_base;
+  logic [1:0]        left_block_shift;
+  logic [3:0]        top_index;
+  logic [3:0]        left_index;
+
+  assign commit_start     = (state == PREP_IDLE || state == PREP_DONE) && commit_needed
+                         && !commit_active && !writes_pending;
+  assign next_root_open   = (node_ctu_first || node_item_start) ? node_item_start && node_item_root
+                                                                : root_open;
+  assign next_root_x      = (node_item_start && node_item_root) ? node_x : root_x;
+  assign next_root_y      = (node_item_start && node_item_root) ? node_y : root_y;
+  assign next_root_width  = (node_item_start && node_item_root) ? node_width : root_width;
+  assign next_root_height = (node_item_start && node_item_root) ? node_height : root_height;
+
+  always_ff @(posedge clk) begin
+    if (commit_start) begin
+      column_base      <= root_x;
+      top_root_ok      <= 1'b1;
+      top_low          <= '0;
+      top_high         <= 6'(root_columns);
+      top_block_base   <= 4'((root_rows - 5'd1) << root_width);
+      row_base         <= root_y;
+      left_root_ok     <= 1'b1;
+      left_low         <= '0;
+      left_high        <= 6'(root_rows);
+      left_block_base  <= 4'(root_columns - 5'd1);
+      left_block_shift <= root_width;
+    end else if (accept) begin
+      column_base      <= node_x;
+      top_root_ok      <= next_root_open && node_y != next_root_y;
+      top_low          <= 6'(next_root_x) - 6'(node_x);
+      top_high         <= 6'(next_root_x) + (6'd1 << next_root_width) - 6'(node_x);
+      top_block_base   <= ((node_y - next_root_y - 4'd1) << next_root_width) + node_x - next_root_x;
+      row_base         <= node_y;
+      left_root_ok     <= next_root_open && node_x != next_root_x;
+      left_low         <= 6'(next_root_y) - 6'(node_y);
+      left_high        <= 6'(next_root_y) + (6'd1 << next_root_height) - 6'(node_y);
+      left_block_base  <= ((node_y - next_root_y) << next_root_width) + node_x - next_root_x - 4'd1;
+      left_block_shift <= next_root_width;
+    end
+  end
+
+  assign top_index     = commit_active ? commit_step : step;
+  assign left_index    = commit_active ? commit_step : left_step;
+  assign top_column    = 5'(column_base) + 5'(top_index);
+  assign top_interior  = top_root_ok && $signed({2'b0, top_index}) >= top_low
+                      && $signed({2'b0, top_index}) < top_high;
+  assign top_block     = top_block_base + top_index;
+  assign left_row      = row_base + left_index;
+  assign left_interior = left_root_ok && $signed({2'b0, left_index}) >= left_low
+                      && $signed({2'b0, left_index}) < left_high;
+  assign left_block    = left_block_base + (left_index << left_block_shift);
 
   // --------------------------------------------------------------------------
   // Scan
   // --------------------------------------------------------------------------
 
   logic       scanning;
-  logic [3:0] left_step;
   logic       top_active;
   logic       left_active;
 
   assign scanning    = state == PREP_SCAN;
   assign left_step   = 4'(left_count - 5'd1) - step;
-  assign top_index   = step;
-  assign left_index  = left_step;
   assign top_active  = scanning && 5'(step) < top_count;
   assign left_active = scanning && 5'(step) < left_count;
-  assign save_top    = saving && top_active && 5'(step) < (5'd1 << root_width);
-  assign save_left   = saving && left_active && 5'(left_step) < (5'd1 << root_height);
 
   logic [1:0][9:0]  top_carry;
   logic [1:0][9:0]  left_carry;
@@ -346,16 +549,15 @@ module cpe_ref_prep
   assign top_in_dc      = 5'(step) < (top_count >> 1);
   assign left_in_dc     = 5'(left_step) < (left_count >> 1);
 
-  function automatic logic [11:0] group_sum(input logic [39:0] group);
-    return 12'(group[9:0]) + 12'(group[19:10]) + 12'(group[29:20]) + 12'(group[39:30]);
+  // The running sum and the four samples are added in one carry-save tree
+  function automatic logic [14:0] add_group(input logic [14:0] sum, input logic [39:0] group);
+    return sum + 15'(group[9:0]) + 15'(group[19:10]) + 15'(group[29:20]) + 15'(group[39:30]);
   endfunction
 
   always_ff @(posedge clk) begin
     if (scan_begin) begin
       top_seen           <= 1'b0;
       left_seen          <= 1'b0;
-      top_sum            <= '0;
-      left_sum           <= '0;
       top_leading_count  <= '0;
       left_leading_count <= '0;
     end
@@ -366,15 +568,9 @@ module cpe_ref_prep
           top_carry[c] <= top_group[c][39:30];
           if (!top_seen)
             top_first[c] <= top_group[c][9:0];
-          if (top_in_dc)
-            top_sum[c] <= top_sum[c] + 15'(group_sum(top_group[c]));
         end
-      end else if (leading_top[step]) begin
-        if (top_in_dc)
-          top_leading_count <= top_leading_count + 4'd1;
-      end else if (top_in_dc) begin
-        for (int c = 0; c < 2; c++)
-          top_sum[c] <= top_sum[c] + 15'({top_carry[c], 2'b00});
+      end else if (leading_top[step] && top_in_dc) begin
+        top_leading_count <= top_leading_count + 4'd1;
       end
     end
     if (left_active) begin
@@ -384,26 +580,56 @@ module cpe_ref_prep
           left_carry[c] <= left_group[c][9:0];
           if (!left_seen)
             left_first[c] <= left_group[c][39:30];
-          if (left_in_dc)
-            left_sum[c] <= left_sum[c] + 15'(group_sum(left_group[c]));
         end
-      end else if (leading_left[left_step]) begin
-        if (left_in_dc)
-          left_leading_count <= left_leading_count + 4'd1;
-      end else if (left_in_dc) begin
-        for (int c = 0; c < 2; c++)
-          left_sum[c] <= left_sum[c] + 15'({left_carry[c], 2'b00});
+      end else if (leading_left[left_step] && left_in_dc) begin
+        left_leading_count <= left_leading_count + 4'd1;
       end
+    end
+  end
+
+  // DC sums take each written group one cycle later, away from the store read
+  logic             dc_top_valid;
+  logic             dc_left_valid;
+  logic [1:0][39:0] dc_top_group;
+  logic [1:0][39:0] dc_left_group;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      dc_top_valid  <= 1'b0;
+      dc_left_valid <= 1'b0;
+    end else begin
+      dc_top_valid  <= top_active && top_in_dc && !leading_top[step];
+      dc_left_valid <= left_active && left_in_dc && !leading_left[left_step];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    dc_top_group  <= top_data;
+    dc_left_group <= left_data;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 2; c++) begin
+      if (scan_begin)
+        top_sum[c] <= '0;
+      else if (dc_top_valid)
+        top_sum[c] <= add_group(top_sum[c], dc_top_group[c]);
+      if (scan_begin)
+        left_sum[c] <= '0;
+      else if (dc_left_valid)
+        left_sum[c] <= add_group(left_sum[c], dc_left_group[c]);
     end
   end
 
   // LM pairs
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
+      if (accept)
+        lm_luma[p] <= fetch_luma[p];
       if ((pair_top[p] && top_active && 4'(pair_offset[p][4:2]) == step)
           || (!pair_top[p] && left_active && 4'(pair_offset[p][4:2]) == left_step)) begin
-        lm_luma[p] <= pair_top[p] ? top_group[2][10 * pair_offset[p][1:0] +: 10]
-                                  : left_group[2][10 * pair_offset[p][1:0] +: 10];
+        if (!pair_port[p])
+          lm_luma[p] <= left_group[2][10 * pair_offset[p][1:0] +: 10];
         for (int c = 0; c < 2; c++)
           lm_chroma[c][p] <= pair_top[p] ? top_group[c][10 * pair_offset[p][1:0] +: 10]
                                          : left_group[c][10 * pair_offset[p][1:0] +: 10];
@@ -447,9 +673,6 @@ module cpe_ref_prep
 
   // One write value per cycle is shared by every group. The top groups past
   // 2w take top'[2w-1] in the first finishing cycle, for the DM line clamp.
-  logic            top_end_fill;
-  logic [1:0][39:0] top_data;
-  logic [1:0][39:0] left_data;
 
   assign top_end_fill = state == PREP_FINISH && step == 4'd0;
 
@@ -532,8 +755,10 @@ module cpe_ref_prep
   always_ff @(posedge clk) begin
     if (fixing) begin
       for (int c = 0; c < 2; c++) begin
-        top_total[c]  <= 16'(top_sum[c]) + 16'({top_leading_count, 2'b00} * corner_fill[c]);
-        left_total[c] <= 16'(left_sum[c]) + 16'({left_leading_count, 2'b00} * left_fill[c]);
+        top_total[c]  <= 16'(add_group(top_sum[c], dc_top_valid ? dc_top_group[c] : '0))
+                       + 16'({top_leading_count, 2'b00} * corner_fill[c]);
+        left_total[c] <= 16'(add_group(left_sum[c], dc_left_valid ? dc_left_group[c] : '0))
+                       + 16'({left_leading_count, 2'b00} * left_fill[c]);
       end
     end
   end

@@ -9,23 +9,19 @@ module cpe_ref_store
   input  logic                  reset,
   input  logic                  scan_en,
 
-  // Scan read
-  input  logic [3:0]            read_x,
-  input  logic [3:0]            read_y,
-  input  logic [3:0]            top_index,
-  input  logic [3:0]            left_index,
-  input  logic                  root_open,
-  input  logic [3:0]            root_x,
-  input  logic [3:0]            root_y,
-  input  logic [1:0]            root_width,
-  input  logic [1:0]            root_height,
-  input  logic                  saving,
-  output logic [2:0][39:0]      top_group,
+  // Scan read, decoded by the caller
+  input  logic [4:0]            top_column,
+  input  logic                  top_interior,
+  input  logic [3:0]            top_block,
+  input  logic [3:0]            left_row,
+  input  logic                  left_interior,
+  input  logic [3:0]            left_block,
+  output logic [1:0][39:0]      top_group,
   output logic [2:0][39:0]      left_group,
 
-  // Root boundary save
-  input  logic                  save_top,
-  input  logic                  save_left,
+  // Root commit
+  input  logic                  commit_top,
+  input  logic                  commit_left,
 
   // Chroma writes
   input  logic                  chroma_write,
@@ -37,13 +33,9 @@ module cpe_ref_store
   input  logic [39:0]           chroma_bottom,
   input  logic [39:0]           chroma_right,
 
-  // Luma writes
+  // Luma writes of the CTU's right column
   input  logic                  luma_write,
-  input  logic [3:0]            luma_x,
   input  logic [3:0]            luma_y,
-  input  logic                  luma_interior,
-  input  logic [3:0]            luma_block,
-  input  logic [39:0]           luma_bottom,
   input  logic [39:0]           luma_right,
 
   // Above line
@@ -65,57 +57,27 @@ module cpe_ref_store
   // --------------------------------------------------------------------------
 
   logic [1:0][23:0][39:0] row_chroma;
-  logic [15:0][39:0]      row_luma;
   logic [2:0][15:0][39:0] column_frontier;
-  logic [2:0][15:0][39:0] interior_row;
-  logic [2:0][15:0][39:0] interior_column;
-  logic [2:0][7:0][39:0]  boundary_above;
-  logic [2:0][7:0][39:0]  boundary_left;
+  logic [1:0][15:0][39:0] interior_row;
+  logic [1:0][15:0][39:0] interior_column;
 
   // --------------------------------------------------------------------------
   // Scan read
   // --------------------------------------------------------------------------
 
-  logic [4:0] column_group;
-  logic [4:0] row_group;
-  logic [4:0] root_right;
-  logic [4:0] root_bottom;
-  logic       in_root_columns;
-  logic       in_root_rows;
-  logic [3:0] top_offset;
-  logic [3:0] left_offset;
-  logic [3:0] top_block;
-  logic [3:0] left_block;
-
-  assign column_group    = 5'(read_x) + 5'(top_index);
-  assign row_group       = 5'(read_y) + 5'(left_index);
-  assign root_right      = 5'(root_x) + (5'd1 << root_width);
-  assign root_bottom     = 5'(root_y) + (5'd1 << root_height);
-  assign in_root_columns = root_open && column_group >= 5'(root_x) && column_group < root_right;
-  assign in_root_rows    = root_open && row_group >= 5'(root_y) && row_group < root_bottom;
-  assign top_offset      = 4'(column_group - 5'(root_x));
-  assign left_offset     = 4'(row_group - 5'(root_y));
-  assign top_block       = ((read_y - root_y - 4'd1) << root_width) + top_offset;
-  assign left_block      = (left_offset << root_width) + (read_x - root_x - 4'd1);
-
   always_comb begin
-    for (int p = 0; p < 3; p++) begin
-      if (in_root_columns && read_y != root_y)
+    for (int p = 0; p < 2; p++) begin
+      if (top_interior)
         top_group[p] = interior_row[p][top_block];
-      else if (in_root_columns && !saving)
-        top_group[p] = boundary_above[p][top_offset[2:0]];
-      else if (p == 2)
-        top_group[p] = row_luma[column_group[3:0]];
       else
-        top_group[p] = row_chroma[p][column_group];
+        top_group[p] = row_chroma[p][top_column];
 
-      if (in_root_rows && read_x != root_x)
+      if (left_interior)
         left_group[p] = interior_column[p][left_block];
-      else if (in_root_rows && !saving)
-        left_group[p] = boundary_left[p][left_offset[2:0]];
       else
-        left_group[p] = column_frontier[p][row_group[3:0]];
+        left_group[p] = column_frontier[p][left_row];
     end
+    left_group[2] = column_frontier[2][left_row];
   end
 
   // --------------------------------------------------------------------------
@@ -212,7 +174,7 @@ module cpe_ref_store
   // Storage groups, one clock gate per group of four samples
   // --------------------------------------------------------------------------
 
-  for (genvar p = 0; p < 3; p++) begin : g_plane
+  for (genvar p = 0; p < 2; p++) begin : g_plane
 
     // Column frontier and interior store
     for (genvar g = 0; g < 16; g++) begin : g_block
@@ -224,14 +186,10 @@ module cpe_ref_store
       logic [39:0] interior_bottom;
       logic [39:0] interior_right;
 
-      if (p == 2) begin : g_luma
-        assign column_enable   = luma_write && luma_y == 4'(g);
-        assign interior_enable = luma_write && luma_interior && luma_block == 4'(g);
-      end else begin : g_chroma
-        assign column_enable   = chroma_write && chroma_plane == 1'(p) && chroma_y == 4'(g);
-        assign interior_enable = chroma_write && chroma_interior && chroma_plane == 1'(p)
-                              && chroma_block == 4'(g);
-      end
+      assign column_enable   = (chroma_write && !chroma_interior && chroma_plane == 1'(p) && chroma_y == 4'(g))
+                            || (commit_left && left_row == 4'(g));
+      assign interior_enable = chroma_write && chroma_interior && chroma_plane == 1'(p)
+                            && chroma_block == 4'(g);
 
       cpe_clock_gate u_column_gate (
         .clk         (clk),
@@ -250,58 +208,41 @@ module cpe_ref_store
       );
 
       always_ff @(posedge column_clock) begin
-        column_value <= (p == 2) ? luma_right : chroma_right;
+        column_value <= commit_left ? left_group[p] : chroma_right;
       end
 
       always_ff @(posedge interior_clock) begin
-        interior_bottom <= (p == 2) ? luma_bottom : chroma_bottom;
-        interior_right  <= (p == 2) ? luma_right : chroma_right;
+        interior_bottom <= chroma_bottom;
+        interior_right  <= chroma_right;
       end
 
       assign column_frontier[p][g] = column_value;
       assign interior_row[p][g]    = interior_bottom;
       assign interior_column[p][g] = interior_right;
     end
+  end
 
-    // Root boundary
-    for (genvar g = 0; g < 8; g++) begin : g_boundary
-      logic        above_enable;
-      logic        above_clock;
-      logic [39:0] above_value;
-      logic        left_enable;
-      logic        left_clock;
-      logic [39:0] left_value;
+  // Luma column frontier, the right column of the CTU for the next CTU's LM
+  for (genvar g = 0; g < 16; g++) begin : g_column_luma
+    logic        column_enable;
+    logic        column_clock;
+    logic [39:0] column_value;
 
-      assign above_enable = save_top && top_index[2:0] == 3'(g);
-      assign left_enable  = save_left && left_index[2:0] == 3'(g);
+    assign column_enable = luma_write && luma_y == 4'(g);
 
-      cpe_clock_gate u_above_gate (
-        .clk         (clk),
-        .enable      (above_enable),
-        .force_on    (reset),
-        .scan_enable (scan_en),
-        .gated_clk   (above_clock)
-      );
+    cpe_clock_gate u_column_gate (
+      .clk         (clk),
+      .enable      (column_enable),
+      .force_on    (reset),
+      .scan_enable (scan_en),
+      .gated_clk   (column_clock)
+    );
 
-      cpe_clock_gate u_left_gate (
-        .clk         (clk),
-        .enable      (left_enable),
-        .force_on    (reset),
-        .scan_enable (scan_en),
-        .gated_clk   (left_clock)
-      );
-
-      always_ff @(posedge above_clock) begin
-        above_value <= top_group[p];
-      end
-
-      always_ff @(posedge left_clock) begin
-        left_value <= left_group[p];
-      end
-
-      assign boundary_above[p][g] = above_value;
-      assign boundary_left[p][g]  = left_value;
+    always_ff @(posedge column_clock) begin
+      column_value <= luma_right;
     end
+
+    assign column_frontier[2][g] = column_value;
   end
 
   // Row frontier of the chroma planes, also loaded from the above line
@@ -313,7 +254,8 @@ module cpe_ref_store
 
       if (g < 16) begin : g_inside
         assign row_enable = (load_pending[1] && load_step[1] == 4'(g / 2))
-                         || (chroma_write && chroma_plane == 1'(p) && chroma_x == 4'(g));
+                         || (chroma_write && !chroma_interior && chroma_plane == 1'(p) && chroma_x == 4'(g))
+                         || (commit_top && top_column == 5'(g));
       end else begin : g_beyond
         assign row_enable = load_pending[1] && load_step[1] == 4'(g / 2);
       end
@@ -327,34 +269,16 @@ module cpe_ref_store
       );
 
       always_ff @(posedge row_clock) begin
-        row_value <= load_pending[1] ? above_rdata[g % 2][40 * p +: 40] : chroma_bottom;
+        if (load_pending[1])
+          row_value <= above_rdata[g % 2][40 * p +: 40];
+        else if (commit_top)
+          row_value <= top_group[p];
+        else
+          row_value <= chroma_bottom;
       end
 
       assign row_chroma[p][g] = row_value;
     end
-  end
-
-  // Row frontier of the luma plane
-  for (genvar g = 0; g < 16; g++) begin : g_row_luma
-    logic        row_enable;
-    logic        row_clock;
-    logic [39:0] row_value;
-
-    assign row_enable = luma_write && luma_x == 4'(g);
-
-    cpe_clock_gate u_row_gate (
-      .clk         (clk),
-      .enable      (row_enable),
-      .force_on    (reset),
-      .scan_enable (scan_en),
-      .gated_clk   (row_clock)
-    );
-
-    always_ff @(posedge row_clock) begin
-      row_value <= luma_bottom;
-    end
-
-    assign row_luma[g] = row_value;
   end
 
 endmodule

@@ -299,10 +299,11 @@ module cpe_register_set
     end
   end
 
+  // Not forced on in reset: ring_index may change while no request is open
   cpe_clock_gate u_read_gate (
     .clk         (clk),
     .enable      (access),
-    .force_on    (reset),
+    .force_on    (1'b0),
     .scan_enable (scan_en),
     .gated_clk   (read_clk)
   );

@@ -67,6 +67,7 @@ module cpe_ring_node
   logic [7:0] sum;
 
   assign outside = ~expect_length & (remaining == 8'd0);
+
   assign forward = ~ring_reset & (~outside | (ring_in == RING_START));
 
   always_ff @(posedge ring_clk) begin
@@ -170,21 +171,61 @@ module cpe_ring_node
     end
   end
 
-  always_ff @(posedge ring_clk) begin
-    if (~ring_request) begin
-      if (at_reg) begin
-        ring_index <= ring_in;
-      end
-      if (at_data_lo) begin
-        ring_wdata[7:0] <= ring_in;
-      end
-      if (at_data_hi) begin
-        ring_wdata[15:8] <= ring_in;
-      end
-    end else if (acknowledged & ~ring_write) begin
-      ring_wdata <= ring_rdata;
-    end
+  logic       index_load;
+  logic       data_low_load;
+  logic       data_high_load;
+  logic       read_data_load;
+  logic       index_clk;
+  logic       data_low_clk;
+  logic       data_high_clk;
+  logic [7:0] data_low;
+  logic [7:0] data_high;
+
+  assign index_load     = at_reg & ~ring_request;
+  assign read_data_load = acknowledged & ~ring_write;
+  assign data_low_load  = (at_data_lo & ~ring_request) | read_data_load;
+  assign data_high_load = (at_data_hi & ~ring_request) | read_data_load;
+
+  cpe_clock_gate u_index_gate (
+    .clk         (ring_clk),
+    .enable      (index_load),
+    .force_on    (1'b0),
+    .scan_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
+    ring_index <= ring_in;
   end
+
+  // Write data come from the frame, read data from the register set. The
+  // request data are never loaded during a ring reset: the read data cross
+  // from clk and may only be taken under the acknowledge.
+  cpe_clock_gate u_data_low_gate (
+    .clk         (ring_clk),
+    .enable      (data_low_load),
+    .force_on    (1'b0),
+    .scan_enable (scan_en),
+    .gated_clk   (data_low_clk)
+  );
+
+  always_ff @(posedge data_low_clk) begin
+    data_low <= ring_request ? ring_rdata[7:0] : ring_in;
+  end
+
+  cpe_clock_gate u_data_high_gate (
+    .clk         (ring_clk),
+    .enable      (data_high_load),
+    .force_on    (1'b0),
+    .scan_enable (scan_en),
+    .gated_clk   (data_high_clk)
+  );
+
+  always_ff @(posedge data_high_clk) begin
+    data_high <= ring_request ? ring_rdata[15:8] : ring_in;
+  end
+
+  assign ring_wdata = {data_high, data_low};
 
   // ==========================================================================
   // Delay line
@@ -194,6 +235,8 @@ module cpe_ring_node
   // on the rising edge, which gives every path in the line half a cycle of
   // hold margin against the large ring_clk uncertainty. Each entry is read
   // 7.5 cycles after it is written, half a cycle before it is rewritten.
+  // A ring reset opens every gate and fills the line with IDLE, so no byte
+  // from before the reset leaves after it.
   logic            ring_clk_inverted;
   logic [2:0]      pointer;
   logic [7:0]      line_in;
@@ -204,7 +247,11 @@ module cpe_ring_node
   assign line_in           = forward ? ring_in : RING_IDLE;
 
   always_ff @(posedge ring_clk) begin
-    pointer <= pointer + 3'd1;
+    if (ring_reset) begin
+      pointer <= '0;
+    end else begin
+      pointer <= pointer + 3'd1;
+    end
   end
 
   for (genvar slot = 0; slot < 8; slot++) begin : g_entry
@@ -232,8 +279,8 @@ module cpe_ring_node
   // Answer
   // ==========================================================================
 
-  // An answered frame's START is read from the line in the cycle its CHECK
-  // arrives, so the output position runs from there.
+  // When an answered frame's CHECK arrives, its START is on ring_out and its
+  // LENGTH is being loaded, so the output position starts at 2 next cycle.
   logic [3:0] out_position;
   logic       answer;
   logic       answer_enumerate;
@@ -274,12 +321,12 @@ module cpe_ring_node
         if (answer_enumerate) begin
           out_byte = line_byte + 8'd1;
         end else if (answer_read & done_now) begin
-          out_byte = ring_wdata[7:0];
+          out_byte = data_low;
         end
       end
       4'd6 : begin
         if (answer_read & read_done) begin
-          out_byte = ring_wdata[15:8];
+          out_byte = data_high;
         end
       end
       4'd7 : begin
@@ -314,17 +361,28 @@ module cpe_ring_node
   end
 
   // Enumeration takes the address as DATA_LO leaves
-  always_ff @(posedge ring_clk) begin
-    if (ring_reset) begin
-      has_address <= 1'b0;
-    end else if ((out_position == 4'd5) & answer_enumerate) begin
-      has_address <= 1'b1;
-    end
+  logic address_load;
+  logic address_clk;
+
+  assign address_load = (out_position == 4'd5) & answer_enumerate;
+
+  cpe_clock_gate u_address_gate (
+    .clk         (ring_clk),
+    .enable      (address_load),
+    .force_on    (ring_reset),
+    .scan_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    address <= line_byte;
   end
 
   always_ff @(posedge ring_clk) begin
-    if ((out_position == 4'd5) & answer_enumerate) begin
-      address <= line_byte;
+    if (ring_reset) begin
+      has_address <= 1'b0;
+    end else if (address_load) begin
+      has_address <= 1'b1;
     end
   end
 

@@ -5,6 +5,7 @@
 module cpe_west_loader (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        lmap_valid,
   output logic        lmap_ready,
@@ -126,7 +127,17 @@ module cpe_west_loader (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic write_clk;
+
+  cpe_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (transfer),
+    .force_on    (reset),
+    .scan_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     map_write_bank <= load_seq[0];
     map_write_addr <= start_ctu ? 8'd0 : word_index;
     map_write_data <= lmap_data;

@@ -250,6 +250,7 @@ module gerenuk_cpe (
   cpe_west_loader u_west (
     .clk            (clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .lmap_valid     (lmap_valid),
     .lmap_ready     (lmap_ready),
     .lmap_data      (lmap_data),

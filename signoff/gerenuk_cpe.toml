@@ -45,3 +45,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Faults that the project's own checks must catch
+# ----------------------------------------------------------------------------
+
+[[fault]]
+patch   = "tests/faults/lmap_ready_unreset.patch"
+command = "python3 scripts/reset_xcheck.py"
+says    = "XCHECK FAIL"
+
+[[fault]]
+patch = "tests/faults/quad_after_binary.patch"
+fails = "bench"
