@@ -411,12 +411,12 @@ module cpe_datapath
   logic [1:0] writers_in_flight;
   logic       writer_taken;
   logic       writer_finished;
-  logic   stage_7_valid;
-  block_t stage_7;
+  logic   stage_8_valid;
+  block_t stage_8;
 
   assign writer_taken    = staged_take[0] && staged_writer;
-  assign writer_finished = stage_7_valid && stage_7.writer && stage_7.component
-                        && stage_7.mode == MODE_PLANAR && stage_7.pass_last;
+  assign writer_finished = stage_8_valid && stage_8.writer && stage_8.component
+                        && stage_8.mode == MODE_PLANAR && stage_8.pass_last;
   assign writes_pending  = writers_in_flight != '0 || writer_taken;
 
   always_ff @(posedge clk) begin
@@ -440,14 +440,16 @@ module cpe_datapath
   block_t stage_5;
   logic   stage_6_valid;
   block_t stage_6;
-  logic   stage_8_valid;
-  block_t stage_8;
+  logic   stage_7_valid;
+  block_t stage_7;
   logic   stage_9_valid;
   block_t stage_9;
   logic   stage_10_valid;
   block_t stage_10;
   logic   stage_11_valid;
   block_t stage_11;
+  logic   stage_12_valid;
+  block_t stage_12;
 
   block_t issued;
 
@@ -483,6 +485,7 @@ module cpe_datapath
       stage_9_valid  <= 1'b0;
       stage_10_valid <= 1'b0;
       stage_11_valid <= 1'b0;
+      stage_12_valid <= 1'b0;
     end else begin
       stage_1_valid  <= issue;
       stage_2_valid  <= stage_1_valid;
@@ -495,6 +498,7 @@ module cpe_datapath
       stage_9_valid  <= stage_8_valid;
       stage_10_valid <= stage_9_valid;
       stage_11_valid <= stage_10_valid;
+      stage_12_valid <= stage_11_valid;
     end
   end
 
@@ -510,6 +514,7 @@ module cpe_datapath
     stage_9  <= stage_8;
     stage_10 <= stage_9;
     stage_11 <= stage_10;
+    stage_12 <= stage_11;
   end
 
   // --------------------------------------------------------------------------
@@ -601,15 +606,14 @@ module cpe_datapath
   logic [11:0][9:0] window;
   logic [3:0][3:0]  lane_offset;
   logic [3:0][4:0]  lane_fraction;
-  logic [3:0][4:0]  product_fraction;
   logic [4:0]       lane_slope;
-  logic [4:0]       product_slope;
   logic [3:0]       lane_shift;
   logic [3:0]       product_shift;
   logic [3:0]       final_shift;
   logic [15:0]      lane_offset_value;
   logic [15:0]      product_offset;
   logic [15:0]      final_offset;
+  logic [15:0]      clip_offset;
   logic [3:0][5:0]  planar_row_weight;
   logic [5:0]       planar_column_base;
   logic [3:0][13:0] planar_row_step;
@@ -621,7 +625,7 @@ module cpe_datapath
   // Planar weights (y + 1) 32 / h of the block's rows
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++)
-      planar_row_weight[k] <= (6'({stage_4.row, 2'(k)}) + 6'd1) << (2'd3 - stage_4.height);
+      planar_row_weight[k] <= (6'({stage_3.row, 2'(k)}) + 6'd1) << (2'd3 - stage_3.height);
   end
 
   // Planar row terms 32 (L + 1) + (x + 1) 32 / w (T(w) - L) at the block's first column
@@ -650,12 +654,11 @@ module cpe_datapath
     lane_slope        <= 5'(lm_set[stage_3.component].slope);
     lane_shift        <= lm_set[stage_3.component].shift;
     lane_offset_value <= lm_set[stage_3.component].offset;
-    product_fraction  <= lane_fraction;
-    product_slope     <= lane_slope;
     product_shift     <= lane_shift;
     product_offset    <= lane_offset_value;
     final_shift       <= product_shift;
     final_offset      <= product_offset;
+    clip_offset       <= (stage_6.mode == MODE_LM) ? final_offset : '0;
   end
 
   // ==========================================================================
@@ -668,10 +671,10 @@ module cpe_datapath
   logic       luma_edge_block;
 
   // Writer blocks in the CTU's right column also feed the luma column frontier
-  assign luma_edge_read  = stage_2.writer && !stage_2.component && stage_2.mode == MODE_PLANAR
-                        && stage_2.x + 4'(stage_2.column) == 4'd15;
-  assign luma_edge_block = stage_5.writer && !stage_5.component && stage_5.mode == MODE_PLANAR
-                        && stage_5.x + 4'(stage_5.column) == 4'd15;
+  assign luma_edge_read  = stage_1.writer && !stage_1.component && stage_1.mode == MODE_PLANAR
+                        && stage_1.x + 4'(stage_1.column) == 4'd15;
+  assign luma_edge_block = stage_4.writer && !stage_4.component && stage_4.mode == MODE_PLANAR
+                        && stage_4.x + 4'(stage_4.column) == 4'd15;
   logic [3:0] chroma_row;
   logic [3:0] chroma_column;
 
@@ -679,11 +682,11 @@ module cpe_datapath
   // the cycles that the blocks leave free.
   logic luma_block_read;
 
-  assign luma_row        = stage_2.y + 4'(stage_2.row);
-  assign luma_column     = stage_2.x + 4'(stage_2.column);
-  assign chroma_row      = stage_4.y + 4'(stage_4.row);
-  assign chroma_column   = stage_4.x + 4'(stage_4.column);
-  assign luma_block_read = stage_2_valid && (stage_2.mode == MODE_LM || luma_edge_read);
+  assign luma_row        = stage_1.y + 4'(stage_1.row);
+  assign luma_column     = stage_1.x + 4'(stage_1.column);
+  assign chroma_row      = stage_5.y + 4'(stage_5.row);
+  assign chroma_column   = stage_5.x + 4'(stage_5.column);
+  assign luma_block_read = stage_1_valid && (stage_1.mode == MODE_LM || luma_edge_read);
   assign luma_grant      = luma_request && !luma_block_read;
 
   always_ff @(posedge clk) begin
@@ -692,13 +695,13 @@ module cpe_datapath
       src_c_re <= 1'b0;
     end else begin
       src_y_re <= luma_block_read || luma_request;
-      src_c_re <= stage_4_valid;
+      src_c_re <= stage_5_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    src_y_addr <= luma_block_read ? {stage_2.slot, luma_row, luma_column} : luma_address;
-    src_c_addr <= {stage_4.slot, stage_4.component, chroma_row, chroma_column};
+    src_y_addr <= luma_block_read ? {stage_1.slot, luma_row, luma_column} : luma_address;
+    src_c_addr <= {stage_5.slot, stage_5.component, chroma_row, chroma_column};
   end
 
   // ==========================================================================
@@ -729,17 +732,15 @@ module cpe_datapath
       .tap_mode             (stage_4.mode),
       .window               (window),
       .dm_offset            (lane_offset),
+      .dm_fraction          (lane_fraction),
       .tap_transposed       (stage_4.transposed),
-      .product_mode         (stage_5.mode),
-      .dm_fraction          (product_fraction),
-      .product_transposed   (stage_5.transposed),
       .planar_row_weight    (planar_row_weight),
-      .lm_slope             (product_slope),
+      .lm_slope             (lane_slope),
       .final_mode           (stage_6.mode),
       .planar_row_term      (planar_row_term),
       .planar_row_step      (final_row_step),
       .lm_shift             (final_shift),
-      .lm_offset            (final_offset),
+      .clip_offset          (clip_offset),
       .prediction           (prediction[i])
     );
 
@@ -759,17 +760,17 @@ module cpe_datapath
   // Store writes
   // ==========================================================================
 
-  assign chroma_write    = stage_7_valid && stage_7.writer && stage_7.mode == MODE_PLANAR;
-  assign chroma_plane    = stage_7.component;
-  assign chroma_x        = stage_7.x + 4'(stage_7.column);
-  assign chroma_y        = stage_7.y + 4'(stage_7.row);
-  assign chroma_interior = stage_7.interior;
-  assign chroma_block    = (4'(stage_7.row) << stage_7.width) + 4'(stage_7.column);
+  assign chroma_write    = stage_8_valid && stage_8.writer && stage_8.mode == MODE_PLANAR;
+  assign chroma_plane    = stage_8.component;
+  assign chroma_x        = stage_8.x + 4'(stage_8.column);
+  assign chroma_y        = stage_8.y + 4'(stage_8.row);
+  assign chroma_interior = stage_8.interior;
+  assign chroma_block    = (4'(stage_8.row) << stage_8.width) + 4'(stage_8.column);
   assign chroma_bottom   = {chroma_sample[15], chroma_sample[14], chroma_sample[13], chroma_sample[12]};
   assign chroma_right    = {chroma_sample[15], chroma_sample[11], chroma_sample[7], chroma_sample[3]};
 
-  assign luma_write      = stage_5_valid && luma_edge_block;
-  assign luma_y          = stage_5.y + 4'(stage_5.row);
+  assign luma_write      = stage_4_valid && luma_edge_block;
+  assign luma_y          = stage_4.y + 4'(stage_4.row);
   assign luma_right      = {luma_sample[15], luma_sample[11], luma_sample[7], luma_sample[3]};
 
   // ==========================================================================
@@ -780,10 +781,10 @@ module cpe_datapath
     .clk          (clk),
     .reset        (reset),
     .magnitude    (magnitude),
-    .block_valid  (stage_11_valid),
-    .block_mode   (stage_11.mode),
-    .block_first  (stage_11.pass_first && !stage_11.component),
-    .block_last   (stage_11.node_last),
+    .block_valid  (stage_12_valid),
+    .block_mode   (stage_12.mode),
+    .block_first  (stage_12.pass_first && !stage_12.component),
+    .block_last   (stage_12.node_last),
     .result_valid (result_valid),
     .result_satd  (result_satd)
   );

@@ -415,6 +415,16 @@ module cpe_ref_prep
     end
   end
 
+  // The left scan runs down from group 2h/4 - 1 on a counter of its own
+  always_ff @(posedge clk) begin
+    if (accept)
+      left_step <= 4'((5'd2 << node_height) - 5'd1);
+    else if (state == PREP_SCAN)
+      left_step <= left_step - 4'd1;
+    else
+      left_step <= 4'(left_count - 5'd1);
+  end
+
   // --------------------------------------------------------------------------
   // Root commit
   // --------------------------------------------------------------------------
@@ -524,7 +534,6 @@ module cpe_ref_prep
   logic       left_active;
 
   assign scanning    = state == PREP_SCAN;
-  assign left_step   = 4'(left_count - 5'd1) - step;
   assign top_active  = scanning && 5'(step) < top_count;
   assign left_active = scanning && 5'(step) < left_count;
 
@@ -796,22 +805,30 @@ module cpe_ref_prep
   assign projection_steps = staged_transposed ? 4'((5'd2 << staged_width) - 5'd1)
                                               : 4'((5'd2 << staged_height) - 5'd1);
 
-  always_comb begin
-    for (int e = 0; e < 2; e++) begin
-      logic [19:0] product;
-      logic [10:0] index;
-      product              = projection_product + (e == 1 ? 20'(inverse) : 20'd0);
-      index                = 11'((product + 20'd256) >> 9);
-      projection_corner[e] = index == 11'd0;
-      projection_index[e]  = 5'(index - 11'd1);
-    end
-  end
+  // Side index ((j iA + 256) >> 9) - 1 of entry j, -1 for the corner
+  function automatic logic [5:0] side_index(input logic [19:0] product);
+    logic [10:0] index;
+    index = 11'((product + 20'd256) >> 9);
+    return {index == 11'd0, 5'(index - 11'd1)};
+  endfunction
 
+  // The indices of a step are formed a cycle ahead, so that a finishing
+  // cycle only selects. projection_product holds j |iA| of the next step's
+  // first entry.
   always_ff @(posedge clk) begin
-    if (state == PREP_FIX)
-      projection_product <= 20'(inverse);
-    else if (state == PREP_FINISH)
+    logic [5:0] first;
+    logic [5:0] second;
+    if (state == PREP_FIX) begin
+      first              = side_index(20'(inverse));
+      second             = side_index(20'({inverse, 1'b0}));
+      projection_product <= 20'(inverse) + 20'({inverse, 1'b0});
+    end else begin
+      first              = side_index(projection_product);
+      second             = side_index(projection_product + 20'(inverse));
       projection_product <= projection_product + 20'({inverse, 1'b0});
+    end
+    projection_corner <= {second[5], first[5]};
+    projection_index  <= {second[4:0], first[4:0]};
   end
 
   for (genvar j = 0; j < 16; j++) begin : g_projection
