@@ -89,14 +89,26 @@ in its own order while the main thread goes on.
                         [7:0] West gap percent                     at random in these shares of cycles
    0x0B    READ_CORE    [39:32] register                           send a read frame while rst_n is held low and check
                         in reset                                   that it returns REFUSED
-   0x0C    THROUGH      none                                       send a frame addressed to another node and check
-                                                                   that it returns unchanged
+   0x0C    THROUGH      [23:16] register, [15:0] data              send a read frame and then a write frame of this
+                                                                   register and data, both addressed to another node,
+                                                                   and check that both return unchanged
+   0x0D    WRITE_RESET  [47:32] cycles, [23:16] register,          send one write frame, assert rst_n for this many
+                        [15:0] data                                cycles from about 8 clk cycles after the node
+                                                                   samples CHECK, release it, check that the frame
+                                                                   returns DONE, and start the next phase
    0x00    END          none                                       wait for every expected word of the phase, then
                                                                    finish with BENCH PASS
    ======  ===========  ========================================  ====================================================
 
 Frames that the testbench sends are well formed and address node 0 unless
 the command says otherwise. A frame must return within 64 ring_clk cycles.
+
+The reset of WRITE_RESET falls after the write has reached the registers but
+while its handshake is still open. The handshake closes about 30 clk cycles
+after the node samples CHECK, because the acknowledge crosses back through
+two ring_clk flops and the request then falls through two clk flops. The
+model takes the write as done and then cleared by the reset, so a READ of the
+register in the next phase expects its reset value.
 
 3.2 Phases
 ----------
@@ -120,7 +132,13 @@ Besides the comparison with the model, the testbench checks in every run:
   one at or above it;
 - the total word's sequence field counts up by one for each CTU of a phase;
 - the ring frames return within their time limit, with a correct CHECK byte;
+- a frame addressed to another node returns unchanged (THROUGH);
+- a write whose handshake is still open when the core reset is asserted
+  returns DONE (WRITE_RESET);
 - ``ring_out`` carries only IDLE while ring_rst_n is low.
+
+A write frame addressed to another node must also leave the register set
+alone, which the READ that follows THROUGH in the ``ring_reset`` case shows.
 
 A quad split that follows a binary split cannot be told from the leaf words
 alone, so the RTL asserts it where the search expands quad children, and the
@@ -147,21 +165,60 @@ The runs are given in the next table. Each names its case with
    bounds          every BOUND value 0 to 15 written, with the clamps, each
                    applied to its own CTU
    edges           partial CTUs at the right and bottom picture edges, a
-                   picture with the bottom edge of 2160 lines, and a
-                   4,096-wide picture
+                   picture with the bottom edge of 2160 lines, a
+                   4,096-wide picture, and a PIC_WIDTH and PIC_HEIGHT of 0,
+                   which leave a single 4x4 node
    stalls          East stalls and West gaps over random CTUs
    ring            register writes at random phase under traffic, each set
                    applied by its index, with reads of STATUS and APPLIED_SEQ
    core_reset      a core reset in mid-traffic, a map word and a ring read in
-                   the first cycle after it ends, and ring reads during it
+                   the first cycle after it ends, ring reads during it, and a
+                   core reset while the handshake of a LAMBDA write is open
    ring_reset      a ring reset in mid-frame, re-enumeration, a frame in the
-                   first cycle after it ends, and a frame passing through
+                   first cycle after it ends, and a read and a LAMBDA write
+                   passing through to another node
    saturation      lambda and prices at their maximum, so costs saturate
    directed        the design review cases: both luma orders of DR-1 at B = 4
                    and 5, the DR-2 tree with DM modes near 66 and planar, DR-3
                    binary splits above the bound, DR-4 cases at B = 7 and 8
-                   with 16x4 and 4x16 luma, malformed words, and a misplaced
-                   ctu_start flag
+                   with 16x4 and 4x16 luma, two CTUs at B = 8 in which every
+                   16x16 node is split HOR twice or VER twice, so that the
+                   luma choice of every 16x4 or 4x16 node is read, malformed
+                   words, and a misplaced ctu_start flag
    pictures        pictures with an odd number of CTUs back to back (slots run
-                   on), and late source fills
+                   on), late source fills, and a picture one CTU wide and
+                   one CTU row high followed by 129 CTUs below it, so that
+                   the CTU row count saturates at 127
    ==============  ==============================================================
+
+6 Coverage
+==========
+
+All runs together reach every line and branch of the RTL except the points in
+the next table. Each of the first five cannot be reached by any input, for the
+reason given. The scan bypass is reached only with scan_en high, which the
+testbench never drives.
+
+.. table:: Points that no run reaches
+
+   ======================  =======================================================
+   place                   reason
+   ======================  =======================================================
+   cpe_control.sv:226      ctu_x stays below ceil(pic_width / 16) of the CTU's
+                           own working set, which is applied a cycle before the
+                           position is taken, so remaining_x is at least 1
+   cpe_lm_derive.sv:213    with dC not 0, abs(dC) >= 2^(y-1) and v >= 8 give
+                           abs(a) >= 4, and dC = 0 gives k >= 3, so a is never 0
+                           when k < 1 (the else arm)
+   cpe_ref_prep.sv:220,    the first node of a CTU is offered at least 14
+   cpe_ref_prep.sv:256     cycles after the take, which waits for ctu_done of
+                           the previous CTU. By then every earlier node has been
+                           taken and its store writes have ended.
+   cpe_ref_store.sv:126    line_store is low only at the first line start after
+                           a core reset, which belongs to CTU (0, 0) of a
+                           picture, where line_load is low
+   cpe_satd_sum.sv:85      a node has at most 64 blocks, each with a SATD of at
+                           most 130,944 per component, so the sum stays below
+                           2^24 even over both components
+   cpe_reset_sync.sv:36    scan bypass, scan_en is 0 in functional mode
+   ======================  =======================================================

@@ -449,6 +449,14 @@ def case_edges(case):
         tree = luma_tree(fixed_splits(table), content.mode_of)
         case.ctu(tree_words(tree), pool[index % 4], pic_start=index == 0)
     case.check_status()
+
+    # a size of 0 is used as 1, so the picture is a single 4x4 node
+    case.configure(picture_registers(0, 0))
+    case.read(REG["PIC_WIDTH"])
+    case.read(REG["PIC_HEIGHT"])
+    content = Content(rng)
+    case.ctu(tree_words(cheap_tree(rng, content)), content.planes(), pic_start=True)
+    case.check_status()
     case.end()
 
 
@@ -576,6 +584,12 @@ def case_core_reset(case):
     case.ctu(tree_words(cheap_tree(rng, content, big_leaf=0.8)), None, pic_start=True,
              fill=False)
     case.check_status()
+
+    # a reset that lands while the handshake of a completed write is still open
+    case.command("WRITE_RESET", register=REG["LAMBDA"], data=0x3C5A, count=4)
+    case.reset_phase()
+    case.read(REG["LAMBDA"])
+    case.read(REG["STATUS"], 0xF)
     case.end()
 
 
@@ -594,7 +608,7 @@ def case_ring_reset(case):
     case.wait_dec(1)
     case.command("RING_RESET", count=4)
     case.command("ENUMERATE")
-    case.command("THROUGH")
+    case.command("THROUGH", register=REG["LAMBDA"], data=0x5A3C)
     case.read(REG["LAMBDA"])
     case.read(REG["BOUND"])
     case.check_status()
@@ -755,6 +769,25 @@ def case_directed(case):
         case.configure({"BOUND": bound})
         send(words, planes)
 
+    # every 16x16 split HOR twice, then VER twice, so that the luma choice of
+    # each 16x4 or 4x16 node is read from its own unit
+    deep_rng = random.Random(1012)
+    for split in (HOR, VER):
+        content = Content(deep_rng)
+        table = {}
+        for qy in range(0, 64, 32):
+            for qx in range(0, 64, 32):
+                table[(qx, qy, 32, 32)] = QUAD
+        for y in range(0, 64, 16):
+            for x in range(0, 64, 16):
+                table[(x, y, 16, 16)] = split
+                if split == HOR:
+                    table[(x, y, 16, 8)] = table[(x, y + 8, 16, 8)] = HOR
+                else:
+                    table[(x, y, 8, 16)] = table[(x + 8, y, 8, 16)] = VER
+        send(tree_words(luma_tree(fixed_splits(table), content.mode_of)), content.planes())
+    case.check_status()
+
     # ties: flat source, equal prices, free flags
     case.configure({"BOUND": 6, "PRICE_PLANAR": 1, "PRICE_DC": 1, "PRICE_DM": 1, "PRICE_LM": 1,
                     "FLAG_INH_NONE": 0, "FLAG_INH_QUAD": 0, "FLAG_INH_HOR": 0, "FLAG_INH_VER": 0,
@@ -840,6 +873,15 @@ def case_pictures(case):
     for index in range(5):
         cheap_ctu(index == 0, 1500 if index == 3 else 0)
     case.check_status()
+
+    # one CTU row, then CTUs below it until the row count saturates at 127
+    case.configure(picture_registers(64, 32))
+    content = Content(rng)
+    words = tree_words(cheap_tree(rng, content, big_leaf=0.7))
+    source = case.source(content.planes())
+    for index in range(130):
+        case.ctu(words, source, pic_start=index == 0)
+    case.check_status()
     case.end()
 
 
@@ -878,8 +920,12 @@ def statistics(case, result):
             modes[leaf["mode"]] += 1
     simulated = cycles + CTU_OVERHEAD * len(result.results)
     for command in case.script:
-        if command.name in ("WRITE", "READ", "ENUMERATE", "THROUGH", "READ_CORE"):
+        if command.name in ("WRITE", "READ", "ENUMERATE", "READ_CORE"):
             simulated += FRAME_CYCLES
+        elif command.name == "THROUGH":
+            simulated += 2 * FRAME_CYCLES
+        elif command.name == "WRITE_RESET":
+            simulated += FRAME_CYCLES + command["count"]
         elif command.name in ("WAIT", "CORE_RESET"):
             simulated += command["count"]
     return len(result.results), nodes, cycles, len(result.expect), simulated, modes

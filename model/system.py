@@ -85,6 +85,7 @@ OPCODES = {
     "END": 0x00, "FILL": 0x01, "MAP": 0x02, "WRITE": 0x03, "READ": 0x04,
     "WAIT_DEC": 0x05, "WAIT": 0x06, "CORE_RESET": 0x07, "RING_RESET": 0x08,
     "ENUMERATE": 0x09, "STALLS": 0x0A, "READ_CORE": 0x0B, "THROUGH": 0x0C,
+    "WRITE_RESET": 0x0D,
 }
 OPCODE_NAMES = {code: name for name, code in OPCODES.items()}
 
@@ -104,8 +105,11 @@ class Command:
             value |= (a["sequence"] & 0xFFFF) << 32 | (a["source"] & 0xFFFFFFFF)
         elif self.name == "MAP":
             value |= (a["count"] & 0xFFFF) << 32 | (a["first"] & 0xFFFFFFFF)
-        elif self.name == "WRITE":
+        elif self.name in ("WRITE", "THROUGH"):
             value |= (a["register"] & 0xFF) << 16 | (a["data"] & 0xFFFF)
+        elif self.name == "WRITE_RESET":
+            value |= (a["count"] & 0xFFFF) << 32 | (a["register"] & 0xFF) << 16 \
+                | (a["data"] & 0xFFFF)
         elif self.name == "READ":
             value |= (a["register"] & 0xFF) << 32 | (a["mask"] & 0xFFFF) << 16 \
                 | (a["expected"] & 0xFFFF)
@@ -126,8 +130,11 @@ class Command:
             return Command(name, sequence=(value >> 32) & 0xFFFF, source=value & 0xFFFFFFFF)
         if name == "MAP":
             return Command(name, count=(value >> 32) & 0xFFFF, first=value & 0xFFFFFFFF)
-        if name == "WRITE":
+        if name in ("WRITE", "THROUGH"):
             return Command(name, register=(value >> 16) & 0xFF, data=value & 0xFFFF)
+        if name == "WRITE_RESET":
+            return Command(name, count=(value >> 32) & 0xFFFF, register=(value >> 16) & 0xFF,
+                           data=value & 0xFFFF)
         if name == "READ":
             return Command(name, register=(value >> 32) & 0xFF, mask=(value >> 16) & 0xFFFF,
                            expected=value & 0xFFFF)
@@ -491,6 +498,11 @@ class CaseModel:
         self.evaluate_until(len(self.accepted))
         self.phase += 1
         self.reset()
+
+    def do_write_reset(self, command):
+        """The write lands before the core reset, which then clears it."""
+        self.do_write(command)
+        self.do_core_reset(command)
 
     def do_end(self, command):
         self.evaluate_until(len(self.accepted))

@@ -22,19 +22,20 @@ module gerenuk_cpe_tb;
   localparam int CYCLE_LIMIT    = 3000000;
   localparam int MISMATCH_LIMIT = 4;
 
-  localparam logic [7:0] CMD_END        = 8'h00;
-  localparam logic [7:0] CMD_FILL       = 8'h01;
-  localparam logic [7:0] CMD_MAP        = 8'h02;
-  localparam logic [7:0] CMD_WRITE      = 8'h03;
-  localparam logic [7:0] CMD_READ       = 8'h04;
-  localparam logic [7:0] CMD_WAIT_DEC   = 8'h05;
-  localparam logic [7:0] CMD_WAIT       = 8'h06;
-  localparam logic [7:0] CMD_CORE_RESET = 8'h07;
-  localparam logic [7:0] CMD_RING_RESET = 8'h08;
-  localparam logic [7:0] CMD_ENUMERATE  = 8'h09;
-  localparam logic [7:0] CMD_STALLS     = 8'h0A;
-  localparam logic [7:0] CMD_READ_CORE  = 8'h0B;
-  localparam logic [7:0] CMD_THROUGH    = 8'h0C;
+  localparam logic [7:0] CMD_END         = 8'h00;
+  localparam logic [7:0] CMD_FILL        = 8'h01;
+  localparam logic [7:0] CMD_MAP         = 8'h02;
+  localparam logic [7:0] CMD_WRITE       = 8'h03;
+  localparam logic [7:0] CMD_READ        = 8'h04;
+  localparam logic [7:0] CMD_WAIT_DEC    = 8'h05;
+  localparam logic [7:0] CMD_WAIT        = 8'h06;
+  localparam logic [7:0] CMD_CORE_RESET  = 8'h07;
+  localparam logic [7:0] CMD_RING_RESET  = 8'h08;
+  localparam logic [7:0] CMD_ENUMERATE   = 8'h09;
+  localparam logic [7:0] CMD_STALLS      = 8'h0A;
+  localparam logic [7:0] CMD_READ_CORE   = 8'h0B;
+  localparam logic [7:0] CMD_THROUGH     = 8'h0C;
+  localparam logic [7:0] CMD_WRITE_RESET = 8'h0D;
 
   localparam logic [7:0] RING_IDLE  = 8'h00;
   localparam logic [7:0] RING_START = 8'hA5;
@@ -880,11 +881,17 @@ module gerenuk_cpe_tb;
       fail($sformatf("enumeration came back as %s", frame_text(reply)));
   endtask
 
-  // A read to node 5 carries 0xA5 and 0x00 as content and must come back untouched
-  task automatic ring_through();
+  // A read to node 5 carries 0xA5 and 0x00 as content, and a write to node 5
+  // follows it. Both must come back untouched, and the script reads the
+  // register afterwards to show that the write was not performed.
+  task automatic ring_through(input logic [7:0] register, input logic [15:0] data);
     logic [71:0] frame;
     logic [71:0] reply;
     frame = make_frame(8'h05, OP_READ, REG_SEQUENCE, 16'h00A5);
+    ring_exchange(frame, reply);
+    if (reply != frame)
+      fail($sformatf("frame for node 5 changed: sent %s, got %s", frame_text(frame), frame_text(reply)));
+    frame = make_frame(8'h05, OP_WRITE, register, data);
     ring_exchange(frame, reply);
     if (reply != frame)
       fail($sformatf("frame for node 5 changed: sent %s, got %s", frame_text(frame), frame_text(reply)));
@@ -970,6 +977,30 @@ module gerenuk_cpe_tb;
     rst_n = 1'b1;
   endtask
 
+  // The node samples CHECK at the ninth ring_clk edge after START and raises
+  // its request there. rst_n falls about eight clk cycles later, after the
+  // write has reached the registers but well before the handshake closes
+  // three ring_clk cycles on, so the reset must clear the written value.
+  task automatic ring_write_reset(input logic [7:0] register, input logic [15:0] data,
+                                  input int cycles);
+    logic [71:0] frame;
+    logic [71:0] reply;
+    frame = make_frame(8'h00, OP_WRITE, register, data);
+    fork
+      ring_exchange(frame, reply);
+      begin
+        ring_tick();
+        repeat (9) @(posedge ring_clk);
+        repeat (6) @(posedge clk);
+        core_reset_open();
+        core_reset_close(cycles);
+      end
+    join
+    if (reply[63:56] != 8'h01)
+      fail($sformatf("write before a core reset came back with STATUS %02h: %s",
+                     reply[63:56], frame_text(reply)));
+  endtask
+
   // ===========================================================================
   //  Script
   // ===========================================================================
@@ -1045,9 +1076,10 @@ module gerenuk_cpe_tb;
           ring_read_core(command[39:32]);
         end
 
-        CMD_THROUGH:    ring_through();
-        CMD_END:        return;
-        default:        fail($sformatf("unknown command %016h at script line %0d", command, pc));
+        CMD_THROUGH:     ring_through(command[23:16], command[15:0]);
+        CMD_WRITE_RESET: ring_write_reset(command[23:16], command[15:0], int'(command[47:32]));
+        CMD_END:         return;
+        default:         fail($sformatf("unknown command %016h at script line %0d", command, pc));
       endcase
       pc++;
     end
