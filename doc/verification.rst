@@ -222,3 +222,29 @@ testbench never drives.
                            2^24 even over both components
    cpe_reset_sync.sv:36    scan bypass, scan_en is 0 in functional mode
    ======================  =======================================================
+
+7 Mutants
+=========
+
+The mutant draw of the sign-off tool is caught at 29 of 30 over all modules
+and 18 of 20 in control logic (bars 26 and 14), on commit 986d124. The three
+mutants that survive are listed in the next table with the reason that no
+test of the decisions can catch them.
+
+.. table:: Surviving mutants
+
+   ======================  =======================================================
+   place                   reason
+   ======================  =======================================================
+   cpe_ref_prep.sv:445     commit_step bit 3 inverted: the root commit still
+                           visits every step, in another order with idle steps,
+                           so only the cycle count of a root changes, well
+                           inside the 16,000-cycle limit
+   cpe_ref_prep.sv:839     a projection entry written outside the finish step:
+                           the extra write happens only in the first scan after
+                           a reset, and every node that reads the entry writes
+                           it again first
+   cpe_ref_prep.sv:502     left_low not loaded when a node is taken: every node
+                           taken while its search root is open lies inside the
+                           root, so left_low is always 0 there
+   ======================  =======================================================
