@@ -379,3 +379,110 @@ about 20. The design target is 15,000 cycles for the worst CTU. The
 requirement is that the longest interval between consecutive ``dec_last``
 transfers stays at or below 16,000 clk cycles in a sustained workload of
 worst-case CTUs, with West always offering and East always ready.
+
+10 Clocks, Resets and Modes
+===========================
+
+The next table gives the clocks of the two modes.
+
+.. table:: Clocks
+
+   ==========  =========  =========  ==========================
+   clock       func       shift      uncertainty (setup, hold)
+   ==========  =========  =========  ==========================
+   clk         1.0 ns     10 ns      30 ps, 10 ps
+   ring_clk    10 ns      10 ns      300 ps, 300 ps
+   ==========  =========  =========  ==========================
+
+Setup is signed off at SS (0.63 V, 100 C) and hold at FF, with 5% derates on
+cells and nets and 10% on the fakerams, which have only a typical view.
+``ring_clk`` clocks only the ring node. Everything else runs on ``clk``.
+
+Each reset pin is asserted asynchronously and released by a two-flop
+synchronizer of DFFASRHQNx1 cells in its own domain. The other flip-flops
+have synchronous resets, because the kit's scan flops have none. Every
+clock-gate enable is forced on while the synchronized reset is asserted, so a
+gated register group clears like the rest. While ``scan_en`` is high the
+synchronizers are bypassed, so the reset pins control the resets directly
+during shift.
+
+One write or read frame at a time crosses from ring_clk to clk by a four-phase
+request and acknowledge handshake through two-flop synchronizers, with its
+index and data held stable until acknowledged. The synchronized core state
+(``core_active``) crosses the other way. No other signal crosses. The
+crossings and the asynchronous reset inputs are bounded by a 1.0 ns maximum
+delay that ignores clock latency.
+
+The ring node forwards bytes through an 8-entry delay line whose entries are
+written on the falling edge of ring_clk and read on the rising edge. Each
+register-to-register path of the line therefore has half a cycle of hold
+margin, which covers the 300 ps hold uncertainty without delay buffers.
+
+11 Floorplan
+============
+
+11.1 Outline
+------------
+
+The core is a rectangle of 1.3 to 1 at 54% utilization, sized at the
+floorplan from the scan-replaced netlist: its area is the standard-cell area
+plus the macro area, divided by 0.54. The plan assumed 7,600 um2 of cells and
+4,261 um2 of macros, a core of about 169 x 130 um. The first synthesis of the
+full RTL gave 22,021 um2 of cells, so the core became 252.7 x 194.4 um (run
+``place-1`` in runs/). The outline is fixed at RTL freeze.
+
+11.2 Macros
+-----------
+
+Every fakeram has its signal pins on one edge, on M4, and obstructs M1 to M4
+over its whole area. The macros stand in two columns against the west and
+east core edges. At the bottom of the west column the two luma map macros
+stand side by side, mirrored so that their pin edges face each other across a
+6 um channel, and ``u_above_mem0`` stands above them with its pin edge facing
+the core. The east column holds the two leaf macros and ``u_above_mem1`` in
+the same way. The column is 42 + 84 um plus halos, which fits the core height.
+Soft placement blockages keep logic out of the channels, whose pin escapes
+climb to M5 to M7 over the macros.
+
+11.3 Pins and Lanes
+-------------------
+
+The ``lmap_`` pins sit on the west edge beside the luma map macros, and the
+``dec_`` pins on the east edge beside the leaf macros. The ring, clock, reset
+and scan pins are on the south edge, the ring near its middle. The north
+band between the macro columns holds the sixteen lanes in sample order, lane
+i at column i, with the ``src_c_rdata`` and ``src_y_rdata`` bits of sample i
+on the pins directly above it. Every register of ``g_lane[i].u_pred_lane`` and
+``g_lane[i].u_satd_lane`` is placed by ``flow/lane_slots.tcl`` in its bit-slice
+slot and held fixed through routing: the north capture registers at the top
+of the column, the prediction registers below them and the SATD registers at
+the bottom. The reference store, its selection network and the LM derivation
+sit under the lanes. The resolver is placed near the luma map macros and the
+cost compare near the leaf macros by the placer.
+
+11.4 North Port Margins
+-----------------------
+
+Each north input has one buffer, beside its capture register. At SS the input
+path has about 225 ps for wire (1,000 ps less 650 ps outside, 30 ps
+uncertainty, 30 ps derate, 35 ps for the buffer and 30 ps of setup), and an
+output about 160 ps after the scan flop's 90 ps clock-to-output. These
+margins bound the distance from a north pin to its register, which is why the
+capture registers sit in the top rows of their lane column.
+
+11.5 Power Grid
+---------------
+
+The grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh that
+carries the supply pins VDD and VSS. Signals route on M1 to M7. The static
+drop is held to 3% of the supply on each rail, with 2.0 mW for each 256x128
+macro and 0.9 mW for each 256x32 or 256x34 macro.
+
+11.6 Clock Tree
+---------------
+
+The clk tree starts from a placed trunk at the die centre and is balanced to
+the lane band. The SRAM clock pins hang on the register tree, not on a macro
+tree of their own, so that the macros are clocked with their registers and
+hold repair at the macro inputs stays small. The ring_clk tree is local to
+the ring node at the south edge.

@@ -24,6 +24,54 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets outside the specification's functional ones
+# ----------------------------------------------------------------------------
+# The scan ports and the shift mode have no budget in the specification. Each
+# port is timed against the clock of the registers behind it, with the same
+# budgets as in func for the functional ports, and half the 10 ns shift period
+# for the scan ports.
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "src_*"
+modes = ["shift"]
+input_ns = [0.0, 0.650]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = "lmap_*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "dec_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "ring_in*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "ring_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 

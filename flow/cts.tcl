@@ -1,0 +1,84 @@
+# ==============================================================================
+#  cts.tcl : clock trunk and tree, post-tree repair
+# ==============================================================================
+source [file dirname [info script]]/load.tcl
+
+read_db $build/3_place.odb
+load_libs
+read_sdc constraints/flow.sdc
+set_parasitics_model
+restrict_cells
+
+# The tree builder reconnects every register clock pin and stops on a
+# dont_touch flop (ODB-0370), so the synchronizers are released here.
+unset_dont_touch [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*"]
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+#  SRAM clock pins
+# ------------------------------------------------------------------------------
+# The tree builder would put the SRAMs on a macro tree that arrives well ahead
+# of the flops. Their clock pins leave the net now and join the register tree
+# after it is built.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    lappend sram_clocks [list $inst [[$pin getNet] getName]]
+    $pin disconnect
+}
+
+# ------------------------------------------------------------------------------
+#  Tree
+# ------------------------------------------------------------------------------
+# A trunk buffer placed at the die centre with -clk_nets stopped the builder
+# (CTS-0056), so the tree is built from the clock ports.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# Each SRAM joins the leaf net of the flop nearest its clock pin.
+foreach entry $sram_clocks {
+    lassign $entry inst old_net
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 1e18
+    foreach flop [$block getInsts] {
+        if {![string match SDFH* [[$flop getMaster] getName]]} continue
+        lassign [$flop getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $flop
+            set best_distance $distance
+        }
+    }
+    $pin connect [[$best findITerm CLK] getNet]
+}
+detailed_placement
+
+# ------------------------------------------------------------------------------
+#  Post-tree repair
+# ------------------------------------------------------------------------------
+# Port budgets follow the built tree, so the SDC is read again.
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+estimate_parasitics -placement
+
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $repair_max_utilization
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+#  Output
+# ------------------------------------------------------------------------------
+protect_cells
+report_clock_skew
+report_cell_classes $build/reports/4_cts_cells.txt
+# Repair and scan cells join the supply nets
+global_connect
+
+write_db $build/4_cts.odb

@@ -1,0 +1,30 @@
+# ==============================================================================
+#  global_place.tcl : global placement around the lane slots, scan stitch
+# ==============================================================================
+source [file dirname [info script]]/load.tcl
+
+read_db $build/2_floorplan.odb
+load_libs
+read_sdc constraints/flow.sdc
+set_parasitics_model
+restrict_cells
+protect_cells
+set_routing_layers -signal M2-$signal_layer_max -clock M4-$signal_layer_max
+
+# ------------------------------------------------------------------------------
+#  Global placement
+# ------------------------------------------------------------------------------
+# The lane registers are FIRM from the floorplan, so the placer builds the rest
+# around them.
+global_placement -density $place_density -routability_driven {*}[expr {$place_timing_driven ? "-timing_driven" : ""}] \
+    -pad_left $place_padding -pad_right $place_padding
+
+# ------------------------------------------------------------------------------
+#  Scan chains
+# ------------------------------------------------------------------------------
+source [file dirname [info script]]/scan_stitch.tcl
+
+# Repair and scan cells join the supply nets
+global_connect
+
+write_db $build/3_1_global.odb

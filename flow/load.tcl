@@ -1,0 +1,133 @@
+# ==============================================================================
+#  load.tcl : kit views, corners and settings for each stage
+# ==============================================================================
+set platform $::env(PLATFORM_DIR)
+set build    $::env(FLOW_DIR)
+set_thread_count $::env(THREADS)
+source [file dirname [info script]]/settings.tcl
+suppress_message STA 1212
+
+# ------------------------------------------------------------------------------
+#  Physical views
+# ------------------------------------------------------------------------------
+set srams {fakeram7_256x32 fakeram_256x128 fakeram7_256x34}
+
+proc load_lefs {} {
+    global platform srams
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {L SL R} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach sram $srams {
+        read_lef $platform/lef/$sram.lef
+    }
+}
+
+# ------------------------------------------------------------------------------
+#  Timing views
+# ------------------------------------------------------------------------------
+# Setup is judged at SS and hold at FF. The kit's ps/fF views are read first
+# so that the SDC keeps those units. RVT is read only for the port driver.
+proc kit_libs {vt corner} {
+    global platform
+    set dir $platform/lib/NLDM
+    if {$vt eq "R"} {
+        return [list $dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz]
+    }
+    return [list \
+        $dir/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz \
+        $dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
+        $dir/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz \
+        $dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
+        $dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib]
+}
+
+proc load_libs {{corners {ss ff}}} {
+    global platform srams
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach vt {L SL R} {
+            foreach lib [kit_libs $vt [string toupper $corner]] {
+                read_liberty -corner $corner $lib
+            }
+        }
+        foreach sram $srams {
+            read_liberty -corner $corner $platform/lib/NLDM/$sram.lib
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
+#  Cell use
+# ------------------------------------------------------------------------------
+# The x1p/xp cells crowd the pins, DFFHQx4 has no scan twin and RVT is only
+# the port driver. SLVT is freed for setup repair alone.
+proc restrict_cells {} {
+    set_dont_use [get_lib_cells {*/*x1p*_ASAP7* */*xp*_ASAP7* */DFFHQx4* */DFFLQ* */*_ASAP7_75t_R}]
+    set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+}
+
+# The reset synchronizers keep their cells through repair. The tree stage
+# releases them while it rewires clock pins.
+proc protect_cells {} {
+    set kept [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*"]
+    if {[llength $kept]} { set_dont_touch $kept }
+}
+
+# ------------------------------------------------------------------------------
+#  Parasitics estimate
+# ------------------------------------------------------------------------------
+proc set_parasitics_model {} {
+    global platform
+    source $platform/setRC.tcl
+    # The platform's clock wire estimate is M2-like; the tree is routed on M5.
+    set_wire_rc -clock -layer M5
+}
+
+# ------------------------------------------------------------------------------
+#  Reports
+# ------------------------------------------------------------------------------
+proc cell_class {master} {
+    set name [$master getName]
+    if {[$master isBlock]} { return macro }
+    switch -glob -- $name {
+        TAPCELL*  { return tap }
+        FILLER*   { return fill }
+        DECAP*    { return fill }
+        TIE*      { return tie }
+        ICG*      { return clock_gate }
+        DFF*      { return flop }
+        SDF*      { return flop }
+        BUF*      { return buffer }
+        HB*       { return buffer }
+        INV*      { return inverter }
+    }
+    return combinational
+}
+
+proc report_cell_classes {file} {
+    set counts [dict create]
+    set vts [dict create L 0 SL 0 R 0]
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set class [cell_class $master]
+        dict incr counts $class
+        if {$class in {macro tap fill}} continue
+        incr cells
+        if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt]} { dict incr vts $vt }
+    }
+    set handle [open $file w]
+    puts $handle [format "%-16s %8s" class cells]
+    foreach class {flop clock_gate combinational inverter buffer tie tap macro fill} {
+        set count [expr {[dict exists $counts $class] ? [dict get $counts $class] : 0}]
+        puts $handle [format "%-16s %8d" $class $count]
+    }
+    puts $handle [format "%-16s %8d" "logic total" $cells]
+    foreach vt {L SL R} {
+        set share [expr {$cells ? 100.0 * [dict get $vts $vt] / $cells : 0.0}]
+        puts $handle [format "%-16s %8d %6.1f%%" "${vt}VT cells" [dict get $vts $vt] $share]
+    }
+    close $handle
+    puts [exec cat $file]
+}

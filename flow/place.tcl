@@ -1,0 +1,52 @@
+# ==============================================================================
+#  place.tcl : repair and detailed placement after the stitch
+# ==============================================================================
+# Runs in a session of its own: the stitch edits the netlist under OpenSTA,
+# and repair_design crashed on the timing graph left from before it.
+source [file dirname [info script]]/load.tcl
+
+read_db $build/3_1_global.odb
+load_libs
+read_sdc constraints/flow.sdc
+set_parasitics_model
+restrict_cells
+protect_cells
+set_routing_layers -signal M2-$signal_layer_max -clock M4-$signal_layer_max
+
+# ------------------------------------------------------------------------------
+#  Electrical repair and legalization
+# ------------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design -max_utilization $repair_max_utilization
+
+set_placement_padding -global -left $place_padding -right $place_padding
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+#  Setup repair
+# ------------------------------------------------------------------------------
+# SLVT is freed here alone, so it goes only where slack needs it.
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $repair_max_utilization \
+    -max_iterations $repair_max_iterations
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+#  Output
+# ------------------------------------------------------------------------------
+estimate_parasitics -placement
+report_design_area
+report_cell_classes $build/reports/3_place_cells.txt
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+
+# Repair and scan cells join the supply nets
+global_connect
+
+write_db $build/3_place.odb
+write_verilog $build/3_place.v

@@ -1,0 +1,58 @@
+<!-- ======================================================================== -->
+<!--  README.md : implementation flow of Gerenuk-CPE                           -->
+<!-- ======================================================================== -->
+
+# Gerenuk-CPE Implementation Flow
+
+## 1 Stages
+
+The block is hardened flat on ASAP7 by one script per stage. Each stage reads
+the checkpoint of the stage before it and writes its own under `build/flow`.
+The stages are listed in the next table.
+
+| target      | script                                  | checkpoint                   |
+|-------------|-----------------------------------------|------------------------------|
+| synth       | synth.tcl, synth_report.tcl             | 1_synth.v                    |
+| floorplan   | floorplan.tcl (scan_replace, lane_slots, pins, pdn) | 2_floorplan.odb  |
+| place       | global_place.tcl (scan_stitch), place.tcl, report.tcl | 3_1_global.odb, 3_place.odb |
+| cts         | cts.tcl                                 | 4_cts.odb                    |
+| route       | route.tcl                               | 5_route.odb                  |
+| final       | final.tcl, gds.py                       | 6_final.odb, 6_final.gds     |
+
+A stage is run with `make -f flow/flow.mk TARGET` from the repository root, or
+through the root Makefile, which includes `flow/flow.mk`. `THREADS` (default 8)
+is passed to every tool. A stage is run again only when the content of one of
+its inputs, its command line or the flow variables change, because
+`flow/stage.sh` compares a hash of them with the stamp that its last successful
+run left in `build/flow/stamps`. Logs are written to `build/flow/logs` and
+reports to `build/flow/reports`.
+
+The cts, route and final stages hold the intended commands. Only cts has been
+run, on a stand-in netlist.
+
+## 2 Settings
+
+Floorplan, slot, scan and repair settings are in `settings.tcl`, which
+`scripts/check_floorplan.py` reads too. Kit views, corners and cell use are
+set in `load.tcl`. Setup is repaired and reported at SS and hold at FF. SLVT
+cells are allowed only during setup repair.
+
+## 3 Constraints
+
+`constraints/func.sdc` and `constraints/shift.sdc` are the sign-off modes.
+`constraints/flow.sdc` is the functional mode with `scan_en` left free, so
+that shift paths get hold repair, and with 60 ps of hold uncertainty on the
+SRAM clock pins, which gives every SRAM input 50 ps of margin.
+
+## 4 Scan
+
+The floorplan stage swaps every DFFHQN flop for the SDFH flop of the same drive.
+After global placement the flops are stitched into 16 chains by location.
+Chain 15 holds the ring_clk flops, and chains 0 to 14 the clk flops in strips
+from west to east. A synchronizer's first stage is always followed by its
+second stage. `build/flow/scan_chains.tsv` lists every chain in shift order.
+
+## 5 Checks
+
+`scripts/check_floorplan.py build/flow` checks the floorplan and the placed
+database against `settings.tcl` and exits non-zero on any failure.
