@@ -8,6 +8,7 @@
     "rtl/cpe_sram_256x32.sv",
     "rtl/cpe_sram_256x34.sv",
     "rtl/cpe_sram_256x128.sv",
+    "rtl/cpe_queue.sv",
     "rtl/cpe_luma_state.sv",
     "rtl/cpe_resolver.sv",
     "rtl/cpe_cost_compare.sv",
@@ -28,16 +29,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "gerenuk_cpe_tb",
-    "files": ["tb/gerenuk_cpe_tb.sv"],
+    "files": [
+      "tb/gerenuk_cpe_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+case=workload +seed=1",
@@ -55,9 +78,24 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/__init__.py",
-  "macros": ["fakeram7_256x32", "fakeram7_256x34", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram7_256x34",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_ctu_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ctu_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -413,10 +413,11 @@ index and data held stable until acknowledged. The synchronized core state
 crossings and the asynchronous reset inputs are bounded by a 1.0 ns maximum
 delay that ignores clock latency.
 
-The ring node forwards bytes through an 8-entry delay line whose entries are
-written on the falling edge of ring_clk and read on the rising edge. Each
-register-to-register path of the line therefore has half a cycle of hold
-margin, which covers the 300 ps hold uncertainty without delay buffers.
+The ring node takes ``ring_in`` on the rising edge of ring_clk and forwards
+the bytes through an 8-entry delay line whose entries are written on the
+falling edge and read on the rising edge. Each register-to-register path of
+the line therefore has half a cycle of hold margin, which covers the 300 ps
+hold uncertainty without delay buffers.
 
 11 Floorplan
 ============

@@ -68,27 +68,37 @@ module cpe_cost_compare
   // Products, lambda times each price, computed once per CTU
   // ==========================================================================
 
+  // The operands start at ctu_start and the product takes three adder
+  // stages: lambda times each bit pair, pairs of those, then the term itself.
+  // The last term is in place 15 cycles after ctu_start, as the walk expects.
   logic [3:0]        product_count;
+  logic [3:0]        operand_index;
   logic              product_run;
   logic              operand_valid;
   logic [7:0]        operand;
+  logic              partial_valid;
+  logic [3:0][17:0]  partial;
   logic              product_valid;
-  cost_t             product;
+  logic [1:0][19:0]  partial_pair;
   logic              term_clk;
   cost_t [11:0]      term;
+
+  assign operand_index = ctu_start ? 4'd0 : product_count;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       product_run   <= 1'b0;
       product_count <= 4'd0;
       operand_valid <= 1'b0;
+      partial_valid <= 1'b0;
       product_valid <= 1'b0;
     end else begin
-      operand_valid <= product_run;
-      product_valid <= operand_valid;
+      operand_valid <= ctu_start || product_run;
+      partial_valid <= operand_valid;
+      product_valid <= partial_valid;
       if (ctu_start) begin
         product_run   <= 1'b1;
-        product_count <= 4'd0;
+        product_count <= 4'd1;
       end else if (product_run) begin
         product_count <= product_count + 4'd1;
         if (product_count == 4'd11) begin
@@ -99,12 +109,18 @@ module cpe_cost_compare
   end
 
   always_ff @(posedge clk) begin
-    case (product_count[3:2])
-      2'd0:    operand <= work_price[product_count[1:0]];
-      2'd1:    operand <= work_flag_inherited[product_count[1:0]];
-      default: operand <= work_flag_new[product_count[1:0]];
+    case (operand_index[3:2])
+      2'd0:    operand <= work_price[operand_index[1:0]];
+      2'd1:    operand <= work_flag_inherited[operand_index[1:0]];
+      default: operand <= work_flag_new[operand_index[1:0]];
     endcase
-    product <= {8'd0, work_lambda} * {16'd0, operand};
+    for (int j = 0; j < 4; j++) begin
+      partial[j] <= (operand[2*j] ? {2'd0, work_lambda} : 18'd0)
+                    + (operand[2*j+1] ? {1'b0, work_lambda, 1'b0} : 18'd0);
+    end
+    for (int j = 0; j < 2; j++) begin
+      partial_pair[j] <= {2'd0, partial[2*j]} + {partial[2*j+1], 2'd0};
+    end
   end
 
   // The terms shift in, so term k ends up holding product k
@@ -117,7 +133,7 @@ module cpe_cost_compare
   );
 
   always_ff @(posedge term_clk) begin
-    term[11] <= product;
+    term[11] <= {4'd0, partial_pair[0]} + {partial_pair[1], 4'd0};
     for (int i = 0; i < 11; i++) begin
       term[i] <= term[i+1];
     end
@@ -131,13 +147,30 @@ module cpe_cost_compare
   // Copied split flags
   // ==========================================================================
 
+  // The copy strobe comes late in the walk step, so the flag price is taken
+  // here first and added one cycle later. The total is read only at the end
+  // of the CTU, long after the last copy.
+  logic  copy_pending;
+  cost_t copy_term;
   cost_t copy_total;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      copy_pending <= 1'b0;
+    end else begin
+      copy_pending <= copy_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    copy_term <= term[{2'b01, copy_choice}];
+  end
 
   always_ff @(posedge clk) begin
     if (ctu_start) begin
       copy_total <= '0;
-    end else if (copy_valid) begin
-      copy_total <= saturating_add(copy_total, term[{2'b01, copy_choice}]);
+    end else if (copy_pending) begin
+      copy_total <= saturating_add(copy_total, copy_term);
     end
   end
 
@@ -218,41 +251,41 @@ module cpe_cost_compare
   // ==========================================================================
 
   // Two entries absorb a result that arrives while a quad compare still
-  // climbs the levels of a search root.
+  // climbs the levels of a search root. The queue shifts, so its head comes
+  // straight from flops.
   localparam int ITEM_BITS = COST_BITS + 2 + 30;
 
-  logic [1:0][ITEM_BITS-1:0] item_queue;
-  logic                      item_head;
-  logic                      item_tail;
-  logic [1:0]                item_count;
-  logic                      item_pop;
-  cost_t                     item_cost;
-  logic [1:0]                item_mode;
-  side_t                     item_side;
+  logic [ITEM_BITS-1:0] item_front;
+  logic [ITEM_BITS-1:0] item_back;
+  logic [ITEM_BITS-1:0] item_new;
+  logic [1:0]           item_count;
+  logic                 item_pop;
+  cost_t                item_cost;
+  logic [1:0]           item_mode;
+  side_t                item_side;
+
+  assign item_new = {leaf_cost, leaf_mode, front_side[3]};
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      item_head  <= 1'b0;
-      item_tail  <= 1'b0;
       item_count <= 2'd0;
     end else begin
-      if (front_valid[3]) begin
-        item_tail <= !item_tail;
-      end
-      if (item_pop) begin
-        item_head <= !item_head;
-      end
       item_count <= item_count + {1'b0, front_valid[3]} - {1'b0, item_pop};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (front_valid[3]) begin
-      item_queue[item_tail] <= {leaf_cost, leaf_mode, front_side[3]};
+    if (item_pop) begin
+      item_front <= (item_count == 2'd2) ? item_back : item_new;
+    end else if (front_valid[3] && (item_count == 2'd0)) begin
+      item_front <= item_new;
+    end
+    if (front_valid[3] && (item_count == (item_pop ? 2'd2 : 2'd1))) begin
+      item_back <= item_new;
     end
   end
 
-  assign {item_cost, item_mode, item_side} = item_queue[item_head];
+  assign {item_cost, item_mode, item_side} = item_front;
 
   // ==========================================================================
   // Search compare
@@ -276,11 +309,21 @@ module cpe_cost_compare
   logic [1:0]        carry_choice;
   logic [1:0]        carry_level;
   cost_t             total;
+  cost_t             total_operand;
+  logic              total_load;
+  cost_t             total_addend;
+  logic              total_pending;
 
   cost_t [1:0]       best_cost;
   logic [1:0][1:0]   best_choice;
-  cost_t [1:0]       pair_sum;
   cost_t [1:0]       quad_sum;
+  cost_t             pair_first;
+  cost_t             quad_base;
+  cost_t             split_sum;
+  cost_t             flag_cost;
+  cost_t             best_current;
+  logic [1:0]        best_current_choice;
+  logic              first_half_popped;
   logic [1:0][1:0]   quad_count;
   logic [1:0][2:0]   inherited_split;
   logic [1:0]        has_ver;
@@ -296,6 +339,11 @@ module cpe_cost_compare
   logic              item_quad;
   logic [2:0]        item_inherited;
   logic              last_candidate;
+
+  // Running quad sum of a level, 0 before its first child
+  function automatic cost_t quad_operand(input logic parent);
+    return (quad_count[parent] == 2'd0) ? '0 : quad_sum[parent];
+  endfunction
 
   assign front_busy = front_valid[0] || front_valid[1] || front_valid[2] || front_valid[3]
                       || (item_count != 2'd0);
@@ -394,19 +442,44 @@ module cpe_cost_compare
     end
   end
 
-  // Costs of the open search nodes
+  // CTU total
+  // Each addend is taken into a flop and added one cycle later. The total is
+  // read at ctu_end, which follows the last addend by more than a cycle.
+  assign total_load = ((state == STATE_IDLE) && item_pop && (item_side.role == SIDE_LEAF))
+                      || ((state == STATE_COMPLETE) && (carry_level == 2'd0))
+                      || (state == STATE_END_TOTAL);
+
+  always_comb begin
+    case (state)
+      STATE_COMPLETE:  total_operand = carry;
+      STATE_END_TOTAL: total_operand = copy_total;
+      default:         total_operand = item_cost;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
-    if (ctu_start) begin
-      total <= '0;
-    end else if ((state == STATE_IDLE) && item_pop && (item_side.role == SIDE_LEAF)) begin
-      total <= saturating_add(total, item_cost);
-    end else if ((state == STATE_COMPLETE) && (carry_level == 2'd0)) begin
-      total <= saturating_add(total, carry);
-    end else if (state == STATE_END_TOTAL) begin
-      total <= saturating_add(total, copy_total);
+    if (reset) begin
+      total_pending <= 1'b0;
+    end else begin
+      total_pending <= total_load;
     end
   end
 
+  always_ff @(posedge clk) begin
+    total_addend <= total_operand;
+  end
+
+  always_ff @(posedge clk) begin
+    if (ctu_start) begin
+      total <= '0;
+    end else if (total_pending) begin
+      total <= saturating_add(total, total_addend);
+    end
+  end
+
+  // Costs of the open search nodes
+  // Each compare state finds its operands in flops loaded the cycle before,
+  // so no level select sits in front of an add or a compare.
   always_ff @(posedge clk) begin
     case (state)
       STATE_IDLE: begin
@@ -426,62 +499,84 @@ module cpe_cost_compare
           if (item_side.level == 2'd0) begin
             root_geometry <= {item_side.x, item_side.y, item_side.log_width, item_side.log_height};
           end
+          quad_base <= quad_operand(item_side.level[1]);
         end
         if (item_pop && (item_side.role == SIDE_HALF)) begin
-          level    <= item_level;
-          vertical <= item_side.vertical;
+          level     <= item_level;
+          vertical  <= item_side.vertical;
+          flag_cost <= flag_term(inherited_split[item_level][item_side.vertical ? 2 : 1],
+                                 item_side.vertical ? SPLIT_VER : SPLIT_HOR);
           if (item_side.second) begin
-            pair_sum[item_level] <= saturating_add(pair_sum[item_level], item_cost);
+            split_sum <= saturating_add(pair_first, item_cost);
           end else begin
-            pair_sum[item_level] <= item_cost;
+            pair_first <= item_cost;
           end
         end
       end
       STATE_PAIR_FLAG: begin
-        carry <= saturating_add(pair_sum[level],
-                         flag_term(inherited_split[level][vertical ? 2 : 1],
-                                   vertical ? SPLIT_VER : SPLIT_HOR));
+        carry               <= saturating_add(split_sum, flag_cost);
+        best_current        <= best_cost[level];
+        best_current_choice <= best_choice[level];
       end
       STATE_PAIR_COMPARE: begin
         carry_level <= {1'b0, level};
-        if (carry < best_cost[level]) begin
+        quad_base   <= quad_operand(1'b0);
+        if (carry < best_current) begin
           best_cost[level]   <= carry;
           best_choice[level] <= vertical ? SPLIT_VER : SPLIT_HOR;
           carry_choice       <= vertical ? SPLIT_VER : SPLIT_HOR;
         end else begin
-          carry        <= best_cost[level];
-          carry_choice <= best_choice[level];
+          carry        <= best_current;
+          carry_choice <= best_current_choice;
         end
       end
       STATE_COMPLETE: begin
         if (carry_level != 2'd0) begin
-          level <= carry_level[1];
-          if (quad_count[carry_level[1]] == 2'd0) begin
-            quad_sum[carry_level[1]] <= carry;
-          end else begin
-            quad_sum[carry_level[1]] <= saturating_add(quad_sum[carry_level[1]], carry);
-          end
+          level                      <= carry_level[1];
+          quad_sum[carry_level[1]]   <= saturating_add(quad_base, carry);
+          split_sum                  <= saturating_add(quad_base, carry);
+          flag_cost                  <= flag_term(inherited_split[carry_level[1]][0], SPLIT_QUAD);
+          quad_count[carry_level[1]] <= quad_count[carry_level[1]] + 2'd1;
           if (carry_level == 2'd1) begin
             child_best[quad_count[0]] <= carry_choice;
           end
-          quad_count[carry_level[1]] <= quad_count[carry_level[1]] + 2'd1;
         end
       end
       STATE_QUAD_FLAG: begin
-        carry <= saturating_add(quad_sum[level], flag_term(inherited_split[level][0], SPLIT_QUAD));
+        carry               <= saturating_add(split_sum, flag_cost);
+        best_current        <= best_cost[level];
+        best_current_choice <= best_choice[level];
       end
       STATE_QUAD_COMPARE: begin
         carry_level <= {1'b0, level};
-        if (carry < best_cost[level]) begin
+        quad_base   <= quad_operand(1'b0);
+        if (carry < best_current) begin
           carry_choice <= SPLIT_QUAD;
         end else begin
-          carry        <= best_cost[level];
-          carry_choice <= best_choice[level];
+          carry        <= best_current;
+          carry_choice <= best_current_choice;
         end
       end
       default: begin
       end
     endcase
+  end
+
+  // The two halves of a pair leave the queue back to back, so the first
+  // half's cost is kept in one flop for every level.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first_half_popped <= 1'b0;
+    end else if (item_pop) begin
+      first_half_popped <= (item_side.role == SIDE_HALF) && !item_side.second;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && item_pop && (item_side.role == SIDE_HALF)) begin
+      assert (item_side.second == first_half_popped)
+        else $error("pair halves do not leave the queue back to back");
+    end
   end
 
   // ==========================================================================

@@ -74,35 +74,24 @@ module cpe_leaf_writer
   // Event queue
   // ==========================================================================
 
-  event_t [EVENT_DEPTH-1:0] event_queue;
-  logic [1:0]               event_head;
-  logic [1:0]               event_tail;
+  logic [$bits(event_t)-1:0] event_head_data;
   logic [2:0]               event_count;
   logic                     event_pop;
   event_t                   current;
   logic                     busy;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      event_head  <= 2'd0;
-      event_tail  <= 2'd0;
-      event_count <= 3'd0;
-    end else begin
-      if (event_valid) begin
-        event_tail <= event_tail + 2'd1;
-      end
-      if (event_pop) begin
-        event_head <= event_head + 2'd1;
-      end
-      event_count <= event_count + {2'b00, event_valid} - {2'b00, event_pop};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (event_valid) begin
-      event_queue[event_tail] <= event_t'(event_data);
-    end
-  end
+  cpe_queue #(
+    .WIDTH ($bits(event_t)),
+    .DEPTH (EVENT_DEPTH)
+  ) u_event_queue (
+    .clk       (clk),
+    .reset     (reset),
+    .push      (event_valid),
+    .push_data (event_data),
+    .pop       (event_pop),
+    .head_data (event_head_data),
+    .count     (event_count)
+  );
 
   assign event_pop = !busy && (event_count != 3'd0);
 
@@ -122,7 +111,7 @@ module cpe_leaf_writer
 
   always_ff @(posedge clk) begin
     if (event_pop) begin
-      current <= event_queue[event_head];
+      current <= event_t'(event_head_data);
     end
   end
 

@@ -123,6 +123,13 @@ module cpe_resolver (
   } place_t;
 
   typedef struct packed {
+    logic outside;
+    logic crosses_right;
+    logic crosses_bottom;
+    logic below_bound;
+  } fit_t;
+
+  typedef struct packed {
     logic       first;
     logic       has_node;
     logic       mark;
@@ -240,6 +247,50 @@ module cpe_resolver (
     return sibling;
   endfunction
 
+  // Position of a node against the picture edges and the depth bound
+  function automatic fit_t node_fit(input geometry_t node);
+    logic [3:0] width_units;
+    logic [3:0] height_units;
+    logic [4:0] area_depth;
+    width_units             = 4'd1 << node.log_width;
+    height_units            = 4'd1 << node.log_height;
+    area_depth              = {1'b0, node.q, 1'b0} + {2'b00, node.b};
+    node_fit.below_bound    = area_depth < {1'b0, bound};
+    node_fit.outside        = ({1'b0, node.x} >= edge_columns) || ({1'b0, node.y} >= edge_rows);
+    node_fit.crosses_right  = ({1'b0, node.x} + {1'b0, width_units}) > edge_columns;
+    node_fit.crosses_bottom = ({1'b0, node.y} + {1'b0, height_units}) > edge_rows;
+  endfunction
+
+  // Candidate that follows index under a frame, as next_index does for the top
+  function automatic logic [2:0] following_index(input frame_t frame, input logic [2:0] index);
+    logic has_ver;
+    logic has_quad;
+    has_ver         = (frame.node.log_width != 2'd0);
+    has_quad        = (frame.node.log_width == frame.node.log_height) && (frame.node.log_width != 2'd0)
+                      && (frame.node.b == 3'd0);
+    following_index = index + 3'd1;
+    if (frame.kind == KIND_SEARCH) begin
+      if (index == 3'd1) begin
+        following_index = has_ver ? 3'd2 : 3'd4;
+      end else if (index == 3'd3) begin
+        following_index = 3'd4;
+      end
+    end
+  endfunction
+
+  // Next node under a frame, from its current child
+  function automatic geometry_t advance_of(input frame_t frame, input geometry_t child);
+    if (frame.kind == KIND_SEARCH) begin
+      return search_child(frame.node, following_index(frame, frame.index));
+    end else begin
+      return walk_sibling(child, frame.kind, frame.index[0]);
+    end
+  endfunction
+
+  function automatic logic [15:0] unit_select(input logic [3:0] position);
+    return 16'd1 << position;
+  endfunction
+
   function automatic logic [15:0] below_mask(input logic [5:0] limit);
     for (int g = 0; g < 16; g++) begin
       below_mask[g] = (6'(g) < limit);
@@ -263,20 +314,32 @@ module cpe_resolver (
   frame_t                            below_top;
   logic [2:0]                        stack_count;
   logic                              step;
+  geometry_t                         root_node;
+  geometry_t                         start_target;
+
+  assign root_node    = '{x: 4'd0, y: 4'd0, log_width: 2'd3, log_height: 2'd3, q: 3'd1, b: 3'd0};
+  assign start_target = walk_sibling(root_node, KIND_QUAD, 1'b0);
 
   // ==========================================================================
   // Step decision
   // ==========================================================================
 
-  logic [3:0]  width_units;
-  logic [3:0]  height_units;
-  logic [4:0]  area_depth;
+  fit_t        visit_fit;
+  fit_t        fit_next;
+  fit_t        descent_fit;
   logic        below_bound;
   logic        outside;
   logic        crosses_right;
   logic        crosses_bottom;
   logic [11:0] word;
   geometry_t   advance_node;
+  geometry_t   target;
+  geometry_t   target_next;
+  geometry_t   pop_target;
+  geometry_t   search_target;
+  geometry_t   sibling_target;
+  geometry_t   descent_target;
+  frame_t      below_below;
   logic [3:0]  choice_read;
   logic [3:0]  start_choice;
   logic [3:0]  next_choice;
@@ -310,14 +373,10 @@ module cpe_resolver (
   frame_t      push_frame;
   entry_t      entry;
 
-  assign width_units    = 4'd1 << visit.node.log_width;
-  assign height_units   = 4'd1 << visit.node.log_height;
-  assign area_depth     = {1'b0, visit.node.q, 1'b0} + {2'b00, visit.node.b};
-  assign below_bound    = area_depth < {1'b0, bound};
-  assign outside        = ({1'b0, visit.node.x} >= edge_columns)
-                          || ({1'b0, visit.node.y} >= edge_rows);
-  assign crosses_right  = ({1'b0, visit.node.x} + {1'b0, width_units}) > edge_columns;
-  assign crosses_bottom = ({1'b0, visit.node.y} + {1'b0, height_units}) > edge_rows;
+  assign below_bound    = visit_fit.below_bound;
+  assign outside        = visit_fit.outside;
+  assign crosses_right  = visit_fit.crosses_right;
+  assign crosses_bottom = visit_fit.crosses_bottom;
   assign is_4x4         = (visit.node.log_width == 2'd0) && (visit.node.log_height == 2'd0);
 
   // Luma choice of the next visit
@@ -325,15 +384,11 @@ module cpe_resolver (
   // unit, so its choice comes from the held word with the child depths. Every
   // other next visit lies at the advance target, which does not depend on the
   // current choice, so its word is read and decoded in parallel with the step.
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      read_row[i]    = walking ? (advance_node.y == 4'(i)) : (i == 0);
-      read_column[i] = walking ? (advance_node.x == 4'(i)) : (i == 0);
-    end
-  end
-
+  // The target is held in flops, one-hot for the read, and each step loads the
+  // target of the visit it moves to. Between walks it rests on unit 0 for the
+  // read at walk_start.
   assign start_choice  = luma_choice(read_word, 3'd1, 3'd0);
-  assign next_choice   = luma_choice(read_word, advance_node.q, advance_node.b);
+  assign next_choice   = luma_choice(read_word, target.q, target.b);
   assign quad_choice   = luma_choice(word, visit.node.q + 3'd1, visit.node.b);
   assign binary_choice = luma_choice(word, visit.node.q, visit.node.b + 3'd1);
 
@@ -508,7 +563,7 @@ module cpe_resolver (
       visit_next.search = (top.kind == KIND_SEARCH);
       visit_next.level  = top.level;
     end else if (do_advance && (top.kind == KIND_SEARCH)) begin
-      visit_next.node     = advance_node;
+      visit_next.node     = target;
       visit_next.in_luma  = child_in_luma;
       visit_next.role     = next_index[2] ? ROLE_SEARCH : ROLE_HALF;
       visit_next.second   = next_index[0];
@@ -516,10 +571,119 @@ module cpe_resolver (
       visit_next.level    = next_index[2] ? top.level + 2'd1 : top.level;
       visit_next.search   = 1'b0;
     end else if (do_advance) begin
-      visit_next.node    = advance_node;
+      visit_next.node    = target;
       visit_next.in_luma = child_in_luma;
       visit_next.role    = ROLE_WALK;
       visit_next.search  = 1'b0;
+    end
+  end
+
+  // Edge and bound flags of the next visit
+  // The flags are kept with the visit, so the step decision starts from flops.
+  // Each candidate's flags are formed in parallel with the decision.
+  always_comb begin
+    case (split)
+      KIND_QUAD: descent_fit = node_fit(walk_child(visit.node, KIND_QUAD));
+      KIND_HOR:  descent_fit = node_fit(walk_child(visit.node, KIND_HOR));
+      default:   descent_fit = node_fit(walk_child(visit.node, KIND_VER));
+    endcase
+  end
+
+  always_comb begin
+    if (do_push_walk) begin
+      fit_next = descent_fit;
+    end else if (do_push_search) begin
+      fit_next = node_fit(search_child(visit.node, first_index));
+    end else if (do_advance && frame_last) begin
+      fit_next = node_fit(top.node);
+    end else if (do_advance) begin
+      fit_next = node_fit(target);
+    end else begin
+      fit_next = visit_fit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && walking) begin
+      assert (visit_fit == node_fit(visit.node))
+        else $error("visit flags out of step with the visit");
+    end
+  end
+
+  // Advance target of the next visit
+  // A pop moves to the target held for the frame below, which is set when the
+  // frame is pushed over and reloaded from two frames down at each pop.
+  always_comb begin
+    below_below = '0;
+    for (int i = 0; i < STACK_DEPTH - 2; i++) begin
+      if (stack_count == 3'(i + 3)) begin
+        below_below = stack[i];
+      end
+    end
+  end
+
+  always_comb begin
+    case (split)
+      KIND_QUAD: descent_target = walk_sibling(walk_child(visit.node, KIND_QUAD), KIND_QUAD, 1'b0);
+      KIND_HOR:  descent_target = walk_sibling(walk_child(visit.node, KIND_HOR), KIND_HOR, 1'b0);
+      default:   descent_target = walk_sibling(walk_child(visit.node, KIND_VER), KIND_VER, 1'b0);
+    endcase
+  end
+
+  assign search_target = search_child(visit.node, first_index + 3'd1);
+
+  always_comb begin
+    if (top.kind == KIND_SEARCH) begin
+      sibling_target = search_child(top.node, following_index(top, next_index));
+    end else begin
+      sibling_target = walk_sibling(target, top.kind, !top.index[0]);
+    end
+  end
+
+  always_comb begin
+    if (do_end) begin
+      target_next = '0;
+    end else if (do_push_walk) begin
+      target_next = descent_target;
+    end else if (do_push_search) begin
+      target_next = search_target;
+    end else if (do_advance && frame_last) begin
+      target_next = pop_target;
+    end else if (do_advance) begin
+      target_next = sibling_target;
+    end else begin
+      target_next = target;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      target      <= '0;
+      read_row    <= unit_select(4'd0);
+      read_column <= unit_select(4'd0);
+    end else if (walk_start) begin
+      target      <= start_target;
+      read_row    <= unit_select(start_target.y);
+      read_column <= unit_select(start_target.x);
+    end else if (step) begin
+      target      <= target_next;
+      read_row    <= unit_select(target_next.y);
+      read_column <= unit_select(target_next.x);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step && (do_push_walk || do_push_search)) begin
+      pop_target <= target;
+    end else if (step && do_advance && frame_last) begin
+      pop_target <= advance_of(below_below, below_top.node);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset && step && do_advance && !frame_last) begin
+      assert (target == advance_node)
+        else $error("advance target out of step with the walk");
     end
   end
 
@@ -603,16 +767,18 @@ module cpe_resolver (
 
   always_ff @(posedge clk) begin
     if (walk_start) begin
-      visit.node     <= '{x: 4'd0, y: 4'd0, log_width: 2'd3, log_height: 2'd3, q: 3'd1, b: 3'd0};
+      visit.node     <= root_node;
       visit.in_luma  <= 1'b1;
       visit.role     <= ROLE_WALK;
       visit.second   <= 1'b0;
       visit.vertical <= 1'b0;
       visit.level    <= 2'd0;
       visit.search   <= 1'b0;
+      visit_fit      <= node_fit(root_node);
       top            <= root_frame;
     end else if (step) begin
-      visit <= visit_next;
+      visit     <= visit_next;
+      visit_fit <= fit_next;
       if (do_push_walk || do_push_search) begin
         top <= push_frame;
       end else if (do_advance && frame_last) begin
@@ -646,9 +812,7 @@ module cpe_resolver (
   // evaluation.
   localparam int ENTRY_BITS = $bits(entry_t);
 
-  logic [WALK_DEPTH-1:0][ENTRY_BITS-1:0] walk_queue;
-  logic [3:0]                            walk_head;
-  logic [3:0]                            walk_tail;
+  logic [ENTRY_BITS-1:0]                 walk_head_data;
   logic                                  walk_push;
   logic                                  walk_pop;
   logic [2:0]                            stream_count;
@@ -659,27 +823,18 @@ module cpe_resolver (
                         && ({1'b0, node_count} + stream_count < 3'(NODE_DEPTH))
                         && (side_count + {2'b00, stream_count} < 5'(SIDE_DEPTH));
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      walk_head  <= 4'd0;
-      walk_tail  <= 4'd0;
-      walk_count <= 5'd0;
-    end else begin
-      if (walk_push) begin
-        walk_tail <= walk_tail + 4'd1;
-      end
-      if (walk_pop) begin
-        walk_head <= walk_head + 4'd1;
-      end
-      walk_count <= walk_count + {4'd0, walk_push} - {4'd0, walk_pop};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (walk_push) begin
-      walk_queue[walk_tail] <= entry;
-    end
-  end
+  cpe_queue #(
+    .WIDTH (ENTRY_BITS),
+    .DEPTH (WALK_DEPTH)
+  ) u_walk_queue (
+    .clk       (clk),
+    .reset     (reset),
+    .push      (walk_push),
+    .push_data (entry),
+    .pop       (walk_pop),
+    .head_data (walk_head_data),
+    .count     (walk_count)
+  );
 
   // ==========================================================================
   // Stage 1: DM read, bitmap of coded units
@@ -708,7 +863,7 @@ module cpe_resolver (
 
   always_ff @(posedge clk) begin
     if (walk_pop) begin
-      stage1 <= walk_queue[walk_head];
+      stage1 <= entry_t'(walk_head_data);
     end
   end
 
@@ -854,10 +1009,7 @@ module cpe_resolver (
   // Side queue
   // ==========================================================================
 
-  logic [SIDE_DEPTH-1:0][29:0] side_queue;
   logic [29:0]                 side_word;
-  logic [3:0]                  side_head;
-  logic [3:0]                  side_tail;
   logic                        side_push;
   logic [1:0]                  side_role;
 
@@ -867,30 +1019,20 @@ module cpe_resolver (
                       stage2.choice, stage2.b_zero, stage2.node.x, stage2.node.y,
                       stage2.node.log_width, stage2.node.log_height, dm_mode};
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      side_head  <= 4'd0;
-      side_tail  <= 4'd0;
-      side_count <= 5'd0;
-    end else begin
-      if (side_push) begin
-        side_tail <= side_tail + 4'd1;
-      end
-      if (side_pop) begin
-        side_head <= side_head + 4'd1;
-      end
-      side_count <= side_count + {4'd0, side_push} - {4'd0, side_pop};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (side_push) begin
-      side_queue[side_tail] <= side_word;
-    end
-  end
+  cpe_queue #(
+    .WIDTH (30),
+    .DEPTH (SIDE_DEPTH)
+  ) u_side_queue (
+    .clk       (clk),
+    .reset     (reset),
+    .push      (side_push),
+    .push_data (side_word),
+    .pop       (side_pop),
+    .head_data (side_entry),
+    .count     (side_count)
+  );
 
   assign side_valid = (side_count != 5'd0);
-  assign side_entry = side_queue[side_head];
 
   // ==========================================================================
   // Status

@@ -231,20 +231,25 @@ module cpe_ring_node
   // Delay line
   // ==========================================================================
 
-  // The eight entries are written on the falling edge of ring_clk and read
-  // on the rising edge, which gives every path in the line half a cycle of
-  // hold margin against the large ring_clk uncertainty. Each entry is read
-  // 7.5 cycles after it is written, half a cycle before it is rewritten.
-  // A ring reset opens every gate and fills the line with IDLE, so no byte
-  // from before the reset leaves after it.
+  // ring_in is valid only late in the cycle, so the forwarded byte is taken on
+  // the rising edge first and the line runs one cycle behind the frame parse.
+  // The entries are written on the falling edge of ring_clk and read on the
+  // rising edge, which gives every path into and out of them half a cycle of
+  // hold margin against the large ring_clk uncertainty. An entry is read 6.5
+  // cycles after it is written, so a byte still leaves 8 cycles after it
+  // arrives. A ring reset loads IDLE into the capture and opens every gate,
+  // so no byte from before the reset leaves after it.
   logic            ring_clk_inverted;
   logic [2:0]      pointer;
-  logic [7:0]      line_in;
+  logic [7:0]      line_capture;
   logic [7:0][7:0] entry;
   logic [7:0]      line_byte;
 
   assign ring_clk_inverted = ~ring_clk;
-  assign line_in           = forward ? ring_in : RING_IDLE;
+
+  always_ff @(posedge ring_clk) begin
+    line_capture <= forward ? ring_in : RING_IDLE;
+  end
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
@@ -267,13 +272,13 @@ module cpe_ring_node
     );
 
     always_ff @(posedge entry_clk) begin
-      stored <= line_in;
+      stored <= line_capture;
     end
 
     assign entry[slot] = stored;
   end
 
-  assign line_byte = entry[pointer + 3'd1];
+  assign line_byte = entry[pointer + 3'd2];
 
   // ==========================================================================
   // Answer
