@@ -207,17 +207,17 @@ testbench never drives.
    cpe_control.sv:226      ctu_x stays below ceil(pic_width / 16) of the CTU's
                            own working set, which is applied a cycle before the
                            position is taken, so remaining_x is at least 1
-   cpe_lm_derive.sv:213    with dC not 0, abs(dC) >= 2^(y-1) and v >= 8 give
+   cpe_lm_derive.sv:245    with dC not 0, abs(dC) >= 2^(y-1) and v >= 8 give
                            abs(a) >= 4, and dC = 0 gives k >= 3, so a is never 0
                            when k < 1 (the else arm)
-   cpe_ref_prep.sv:220,    the first node of a CTU is offered at least 14
-   cpe_ref_prep.sv:256     cycles after the take, which waits for ctu_done of
+   cpe_ref_prep.sv:227,    the first node of a CTU is offered at least 14
+   cpe_ref_prep.sv:263     cycles after the take, which waits for ctu_done of
                            the previous CTU. By then every earlier node has been
                            taken and its store writes have ended.
-   cpe_ref_store.sv:126    line_store is low only at the first line start after
+   cpe_ref_store.sv:130    line_store is low only at the first line start after
                            a core reset, which belongs to CTU (0, 0) of a
                            picture, where line_load is low
-   cpe_satd_sum.sv:85      a node has at most 64 blocks, each with a SATD of at
+   cpe_satd_sum.sv:117      a node has at most 64 blocks, each with a SATD of at
                            most 130,944 per component, so the sum stays below
                            2^24 even over both components
    cpe_reset_sync.sv:36    scan bypass, scan_en is 0 in functional mode
@@ -226,25 +226,18 @@ testbench never drives.
 7 Mutants
 =========
 
-The mutant draw of the sign-off tool is caught at 29 of 30 over all modules
-and 18 of 20 in control logic (bars 26 and 14), on commit 986d124. The three
-mutants that survive are listed in the next table with the reason that no
-test of the decisions can catch them.
+The mutant draw of the sign-off tool is caught at 30 of 30 over all modules
+and 19 of 20 in control logic (bars 26 and 14), on the RTL of the datapath
+timing fixes. The one mutant that survives is given in the next table with
+the reason that no test of the decisions can catch it.
 
 .. table:: Surviving mutants
 
    ======================  =======================================================
    place                   reason
    ======================  =======================================================
-   cpe_ref_prep.sv:445     commit_step bit 3 inverted: the root commit still
-                           visits every step, in another order with idle steps,
-                           so only the cycle count of a root changes, well
-                           inside the 16,000-cycle limit
-   cpe_ref_prep.sv:839     a projection entry written outside the finish step:
+   cpe_ref_prep.sv:956     a projection entry written outside the finish step:
                            the extra write happens only in the first scan after
                            a reset, and every node that reads the entry writes
                            it again first
-   cpe_ref_prep.sv:502     left_low not loaded when a node is taken: every node
-                           taken while its search root is open lies inside the
-                           root, so left_low is always 0 there
    ======================  =======================================================

@@ -93,11 +93,8 @@ close $handle
 
 set lib_args {}
 foreach lib $map_libs { lappend lib_args -liberty $lib }
-# ABC slows every path it can up to its delay target, so the target leaves
-# room for wires, clock skew, derates, uncertainty and setup.
-set abc_target_ps [expr {int($period_ps * 0.65)}]
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args \
-    -constr $constr -D $abc_target_ps
+    -constr $constr -D $period_ps
 
 splitnets
 opt_clean -purge

@@ -73,11 +73,12 @@ module cpe_datapath
 
   logic                   writes_pending;
   logic [4:0]             top_column;
-  logic                   top_interior;
-  logic [3:0]             top_block;
+  logic [23:0]            top_row_select;
+  logic [15:0]            top_block_select;
   logic [3:0]             left_row;
-  logic                   left_interior;
-  logic [3:0]             left_block;
+  logic [15:0]            left_row_select;
+  logic [15:0]            left_block_select;
+  logic [15:0]            left_luma_select;
   logic [1:0][39:0]       top_group;
   logic [2:0][39:0]       left_group;
   logic                   commit_top;
@@ -137,11 +138,12 @@ module cpe_datapath
     .node_item_root    (node_item_root),
     .writes_pending    (writes_pending),
     .top_column        (top_column),
-    .top_interior      (top_interior),
-    .top_block         (top_block),
+    .top_row_select    (top_row_select),
+    .top_block_select  (top_block_select),
     .left_row          (left_row),
-    .left_interior     (left_interior),
-    .left_block        (left_block),
+    .left_row_select   (left_row_select),
+    .left_block_select (left_block_select),
+    .left_luma_select  (left_luma_select),
     .top_group         (top_group),
     .left_group        (left_group),
     .commit_top        (commit_top),
@@ -196,41 +198,42 @@ module cpe_datapath
   logic [39:0] luma_right;
 
   cpe_ref_store u_store (
-    .clk             (clk),
-    .reset           (reset),
-    .scan_en         (scan_en),
-    .top_column      (top_column),
-    .top_interior    (top_interior),
-    .top_block       (top_block),
-    .left_row        (left_row),
-    .left_interior   (left_interior),
-    .left_block      (left_block),
-    .top_group       (top_group),
-    .left_group      (left_group),
-    .commit_top      (commit_top),
-    .commit_left     (commit_left),
-    .chroma_write    (chroma_write),
-    .chroma_plane    (chroma_plane),
-    .chroma_x        (chroma_x),
-    .chroma_y        (chroma_y),
-    .chroma_interior (chroma_interior),
-    .chroma_block    (chroma_block),
-    .chroma_bottom   (chroma_bottom),
-    .chroma_right    (chroma_right),
-    .luma_write      (luma_write),
-    .luma_y          (luma_y),
-    .luma_right      (luma_right),
-    .line_start      (line_start),
-    .line_store      (line_store),
-    .line_load       (line_load),
-    .line_previous_x (line_previous_x),
-    .line_x          (line_x),
-    .line_busy       (line_busy),
-    .above_ce        (above_ce),
-    .above_we        (above_we),
-    .above_addr      (above_addr),
-    .above_wdata     (above_wdata),
-    .above_rdata     (above_rdata)
+    .clk               (clk),
+    .reset             (reset),
+    .scan_en           (scan_en),
+    .top_column        (top_column),
+    .top_row_select    (top_row_select),
+    .top_block_select  (top_block_select),
+    .left_row          (left_row),
+    .left_row_select   (left_row_select),
+    .left_block_select (left_block_select),
+    .left_luma_select  (left_luma_select),
+    .top_group         (top_group),
+    .left_group        (left_group),
+    .commit_top        (commit_top),
+    .commit_left       (commit_left),
+    .chroma_write      (chroma_write),
+    .chroma_plane      (chroma_plane),
+    .chroma_x          (chroma_x),
+    .chroma_y          (chroma_y),
+    .chroma_interior   (chroma_interior),
+    .chroma_block      (chroma_block),
+    .chroma_bottom     (chroma_bottom),
+    .chroma_right      (chroma_right),
+    .luma_write        (luma_write),
+    .luma_y            (luma_y),
+    .luma_right        (luma_right),
+    .line_start        (line_start),
+    .line_store        (line_store),
+    .line_load         (line_load),
+    .line_previous_x   (line_previous_x),
+    .line_x            (line_x),
+    .line_busy         (line_busy),
+    .above_ce          (above_ce),
+    .above_we          (above_we),
+    .above_addr        (above_addr),
+    .above_wdata       (above_wdata),
+    .above_rdata       (above_rdata)
   );
 
   // ==========================================================================
@@ -537,7 +540,7 @@ module cpe_datapath
   // Window position
   // --------------------------------------------------------------------------
 
-  logic signed [7:0] window_base;
+  logic [31:0]       line_select;
   logic [3:0][3:0]   tap_offset;
   logic [3:0][4:0]   tap_fraction;
 
@@ -546,7 +549,9 @@ module cpe_datapath
     logic signed [7:0] base;
     nearest = 8'($signed(stage_2.angle < 0 ? angle_position[3] : angle_position[0]) >>> 5);
     base    = (8'($signed({2'b0, main_start})) + nearest + 8'sd1) & ~8'sd3;
-    window_base <= base;
+    // Reference line group of the DM window, one-hot for the selection
+    for (int g = 0; g < 32; g++)
+      line_select[g] <= 5'((base + 8'sd32) >>> 2) == 5'(g);
     for (int r = 0; r < 4; r++) begin
       tap_offset[r]   <= 4'(8'($signed({2'b0, main_start})) + 8'($signed(angle_position[r]) >>> 5) + 8'sd1 - base);
       tap_fraction[r] <= angle_position[r][4:0];
@@ -561,13 +566,11 @@ module cpe_datapath
   logic [15:0][39:0] window_left;
   logic [63:0][9:0]  window_main;
   logic [111:0][9:0] reference_line;
-  logic [4:0]        line_group;
   logic [11:0][9:0]  next_window;
 
   assign window_top  = reference_set[stage_3.component].top;
   assign window_left = reference_set[stage_3.component].left;
   assign window_main = stage_3.transposed ? window_left : window_top;
-  assign line_group  = 5'((window_base + 8'sd32) >>> 2);
 
   always_comb begin
     for (int i = 0; i < 112; i++) begin
@@ -595,8 +598,12 @@ module cpe_datapath
         next_window[0] = reference_set[stage_3.component].dc;
       end
       MODE_DM: begin
-        for (int e = 0; e < 12; e++)
-          next_window[e] = reference_line[{line_group, 2'b00} + 7'(e)];
+        for (int g = 0; g < 32; g++) begin
+          for (int e = 0; e < 12; e++) begin
+            if (4 * g + e < 112)
+              next_window[e] = next_window[e] | (line_select[g] ? reference_line[4 * g + e] : '0);
+          end
+        end
       end
       default: begin
       end
@@ -604,7 +611,7 @@ module cpe_datapath
   end
 
   logic [11:0][9:0] window;
-  logic [3:0][3:0]  lane_offset;
+  logic [3:0][15:0] lane_select;
   logic [3:0][4:0]  lane_fraction;
   logic [4:0]       lane_slope;
   logic [3:0]       lane_shift;
@@ -615,9 +622,7 @@ module cpe_datapath
   logic [15:0]      final_offset;
   logic [15:0]      clip_offset;
   logic [3:0][5:0]  planar_row_weight;
-  logic [5:0]       planar_column_base;
   logic [3:0][13:0] planar_row_step;
-  logic [3:0][10:0] planar_row_difference;
   logic [3:0][9:0]  planar_row_left;
   logic [3:0][13:0] final_row_step;
   logic [3:0][16:0] planar_row_term;
@@ -630,18 +635,23 @@ module cpe_datapath
 
   // Planar row terms 32 (L + 1) + (x + 1) 32 / w (T(w) - L) at the block's first column
   always_ff @(posedge clk) begin
-    planar_column_base <= (6'({stage_4.column, 2'b00}) + 6'd1) << (2'd3 - stage_4.width);
     for (int k = 0; k < 4; k++) begin
-      planar_row_difference[k] <= 11'({1'b0, window[8]}) - 11'({1'b0, window[4 + k]});
-      planar_row_step[k]       <= 14'($signed(11'({1'b0, window[8]}) - 11'({1'b0, window[4 + k]})))
-                                  <<< (2'd3 - stage_4.width);
-      planar_row_left[k]       <= window[4 + k];
+      planar_row_step[k] <= 14'($signed(11'({1'b0, window[8]}) - 11'({1'b0, window[4 + k]})))
+                            <<< (2'd3 - stage_4.width);
+      planar_row_left[k] <= window[4 + k];
     end
   end
 
+  // (x + 1) 32 / w (T(w) - L) is (4 column + 1) times the row step, which is
+  // added as shifted copies rather than through a multiplier.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      planar_row_term[k] <= 17'($signed({1'b0, planar_column_base}) * $signed(planar_row_difference[k]))
+      logic signed [16:0] step;
+      step                = 17'($signed(planar_row_step[k]));
+      planar_row_term[k] <= step
+                          + (stage_5.column[0] ? step <<< 2 : '0)
+                          + (stage_5.column[1] ? step <<< 3 : '0)
+                          + (stage_5.column[2] ? step <<< 4 : '0)
                           + 17'({11'({1'b0, planar_row_left[k]}) + 11'd1, 5'd0});
       final_row_step[k]  <= planar_row_step[k];
     end
@@ -649,7 +659,6 @@ module cpe_datapath
 
   always_ff @(posedge clk) begin
     window            <= next_window;
-    lane_offset       <= tap_offset;
     lane_fraction     <= tap_fraction;
     lane_slope        <= 5'(lm_set[stage_3.component].slope);
     lane_shift        <= lm_set[stage_3.component].shift;
@@ -659,6 +668,14 @@ module cpe_datapath
     final_shift       <= product_shift;
     final_offset      <= product_offset;
     clip_offset       <= (stage_6.mode == MODE_LM) ? final_offset : '0;
+  end
+
+  // DM tap offsets, one-hot for the lanes
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 4; r++) begin
+      for (int i = 0; i < 16; i++)
+        lane_select[r][i] <= tap_offset[r] == 4'(i);
+    end
   end
 
   // ==========================================================================
@@ -731,7 +748,7 @@ module cpe_datapath
       .luma_sample          (luma_sample[i]),
       .tap_mode             (stage_4.mode),
       .window               (window),
-      .dm_offset            (lane_offset),
+      .dm_select            (lane_select),
       .dm_fraction          (lane_fraction),
       .tap_transposed       (stage_4.transposed),
       .planar_row_weight    (planar_row_weight),

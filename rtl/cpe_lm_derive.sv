@@ -74,18 +74,50 @@ module cpe_lm_derive
   logic [1:0][10:0] low_chroma_sum;
   logic [1:0][10:0] high_chroma_sum;
 
-  // Each group sum is one five-term addition, so that it maps to a carry-save tree
-  function automatic logic [10:0] group_sum(input logic [3:0][9:0] values, input logic [3:0] select);
-    return 11'd1 + (select[0] ? 11'(values[0]) : 11'd0) + (select[1] ? 11'(values[1]) : 11'd0)
-                 + (select[2] ? 11'(values[2]) : 11'd0) + (select[3] ? 11'(values[3]) : 11'd0);
+  // The ranks are a permutation, so each group holds exactly two of the four
+  // neighbours. The six two-term sums are formed beside the comparisons and
+  // then selected, which keeps the rank logic out of the adders.
+  function automatic logic [5:0][10:0] pair_sums(input logic [3:0][9:0] values);
+    logic [5:0][10:0] sums;
+    sums[0] = 11'd1 + 11'(values[0]) + 11'(values[1]);
+    sums[1] = 11'd1 + 11'(values[0]) + 11'(values[2]);
+    sums[2] = 11'd1 + 11'(values[0]) + 11'(values[3]);
+    sums[3] = 11'd1 + 11'(values[1]) + 11'(values[2]);
+    sums[4] = 11'd1 + 11'(values[1]) + 11'(values[3]);
+    sums[5] = 11'd1 + 11'(values[2]) + 11'(values[3]);
+    return sums;
   endfunction
 
-  assign low_luma_sum       = group_sum(luma, in_low_group);
-  assign high_luma_sum      = group_sum(luma, ~in_low_group);
-  assign low_chroma_sum[0]  = group_sum(chroma[0], in_low_group);
-  assign high_chroma_sum[0] = group_sum(chroma[0], ~in_low_group);
-  assign low_chroma_sum[1]  = group_sum(chroma[1], in_low_group);
-  assign high_chroma_sum[1] = group_sum(chroma[1], ~in_low_group);
+  // Pair index of the low group, the high group takes 5 minus it
+  logic [2:0] low_pair;
+  logic [2:0] high_pair;
+
+  always_comb begin
+    case (in_low_group)
+      4'b0011: low_pair = 3'd0;
+      4'b0101: low_pair = 3'd1;
+      4'b1001: low_pair = 3'd2;
+      4'b0110: low_pair = 3'd3;
+      4'b1010: low_pair = 3'd4;
+      default: low_pair = 3'd5;
+    endcase
+  end
+
+  assign high_pair = 3'd5 - low_pair;
+
+  logic [5:0][10:0]      luma_pairs;
+  logic [1:0][5:0][10:0] chroma_pairs;
+
+  assign luma_pairs      = pair_sums(luma);
+  assign chroma_pairs[0] = pair_sums(chroma[0]);
+  assign chroma_pairs[1] = pair_sums(chroma[1]);
+
+  assign low_luma_sum       = luma_pairs[low_pair];
+  assign high_luma_sum      = luma_pairs[high_pair];
+  assign low_chroma_sum[0]  = chroma_pairs[0][low_pair];
+  assign high_chroma_sum[0] = chroma_pairs[0][high_pair];
+  assign low_chroma_sum[1]  = chroma_pairs[1][low_pair];
+  assign high_chroma_sum[1] = chroma_pairs[1][high_pair];
 
   logic [9:0]      min_luma;
   logic [9:0]      max_luma;

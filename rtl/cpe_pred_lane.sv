@@ -18,7 +18,7 @@ module cpe_pred_lane
   // Tap selection stage
   input  logic [1:0]             tap_mode,
   input  logic [11:0][9:0]       window,
-  input  logic [3:0][3:0]        dm_offset,
+  input  logic [3:0][15:0]       dm_select,
   input  logic [3:0][4:0]        dm_fraction,
   input  logic                   tap_transposed,
   input  logic [3:0][5:0]        planar_row_weight,
@@ -57,7 +57,9 @@ module cpe_pred_lane
   // The row term is formed once per block row outside the lanes, and each
   // lane adds its column's share of it. The weight, operand and base of the
   // product are chosen here, so that the product stage sees no mode.
-  logic [3:0]         tap_index;
+  logic [11:0]        tap_select;
+  logic [9:0]         dm_first;
+  logic [9:0]         dm_second;
   logic [9:0]         next_first;
   logic [9:0]         next_second;
   logic signed [6:0]  next_weight;
@@ -65,7 +67,27 @@ module cpe_pred_lane
   logic [9:0]         next_base;
   logic               next_round;
 
-  assign tap_index = dm_offset[tap_transposed ? COLUMN : ROW] + 4'(tap_transposed ? ROW : COLUMN);
+  // The DM offsets come one-hot, so the lane's tap is the offset of its row
+  // (or column, when transposed) shifted by its column (or row).
+  always_comb begin
+    tap_select = '0;
+    for (int k = 0; k < 12; k++) begin
+      if (tap_transposed && k >= ROW)
+        tap_select[k] = dm_select[COLUMN][k - ROW];
+      else if (!tap_transposed && k >= COLUMN)
+        tap_select[k] = dm_select[ROW][k - COLUMN];
+    end
+  end
+
+  always_comb begin
+    dm_first  = '0;
+    dm_second = '0;
+    for (int k = 0; k < 12; k++) begin
+      dm_first = dm_first | (tap_select[k] ? window[k] : '0);
+      if (k < 11)
+        dm_second = dm_second | (tap_select[k] ? window[k + 1] : '0);
+    end
+  end
 
   always_comb begin
     next_first   = window[0];
@@ -80,8 +102,8 @@ module cpe_pred_lane
         next_round  = 1'b0;
       end
       MODE_DM: begin
-        next_first  = window[tap_index];
-        next_second = window[tap_index + 4'd1];
+        next_first  = dm_first;
+        next_second = dm_second;
         next_weight = $signed({2'b0, dm_fraction[tap_transposed ? COLUMN : ROW]});
       end
       MODE_LM: begin

@@ -33,11 +33,12 @@ module cpe_ref_prep
 
   // Store access
   output logic [4:0]              top_column,
-  output logic                    top_interior,
-  output logic [3:0]              top_block,
+  output logic [23:0]             top_row_select,
+  output logic [15:0]             top_block_select,
   output logic [3:0]              left_row,
-  output logic                    left_interior,
-  output logic [3:0]              left_block,
+  output logic [15:0]             left_row_select,
+  output logic [15:0]             left_block_select,
+  output logic [15:0]             left_luma_select,
   input  logic [1:0][39:0]        top_group,
   input  logic [2:0][39:0]        left_group,
   output logic                    commit_top,
@@ -184,6 +185,12 @@ module cpe_ref_prep
   // Node fields
   logic [15:0] avail_top;
   logic [15:0] avail_left;
+  logic        any_top;
+  logic        any_left;
+  logic        dc_use_top;
+  logic        dc_use_left;
+  logic [2:0]  dc_shift;
+  logic [6:0]  dc_round;
   logic [15:0] leading_top;
   logic [15:0] leading_left;
   logic [4:0]  top_count;
@@ -276,6 +283,8 @@ module cpe_ref_prep
       inverse           <= inverse_of(6'(angle_of(node_dm_mode) < 0 ? -angle_of(node_dm_mode) : angle_of(node_dm_mode)));
       avail_top         <= node_avail_top;
       avail_left        <= node_avail_left;
+      any_top           <= node_avail_top != '0;
+      any_left          <= node_avail_left != '0;
       top_count         <= 5'd2 << node_width;
       left_count        <= 5'd2 << node_height;
       last_step         <= 4'((5'd2 << ((node_width > node_height) ? node_width : node_height)) - 5'd1);
@@ -416,13 +425,19 @@ module cpe_ref_prep
   end
 
   // The left scan runs down from group 2h/4 - 1 on a counter of its own
-  always_ff @(posedge clk) begin
+  logic [3:0] next_left_step;
+
+  always_comb begin
     if (accept)
-      left_step <= 4'((5'd2 << node_height) - 5'd1);
+      next_left_step = 4'((5'd2 << node_height) - 5'd1);
     else if (state == PREP_SCAN)
-      left_step <= left_step - 4'd1;
+      next_left_step = left_step - 4'd1;
     else
-      left_step <= 4'(left_count - 5'd1);
+      next_left_step = 4'(left_count - 5'd1);
+  end
+
+  always_ff @(posedge clk) begin
+    left_step <= next_left_step;
   end
 
   // --------------------------------------------------------------------------
@@ -456,8 +471,10 @@ module cpe_ref_prep
   // --------------------------------------------------------------------------
 
   // The source of each group (frontier or interior, and which entry) is
-  // reduced to bounds and bases when a node is taken or a commit starts, so
-  // that a scan step only adds and compares its 4-bit index.
+  // reduced to bounds and bases when a node is taken or a commit starts. The
+  // read of the next cycle is formed from the next bases and index and
+  // registered as one-hot selects, so that the store read starts at the
+  // clock edge.
   logic              next_root_open;
   logic [3:0]        next_root_x;
   logic [3:0]        next_root_y;
@@ -474,8 +491,21 @@ module cpe_ref_prep
   logic signed [5:0] left_high;
   logic [3:0]        left_block_base;
   logic [1:0]        left_block_shift;
-  logic [3:0]        top_index;
-  logic [3:0]        left_index;
+  logic [3:0]        next_column_base;
+  logic              next_top_root_ok;
+  logic signed [5:0] next_top_low;
+  logic signed [5:0] next_top_high;
+  logic [3:0]        next_top_block_base;
+  logic [3:0]        next_row_base;
+  logic              next_left_root_ok;
+  logic signed [5:0] next_left_low;
+  logic signed [5:0] next_left_high;
+  logic [3:0]        next_left_block_base;
+  logic [1:0]        next_left_block_shift;
+  logic              next_commit_active;
+  logic [3:0]        next_commit_step;
+  logic [3:0]        next_top_index;
+  logic [3:0]        next_left_index;
 
   assign commit_start     = (state == PREP_IDLE || state == PREP_DONE) && commit_needed
                          && !commit_active && !writes_pending;
@@ -486,44 +516,107 @@ module cpe_ref_prep
   assign next_root_width  = (node_item_start && node_item_root) ? node_width : root_width;
   assign next_root_height = (node_item_start && node_item_root) ? node_height : root_height;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    next_column_base      = column_base;
+    next_top_root_ok      = top_root_ok;
+    next_top_low          = top_low;
+    next_top_high         = top_high;
+    next_top_block_base   = top_block_base;
+    next_row_base         = row_base;
+    next_left_root_ok     = left_root_ok;
+    next_left_low         = left_low;
+    next_left_high        = left_high;
+    next_left_block_base  = left_block_base;
+    next_left_block_shift = left_block_shift;
     if (commit_start) begin
-      column_base      <= root_x;
-      top_root_ok      <= 1'b1;
-      top_low          <= '0;
-      top_high         <= 6'(root_columns);
-      top_block_base   <= 4'((root_rows - 5'd1) << root_width);
-      row_base         <= root_y;
-      left_root_ok     <= 1'b1;
-      left_low         <= '0;
-      left_high        <= 6'(root_rows);
-      left_block_base  <= 4'(root_columns - 5'd1);
-      left_block_shift <= root_width;
+      next_column_base      = root_x;
+      next_top_root_ok      = 1'b1;
+      next_top_low          = '0;
+      next_top_high         = 6'(root_columns);
+      next_top_block_base   = 4'((root_rows - 5'd1) << root_width);
+      next_row_base         = root_y;
+      next_left_root_ok     = 1'b1;
+      next_left_low         = '0;
+      next_left_high        = 6'(root_rows);
+      next_left_block_base  = 4'(root_columns - 5'd1);
+      next_left_block_shift = root_width;
     end else if (accept) begin
-      column_base      <= node_x;
-      top_root_ok      <= next_root_open && node_y != next_root_y;
-      top_low          <= 6'(next_root_x) - 6'(node_x);
-      top_high         <= 6'(next_root_x) + (6'd1 << next_root_width) - 6'(node_x);
-      top_block_base   <= ((node_y - next_root_y - 4'd1) << next_root_width) + node_x - next_root_x;
-      row_base         <= node_y;
-      left_root_ok     <= next_root_open && node_x != next_root_x;
-      left_low         <= 6'(next_root_y) - 6'(node_y);
-      left_high        <= 6'(next_root_y) + (6'd1 << next_root_height) - 6'(node_y);
-      left_block_base  <= ((node_y - next_root_y) << next_root_width) + node_x - next_root_x - 4'd1;
-      left_block_shift <= next_root_width;
+      next_column_base      = node_x;
+      next_top_root_ok      = next_root_open && node_y != next_root_y;
+      next_top_low          = 6'(next_root_x) - 6'(node_x);
+      next_top_high         = 6'(next_root_x) + (6'd1 << next_root_width) - 6'(node_x);
+      next_top_block_base   = ((node_y - next_root_y - 4'd1) << next_root_width) + node_x - next_root_x;
+      next_row_base         = node_y;
+      next_left_root_ok     = next_root_open && node_x != next_root_x;
+      next_left_low         = 6'(next_root_y) - 6'(node_y);
+      next_left_high        = 6'(next_root_y) + (6'd1 << next_root_height) - 6'(node_y);
+      next_left_block_base  = ((node_y - next_root_y) << next_root_width) + node_x - next_root_x - 4'd1;
+      next_left_block_shift = next_root_width;
     end
   end
 
-  assign top_index     = commit_active ? commit_step : step;
-  assign left_index    = commit_active ? commit_step : left_step;
-  assign top_column    = 5'(column_base) + 5'(top_index);
-  assign top_interior  = top_root_ok && $signed({2'b0, top_index}) >= top_low
-                      && $signed({2'b0, top_index}) < top_high;
-  assign top_block     = top_block_base + top_index;
-  assign left_row      = row_base + left_index;
-  assign left_interior = left_root_ok && $signed({2'b0, left_index}) >= left_low
-                      && $signed({2'b0, left_index}) < left_high;
-  assign left_block    = left_block_base + (left_index << left_block_shift);
+  always_ff @(posedge clk) begin
+    column_base      <= next_column_base;
+    top_root_ok      <= next_top_root_ok;
+    top_low          <= next_top_low;
+    top_high         <= next_top_high;
+    top_block_base   <= next_top_block_base;
+    row_base         <= next_row_base;
+    left_root_ok     <= next_left_root_ok;
+    left_low         <= next_left_low;
+    left_high        <= next_left_high;
+    left_block_base  <= next_left_block_base;
+    left_block_shift <= next_left_block_shift;
+  end
+
+  // Index of the next cycle. The address only matters in a commit or a scan
+  // cycle, and a scan always enters at step 0.
+  assign next_commit_active = commit_active ? commit_step != commit_last : commit_start;
+  assign next_commit_step   = commit_active ? commit_step + 4'd1 : '0;
+  assign next_top_index     = next_commit_active ? next_commit_step
+                                                 : (state == PREP_SCAN ? step + 4'd1 : '0);
+  assign next_left_index    = next_commit_active ? next_commit_step : next_left_step;
+
+  logic [4:0] next_top_column;
+  logic       next_top_interior;
+  logic [3:0] next_top_block;
+  logic [3:0] next_left_row;
+  logic       next_left_interior;
+  logic [3:0] next_left_block;
+
+  // A taken node or a starting commit reads its first top group at index 0,
+  // so those bases go to the selects without the index addition.
+  always_comb begin
+    if (accept || commit_start) begin
+      next_top_column   = 5'(next_column_base);
+      next_top_interior = next_top_root_ok && next_top_low <= 0 && next_top_high > 0;
+      next_top_block    = next_top_block_base;
+    end else begin
+      next_top_column   = 5'(column_base) + 5'(next_top_index);
+      next_top_interior = top_root_ok && $signed({2'b0, next_top_index}) >= top_low
+                       && $signed({2'b0, next_top_index}) < top_high;
+      next_top_block    = top_block_base + next_top_index;
+    end
+  end
+
+  assign next_left_row      = next_row_base + next_left_index;
+  assign next_left_interior = next_left_root_ok && $signed({2'b0, next_left_index}) >= next_left_low
+                           && $signed({2'b0, next_left_index}) < next_left_high;
+  assign next_left_block    = next_left_block_base + (next_left_index << next_left_block_shift);
+
+  // Columns past the row frontier select nothing and read as zero
+  always_ff @(posedge clk) begin
+    top_column <= next_top_column;
+    left_row   <= next_left_row;
+    for (int g = 0; g < 24; g++)
+      top_row_select[g] <= !next_top_interior && next_top_column == 5'(g);
+    for (int g = 0; g < 16; g++) begin
+      top_block_select[g]  <= next_top_interior && next_top_block == 4'(g);
+      left_row_select[g]   <= !next_left_interior && next_left_row == 4'(g);
+      left_block_select[g] <= next_left_interior && next_left_block == 4'(g);
+      left_luma_select[g]  <= next_left_row == 4'(g);
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Scan
@@ -621,11 +714,11 @@ module cpe_ref_prep
     for (int c = 0; c < 2; c++) begin
       if (scan_begin)
         top_sum[c] <= '0;
-      else if (dc_top_valid)
+      else if (dc_top_valid && dc_use_top)
         top_sum[c] <= add_group(top_sum[c], dc_top_group[c]);
       if (scan_begin)
         left_sum[c] <= '0;
-      else if (dc_left_valid)
+      else if (dc_left_valid && dc_use_left)
         left_sum[c] <= add_group(left_sum[c], dc_left_group[c]);
     end
   end
@@ -650,14 +743,9 @@ module cpe_ref_prep
   // Fill values
   // --------------------------------------------------------------------------
 
-  logic            any_top;
-  logic            any_left;
   logic [1:0][9:0] left_fill;
   logic [1:0][9:0] corner_fill;
   logic [1:0][9:0] top_end;
-
-  assign any_top  = avail_top != '0;
-  assign any_left = avail_left != '0;
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
@@ -753,34 +841,45 @@ module cpe_ref_prep
   // DC
   // --------------------------------------------------------------------------
 
-  logic [1:0][15:0] top_total;
-  logic [1:0][15:0] left_total;
-  logic [2:0]       width_log;
-  logic [2:0]       height_log;
-
-  assign width_log  = 3'(staged_width) + 3'd2;
-  assign height_log = 3'(staged_height) + 3'd2;
+  // The running sums hold every written DC group by the first finishing
+  // cycle, and the leading fill is added there, so the fixing cycle only
+  // forms the fill products. A side that the block shape leaves out of the
+  // DC keeps a zero sum and product. The shift and rounding of the division
+  // are set when the node is taken.
+  logic [1:0][15:0] top_fill_product;
+  logic [1:0][15:0] left_fill_product;
 
   always_ff @(posedge clk) begin
-    if (fixing) begin
-      for (int c = 0; c < 2; c++) begin
-        top_total[c]  <= 16'(add_group(top_sum[c], dc_top_valid ? dc_top_group[c] : '0))
-                       + 16'({top_leading_count, 2'b00} * corner_fill[c]);
-        left_total[c] <= 16'(add_group(left_sum[c], dc_left_valid ? dc_left_group[c] : '0))
-                       + 16'({left_leading_count, 2'b00} * left_fill[c]);
-      end
+    logic [2:0] shift;
+    if (accept) begin
+      if (node_width == node_height)
+        shift = 3'(node_width) + 3'd3;
+      else if (node_width > node_height)
+        shift = 3'(node_width) + 3'd2;
+      else
+        shift = 3'(node_height) + 3'd2;
+      dc_use_top  <= node_width >= node_height;
+      dc_use_left <= node_width <= node_height;
+      dc_shift    <= shift;
+      dc_round    <= 7'd1 << (shift - 3'd1);
     end
   end
 
   always_ff @(posedge clk) begin
+    if (fixing) begin
+      for (int c = 0; c < 2; c++) begin
+        top_fill_product[c]  <= dc_use_top ? 16'({top_leading_count, 2'b00} * corner_fill[c]) : '0;
+        left_fill_product[c] <= dc_use_left ? 16'({left_leading_count, 2'b00} * left_fill[c]) : '0;
+      end
+    end
+  end
+
+  // Every total holds at most w or h samples, so the 17-bit sum never wraps
+  always_ff @(posedge clk) begin
     if (state == PREP_FINISH && step == 4'd0) begin
       for (int c = 0; c < 2; c++) begin
-        if (staged_width == staged_height)
-          staged_dc[c] <= 10'((17'(top_total[c]) + 17'(left_total[c]) + (17'd1 << width_log)) >> (width_log + 3'd1));
-        else if (staged_width > staged_height)
-          staged_dc[c] <= 10'((17'(top_total[c]) + (17'd1 << (width_log - 3'd1))) >> width_log);
-        else
-          staged_dc[c] <= 10'((17'(left_total[c]) + (17'd1 << (height_log - 3'd1))) >> height_log);
+        staged_dc[c] <= 10'((17'(top_sum[c]) + 17'(top_fill_product[c]) + 17'(left_sum[c])
+                           + 17'(left_fill_product[c]) + 17'(dc_round)) >> dc_shift);
       end
     end
   end
@@ -793,7 +892,8 @@ module cpe_ref_prep
   // 32 side references are kept in reach; farther entries are never read.
   logic [1:0][31:0][9:0] side;
   logic [19:0]           projection_product;
-  logic [1:0][4:0]       projection_index;
+  logic [19:0]           projection_second;
+  logic [1:0][31:0]      projection_select;
   logic [1:0]            projection_corner;
 
   always_comb begin
@@ -813,8 +913,8 @@ module cpe_ref_prep
   endfunction
 
   // The indices of a step are formed a cycle ahead, so that a finishing
-  // cycle only selects. projection_product holds j |iA| of the next step's
-  // first entry.
+  // cycle only selects. projection_product and projection_second hold j |iA|
+  // of the next step's two entries.
   always_ff @(posedge clk) begin
     logic [5:0] first;
     logic [5:0] second;
@@ -822,13 +922,30 @@ module cpe_ref_prep
       first              = side_index(20'(inverse));
       second             = side_index(20'({inverse, 1'b0}));
       projection_product <= 20'(inverse) + 20'({inverse, 1'b0});
+      projection_second  <= 20'({inverse, 2'b00});
     end else begin
       first              = side_index(projection_product);
-      second             = side_index(projection_product + 20'(inverse));
+      second             = side_index(projection_second);
       projection_product <= projection_product + 20'({inverse, 1'b0});
+      projection_second  <= projection_second + 20'({inverse, 1'b0});
     end
     projection_corner <= {second[5], first[5]};
-    projection_index  <= {second[4:0], first[4:0]};
+    for (int i = 0; i < 32; i++) begin
+      projection_select[0][i] <= !first[5] && first[4:0] == 5'(i);
+      projection_select[1][i] <= !second[5] && second[4:0] == 5'(i);
+    end
+  end
+
+  logic [1:0][1:0][9:0] projection_entry;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      for (int e = 0; e < 2; e++) begin
+        projection_entry[c][e] = projection_corner[e] ? staged_corner[c] : '0;
+        for (int i = 0; i < 32; i++)
+          projection_entry[c][e] = projection_entry[c][e] | (projection_select[e][i] ? side[c][i] : '0);
+      end
+    end
   end
 
   for (genvar j = 0; j < 16; j++) begin : g_projection
@@ -847,12 +964,7 @@ module cpe_ref_prep
     );
 
     always_ff @(posedge projection_clock) begin
-      for (int c = 0; c < 2; c++) begin
-        for (int e = 0; e < 2; e++) begin
-          projection_value[c][e] <= projection_corner[e] ? staged_corner[c]
-                                                         : side[c][projection_index[e]];
-        end
-      end
+      projection_value <= projection_entry;
     end
 
     for (genvar c = 0; c < 2; c++) begin : g_component

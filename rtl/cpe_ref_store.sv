@@ -11,11 +11,12 @@ module cpe_ref_store
 
   // Scan read, decoded by the caller
   input  logic [4:0]            top_column,
-  input  logic                  top_interior,
-  input  logic [3:0]            top_block,
+  input  logic [23:0]           top_row_select,
+  input  logic [15:0]           top_block_select,
   input  logic [3:0]            left_row,
-  input  logic                  left_interior,
-  input  logic [3:0]            left_block,
+  input  logic [15:0]           left_row_select,
+  input  logic [15:0]           left_block_select,
+  input  logic [15:0]           left_luma_select,
   output logic [1:0][39:0]      top_group,
   output logic [2:0][39:0]      left_group,
 
@@ -65,19 +66,22 @@ module cpe_ref_store
   // Scan read
   // --------------------------------------------------------------------------
 
+  // The selects arrive one-hot from registers, and an interior select
+  // excludes the frontier one, so a read is one AND-OR per source.
   always_comb begin
+    top_group  = '0;
+    left_group = '0;
     for (int p = 0; p < 2; p++) begin
-      if (top_interior)
-        top_group[p] = interior_row[p][top_block];
-      else
-        top_group[p] = row_chroma[p][top_column];
-
-      if (left_interior)
-        left_group[p] = interior_column[p][left_block];
-      else
-        left_group[p] = column_frontier[p][left_row];
+      for (int g = 0; g < 24; g++)
+        top_group[p] = top_group[p] | (top_row_select[g] ? row_chroma[p][g] : '0);
+      for (int g = 0; g < 16; g++) begin
+        top_group[p]  = top_group[p] | (top_block_select[g] ? interior_row[p][g] : '0);
+        left_group[p] = left_group[p] | (left_row_select[g] ? column_frontier[p][g] : '0)
+                      | (left_block_select[g] ? interior_column[p][g] : '0);
+      end
     end
-    left_group[2] = column_frontier[2][left_row];
+    for (int g = 0; g < 16; g++)
+      left_group[2] = left_group[2] | (left_luma_select[g] ? column_frontier[2][g] : '0);
   end
 
   // --------------------------------------------------------------------------
