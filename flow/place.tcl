@@ -14,6 +14,24 @@ protect_cells
 set_routing_layers -signal M2-$signal_layer_max -clock M4-$signal_layer_max
 
 # ------------------------------------------------------------------------------
+#  Port buffers
+# ------------------------------------------------------------------------------
+# Every switching port gets exactly one buffer. They are kept through repair,
+# which would otherwise remove or multiply them.
+set synchronizers [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*"]
+unset_dont_touch $synchronizers
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+set_dont_touch $synchronizers
+set port_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+        lappend port_buffers [$inst getName]
+    }
+}
+puts "place: [llength $port_buffers] port buffers"
+set_dont_touch [get_cells $port_buffers]
+
+# ------------------------------------------------------------------------------
 #  Electrical repair and legalization
 # ------------------------------------------------------------------------------
 estimate_parasitics -placement
