@@ -1,0 +1,28 @@
+.. ============================================================================
+.. runs.rst : table of implementation runs
+.. ============================================================================
+
+=================
+Gerenuk-CPE Runs
+=================
+
+Every run that decided something is listed in the next table. Setup figures
+are at SS in func mode with the 5% derates and 30 ps uncertainty, hold at FF,
+both with ideal clocks before the clock tree. A dash means the stage was not
+reached. Each run has a record of the same name in this folder.
+
+.. table:: Runs
+
+   =======  =======  ==================  =================  ========  =========  ===============  =======  ====  =========================
+   run      commit   stage reached       WNS (ps)           TNS (ns)  hold (ps)  overflow         DRC      SLVT  cells, core area
+   =======  =======  ==================  =================  ========  =========  ===============  =======  ====  =========================
+   synth-1  note 1   synthesis           \-                 \-        \-         \-               \-       0%    152,390
+   place-1  note 1   detailed placement  -487.1             -217.6    -276.4     not run          not run  1.7%  158,803, 252.7 x 194.4 um
+   gp-notd  3bdc3ed  global placement    -1,015             \-        \-         20.6 (estimate)  \-       \-    stopped in repair
+   synth-2  3bdc3ed  synthesis           \-                 \-        \-         \-               \-       0%    130,906
+   place-2  3bdc3ed  detailed placement  -524.6 (clk +1.0)  -29.4     -299.7     not run          not run  0.6%  132,235, 239.8 x 183.6 um
+   =======  =======  ==================  =================  ========  =========  ===============  =======  ====  =========================
+
+Note 1: synth-1 and place-1 ran on the RTL of the working tree between
+commits 061819c and 19048d3, with the flow scripts later committed in 57faccf.
+The global-placement WNS of gp-notd is before any repair.

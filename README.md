@@ -1,0 +1,86 @@
+<!-- ======================================================================== -->
+<!--  README.md : Gerenuk-CPE chroma partition estimator                      -->
+<!-- ======================================================================== -->
+
+# Gerenuk-CPE
+
+Gerenuk-CPE chooses the chroma coding tree and chroma intra mode of each
+128x128 CTU of 4:2:0 10-bit video for a 4K120 intra encoder. It copies the
+luma split tree into the chroma tree down to a programmed bound, searches
+chroma's own quad and binary splits below it, and costs every candidate for
+planar, DC, luma-derived angular (DM) and cross-component linear-model (LM)
+prediction with 4x4 Hadamard SATD plus lambda times the mode and flag bits.
+Sixteen prediction lanes evaluate one 4x4 block per cycle. The block is one
+flat level, `gerenuk_cpe`, hardened on ASAP7 at 1.0 GHz with six SRAM macros.
+
+![Placed design, coloured by unit](runs/layout_place.png)
+
+The picture shows the placed design of run `place-2`: the lane registers in
+their slots along the north edge (yellow), the datapath (blue), the control
+group (green), the periphery (magenta), logic that synthesis left without a
+unit name (grey) and the six SRAMs in their columns (white).
+
+**Status: not signed off.** The design is placed. Its clk paths meet setup
+at the slow corner after placement, the ring input path that missed is fixed
+in the RTL since and waits for the next placement, and the design is nearly
+three times the planned cell count. The clock tree, routing, the final views
+and the full sign-off run have not been done. The open items stand in
+`signoff/pending`.
+
+## Targets and results
+
+The table below gives each target against the measured figure, with the run
+(under `runs/`) and the commit that produced it.
+
+| target | requirement | measured | run | commit |
+|---|---|---|---|---|
+| sustained CTU interval | at most 16,000 clk cycles | 14,912 (`bench_ctu_cycles`) | bench | b501ddb |
+| bench against the model | every run passes | 11 of 11 runs pass | bench | b501ddb |
+| mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 | mutants | b501ddb |
+| RTL coverage | 90% of lines and branches | 99.69% of lines, 99.16% of branches | coverage | 986d124 |
+| four-state reset simulation | no unknown control output | pass | xcheck | 745a2dc |
+| planned size | about 48,000 placed cells | 132,235 placed (not met) | place-2 | 3bdc3ed |
+| synthesized size bar | at most 1.5 x 96,000 logic cells | 130,906 | synth-2 | 3bdc3ed |
+| outline | 1.3:1 at 54% | 239.8 x 183.6 um core, 53.7% | place-2 | 3bdc3ed |
+| clk setup at SS, placed | WNS >= 0 (-50 ps for this milestone) | +1.0 ps | place-2 | 3bdc3ed |
+| ring_clk setup at SS, placed | WNS >= 0 | -524.6 ps on the ring input, fixed in RTL since | place-2 | 3bdc3ed |
+| SLVT share | at most 28% of cells | 0.6% | place-2 | 3bdc3ed |
+| lane registers in slots | every register, held through routing | 2,312 registers in slots, FIRM | place-2 | 3bdc3ed |
+| signal routing | M1 to M7 | no signal shape above M7 at placement | place-2 | 3bdc3ed |
+| constraints | sdc, constrained, exceptions clean | `signoff --early` passes | early-1 | 57faccf |
+| hold at FF | WNS >= 0 | -299.7 ps, not repaired before the clock tree | place-2 | 3bdc3ed |
+| clock tree, routing, DRC, LVS, IR drop, power | sign-off | not run | | |
+
+## Building and testing
+
+The project needs the `signoff` command of this machine, which is its
+sign-off tool, together with Yosys (with `read_slang`), OpenROAD, Verilator,
+Icarus Verilog, KLayout, Python 3.11 and the ASAP7 platform under
+`$FLOW_HOME/platforms/asap7`. Only `SIGNOFF PASS` from `signoff` counts as
+signed off.
+
+The test command, which CI runs, is:
+
+    make test
+
+It runs the model's self-test, the bench, mutants and coverage through
+`signoff`, the four-state reset simulation, the flow through global
+placement, `signoff --early` on the placed database and the floorplan check.
+Other targets: `make cases` regenerates the bench cases from the model,
+`make place` runs the flow through detailed placement, and `make signoff`
+rebuilds everything to GDS and runs the full sign-off.
+
+## Repository
+
+| folder | content |
+|---|---|
+| `doc/` | specification, interface, unit design, verification plan, design review, integration notes |
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/` | self-checking top-level testbench |
+| `model/` | Python reference model, case generator, tracer and self-test |
+| `tests/` | generated bench cases, reset-simulation bench, cell models, planted faults |
+| `constraints/` | SDC by mode |
+| `flow/` | Yosys and OpenROAD stage scripts, driven by `flow/flow.mk` |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `runs/` | the table of runs, their records and the layout picture |
