@@ -417,6 +417,24 @@ def check_supplies(results, block, settings):
                 "; ".join(problems) if problems else "every supply pin on VDD or VSS, both with block pins")
 
 
+def check_flavours(results, block, settings):
+    logic = 0
+    slvt = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() in ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP"):
+            continue
+        name = master.getName()
+        if name.startswith(("TAPCELL", "FILLER", "DECAP")):
+            continue
+        logic += 1
+        if name.endswith("_ASAP7_75t_SL"):
+            slvt += 1
+    share = 100.0 * slvt / logic if logic else 100.0
+    results.add("SLVT share", logic > 0 and share <= settings["slvt_share_max"],
+                f"{slvt} of {logic} cells, {share:.1f}% (at most {settings['slvt_share_max']:g}%)")
+
+
 def check_pins(results, block, settings):
     dbu = block.getDbUnitsPerMicron()
     die = block.getDieArea()
@@ -686,7 +704,7 @@ def main():
 
     for label, path, checks in (
         ("floorplan database", floorplan_path, [check_floorplan]),
-        ("placed database", placed_path, [check_macros, check_supplies, check_pins, check_lanes, check_layers]),
+        ("placed database", placed_path, [check_macros, check_supplies, check_flavours, check_pins, check_lanes, check_layers]),
     ):
         if not os.path.isfile(path):
             results.add(label, False, f"{path} missing")

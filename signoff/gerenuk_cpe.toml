@@ -95,6 +95,45 @@ stage  = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains are stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.ring_request", "u_registers.ring_acknowledge", "u_registers.core_active"]
+reason = "request and acknowledge of the register handshake and the core state, each through one two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.ring_write", "u_ring.ring_index", "u_ring.ring_wdata"]
+reason = "held stable from the request until the acknowledge; the clk side loads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.ring_rdata"]
+reason = "held stable until the request falls; the ring side takes it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_stage0", "u_reset_sync.u_stage1"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the two-flop reset synchronizer of clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.u_stage0", "u_ring_reset_sync.u_stage1"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the two-flop reset synchronizer of ring_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "while scan_en is high the reset pins bypass their synchronizers and drive the resets directly"
+
+# ----------------------------------------------------------------------------
 # Faults that the project's own checks must catch
 # ----------------------------------------------------------------------------
 
