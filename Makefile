@@ -8,8 +8,8 @@ THREADS ?= 8
 CONFIG  := signoff/gerenuk_cpe.toml
 OUT     := build/signoff
 
-.PHONY: all cases selftest bench mutants coverage xcheck test early floorplan-check \
-        signoff own-checks views clean
+.PHONY: all cases selftest bench mutants coverage xcheck scan-shift test early floorplan-check \
+        signoff own-checks clean
 
 all: place
 
@@ -50,6 +50,13 @@ floorplan-check: global_place
 
 xcheck:
 	$(PYTHON) scripts/reset_xcheck.py
+
+scan-shift: place
+	$(PYTHON) scripts/scan_shift.py $(FLOW_DIR)/3_place.odb --chains $(FLOW_DIR)/scan_chains.tsv
+
+own-checks: final xcheck
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR) --placed $(FLOW_DIR)/6_final.odb
+	$(PYTHON) scripts/scan_shift.py $(FLOW_DIR)/6_final.odb --chains $(FLOW_DIR)/scan_chains.tsv
 
 # ----------------------------------------------------------------------------
 # Test command of the README and CI

@@ -9,8 +9,9 @@ Gerenuk-CPE Integration Notes
 1 Deliverables
 ==============
 
-The block is handed over as a hard macro. ``make views`` builds the views in
-the next table from a clean checkout.
+The block is handed over as a hard macro with the views in the next table.
+They are written from the final database, which the flow does not reach yet,
+so the ``make views`` target that builds them is still to be written.
 
 .. table:: Hand-off views
 
