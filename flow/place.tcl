@@ -22,6 +22,10 @@ set synchronizers [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*"]
 unset_dont_touch $synchronizers
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 set_dont_touch $synchronizers
+
+# global_connect skips dont_touch cells, so the port buffers join the
+# supplies before they are kept.
+global_connect
 set port_buffers {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {

@@ -7,29 +7,41 @@
 # so every stage inverts the shifted data.
 set block [ord::get_db_block]
 
-proc clock_source {iterm} {
+# Returns the clock port behind a clock pin and the number of inverters on
+# the way, so that falling-edge flops can be told apart.
+proc clock_trace {iterm} {
+    set inversions 0
     for {set step 0} {$step < 32} {incr step} {
         set net [$iterm getNet]
-        if {$net eq "NULL"} { return "" }
-        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        if {$net eq "NULL"} { return [list "" 0] }
+        foreach bterm [$net getBTerms] { return [list [$bterm getName] $inversions] }
         set driver ""
         foreach candidate [$net getITerms] {
             if {[$candidate isOutputSignal]} { set driver $candidate }
         }
-        if {$driver eq ""} { return "" }
+        if {$driver eq ""} { return [list "" 0] }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
         if {[string match ICG* $master]} {
             set iterm [$inst findITerm CLK]
         } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+            if {[regexp {^(INV|CKINV)} $master]} { incr inversions }
             foreach candidate [$inst getITerms] {
                 if {[$candidate isInputSignal]} { set iterm $candidate }
             }
         } else {
-            return ""
+            return [list "" 0]
         }
     }
-    return ""
+    return [list "" 0]
+}
+
+proc clock_source {iterm} {
+    return [lindex [clock_trace $iterm] 0]
+}
+
+proc falling_edge {inst} {
+    return [expr {[lindex [clock_trace [$inst findITerm CLK]] 1] % 2}]
 }
 
 proc is_repeater {inst} {
@@ -170,7 +182,20 @@ foreach chain $clk_chains {
     incr remaining -$count
     incr strips -1
 }
-dict set chains $scan_ring_chain [serpentine [dict get $units ring_clk]]
+# A rising-edge flop ahead of a falling-edge one would pass its bit on in the
+# same cycle, so the falling-edge flops of the ring (its delay line) come
+# first in the ring chain.
+set falling_units {}
+set rising_units {}
+foreach unit [dict get $units ring_clk] {
+    if {[falling_edge [lindex $unit 2 0]]} {
+        lappend falling_units $unit
+    } else {
+        lappend rising_units $unit
+    }
+}
+puts "scan_stitch: ring chain with [flop_count $falling_units] falling-edge flops first"
+dict set chains $scan_ring_chain [concat [serpentine $falling_units] [serpentine $rising_units]]
 
 # ------------------------------------------------------------------------------
 #  Stitch
