@@ -21,8 +21,12 @@ reached. Each run has a record of the same name in this folder.
    gp-notd  3bdc3ed  global placement    -1,015             \-        \-         20.6 (estimate)  \-       \-    stopped in repair
    synth-2  3bdc3ed  synthesis           \-                 \-        \-         \-               \-       0%    130,906
    place-2  3bdc3ed  detailed placement  -524.6 (clk +1.0)  -29.4     -299.7     not run          not run  0.6%  132,235, 239.8 x 183.6 um
+   synth-3  b501ddb  synthesis           \-                 \-        \-         \-               \-       0%    121,780
+   place-3  b501ddb  detailed placement  +2.6               0         -285.7     not run          not run  0.1%  121,690, 239.8 x 183.6 um
    =======  =======  ==================  =================  ========  =========  ===============  =======  ====  =========================
 
 Note 1: synth-1 and place-1 ran on the RTL of the working tree between
 commits 061819c and 19048d3, with the flow scripts later committed in 57faccf.
-The global-placement WNS of gp-notd is before any repair.
+The global-placement WNS of gp-notd is before any repair. place-3 used the
+flow of commit a945ca1 with the RTL of b501ddb. Hold is not repaired before
+the clock tree in any run.

@@ -15,17 +15,16 @@ flat level, `gerenuk_cpe`, hardened on ASAP7 at 1.0 GHz with six SRAM macros.
 
 ![Placed design, coloured by unit](runs/layout_place.png)
 
-The picture shows the placed design of run `place-2`: the lane registers in
+The picture shows the placed design of run `place-3`: the lane registers in
 their slots along the north edge (yellow), the datapath (blue), the control
 group (green), the periphery (magenta), logic that synthesis left without a
 unit name (grey) and the six SRAMs in their columns (white).
 
-**Status: not signed off.** The design is placed. Its clk paths meet setup
-at the slow corner after placement, the ring input path that missed is fixed
-in the RTL since and waits for the next placement, and the design is nearly
-three times the planned cell count. The clock tree, routing, the final views
-and the full sign-off run have not been done. The open items stand in
-`signoff/pending`.
+**Status: not signed off.** The design is placed and meets setup at the
+slow corner after placement in both modes, but it is about two and a half
+times the planned cell count, hold is not repaired yet, and the clock tree,
+routing, the final views and the full sign-off run have not been done. The
+open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -39,16 +38,18 @@ The table below gives each target against the measured figure, with the run
 | mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 | mutants | b501ddb |
 | RTL coverage | 90% of lines and branches | 99.69% of lines, 99.16% of branches | coverage | 986d124 |
 | four-state reset simulation | no unknown control output | pass | xcheck | 745a2dc |
-| planned size | about 48,000 placed cells | 132,235 placed (not met) | place-2 | 3bdc3ed |
-| synthesized size bar | at most 1.5 x 96,000 logic cells | 130,906 | synth-2 | 3bdc3ed |
-| outline | 1.3:1 at 54% | 239.8 x 183.6 um core, 53.7% | place-2 | 3bdc3ed |
-| clk setup at SS, placed | WNS >= 0 (-50 ps for this milestone) | +1.0 ps | place-2 | 3bdc3ed |
-| ring_clk setup at SS, placed | WNS >= 0 | -524.6 ps on the ring input, fixed in RTL since | place-2 | 3bdc3ed |
-| SLVT share | at most 28% of cells | 0.6% | place-2 | 3bdc3ed |
-| lane registers in slots | every register, held through routing | 2,312 registers in slots, FIRM | place-2 | 3bdc3ed |
-| signal routing | M1 to M7 | no signal shape above M7 at placement | place-2 | 3bdc3ed |
-| constraints | sdc, constrained, exceptions clean | `signoff --early` passes | early-1 | 57faccf |
-| hold at FF | WNS >= 0 | -299.7 ps, not repaired before the clock tree | place-2 | 3bdc3ed |
+| scan shift through every chain | every chain shifts | 16 of 16 chains (fresh stitch of synth-2) | scan-shift | 474584d |
+| planned size | about 48,000 placed cells | 121,690 placed (not met) | place-3 | b501ddb |
+| synthesized size bar | at most 1.5 x 96,000 logic cells | 121,780 | synth-3 | b501ddb |
+| outline | 1.3:1 at 54% | 239.8 x 183.6 um core, 52.7% | place-3 | b501ddb |
+| setup at SS, placed, func | WNS >= 0 (-50 ps for this milestone) | +2.6 ps, TNS 0 | place-3 | b501ddb |
+| setup at SS, placed, shift | WNS >= 0 | +303.6 ps | place-3 | b501ddb |
+| SLVT share | at most 28% of cells | 0.1% | place-3 | b501ddb |
+| lane registers in slots | every register, held through routing | 2,312 registers in slots, FIRM | place-3 | b501ddb |
+| north ports | one buffer per port beside its register | inputs: one buffer, +260.7 ps; outputs: inverter and two buffers, +43.4 ps | place-3 | b501ddb |
+| signal routing | M1 to M7 | no signal shape above M7 at placement | place-3 | b501ddb |
+| constraints | sdc, constrained, exceptions clean | `signoff --early` passes | early-3 | b501ddb |
+| hold at FF | WNS >= 0 | -285.7 ps, not repaired before the clock tree | place-3 | b501ddb |
 | clock tree, routing, DRC, LVS, IR drop, power | sign-off | not run | | |
 
 ## Building and testing
