@@ -13,23 +13,23 @@ and detailed placement (6 minutes), with the flow of commit a945ca1.
 
 .. table:: Figures, place-2 and place-3 (SS for setup, FF for hold, ideal clocks)
 
-   ==============================  ======================  ======================
-   figure                          place-2 (3bdc3ed)       place-3 (b501ddb)
-   ==============================  ======================  ======================
-   synthesized cells               130,906                 121,780
-   flops                           25,061                  25,699
-   core                            239.76 x 183.60 um      239.76 x 183.60 um
-   utilization at the floorplan    53.7%                   52.7%
-   setup WNS before repair         -582.3 ps               -96.3 ps
-   endpoints failing before repair 715                     94
-   setup WNS, func                 -524.6 ps (ring_clk)    +2.6 ps
-   setup TNS, func                 -29.4 ns                0
-   setup WNS, shift                +329.6 ps               +303.6 ps
-   hold WNS at FF                  -299.7 ps               -285.7 ps (not repaired)
-   placed logic cells              132,235                 121,690
-   SLVT share                      0.6%                    0.1% (81 cells)
-   port buffers                    none                    462
-   ==============================  ======================  ======================
+   ===============================  ======================  ======================
+   figure                           place-2 (3bdc3ed)       place-3 (b501ddb)
+   ===============================  ======================  ======================
+   synthesized cells                130,906                 121,780
+   flops                            25,061                  25,699
+   core                             239.76 x 183.60 um      239.76 x 183.60 um
+   utilization at the floorplan     53.7%                   52.7%
+   setup WNS before repair          -582.3 ps               -96.3 ps
+   endpoints failing before repair  715                     94
+   setup WNS, func                  -524.6 ps (ring_clk)    +2.6 ps
+   setup TNS, func                  -29.4 ns                0
+   setup WNS, shift                 +329.6 ps               +303.6 ps
+   hold WNS at FF                   -299.7 ps               -285.7 ps (not repaired)
+   placed logic cells               132,235                 121,690
+   SLVT share                       0.6%                    0.1% (81 cells)
+   port buffers                     none                    462
+   ===============================  ======================  ======================
 
 Setup now meets at SS in both modes after placement. The last endpoints that
 repair fixed were lane multiply-adds (``g_lane[*].u_pred_lane.first_sum``),
