@@ -217,7 +217,7 @@ testbench never drives.
    cpe_ref_store.sv:130    line_store is low only at the first line start after
                            a core reset, which belongs to CTU (0, 0) of a
                            picture, where line_load is low
-   cpe_satd_sum.sv:117      a node has at most 64 blocks, each with a SATD of at
+   cpe_satd_sum.sv:117     a node has at most 64 blocks, each with a SATD of at
                            most 130,944 per component, so the sum stays below
                            2^24 even over both components
    cpe_reset_sync.sv:36    scan bypass, scan_en is 0 in functional mode
