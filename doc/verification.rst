@@ -194,34 +194,41 @@ The runs are given in the next table. Each names its case with
 6 Coverage
 ==========
 
-All runs together reach every line and branch of the RTL except the points in
+All runs together reach 99.53% of the lines and 98.76% of the branches of the
+RTL (coverage run on commit 5cb70fa). The points that no run reaches are in
 the next table. Each of the first five cannot be reached by any input, for the
 reason given. The scan bypass is reached only with scan_en high, which the
-testbench never drives.
+testbench never drives. The last four came with the timing changes of the
+cost compare and the resolver and have not been analysed yet: no run reaches
+them, and no argument shows that none can.
 
 .. table:: Points that no run reaches
 
-   ======================  =======================================================
-   place                   reason
-   ======================  =======================================================
-   cpe_control.sv:226      ctu_x stays below ceil(pic_width / 16) of the CTU's
-                           own working set, which is applied a cycle before the
-                           position is taken, so remaining_x is at least 1
-   cpe_lm_derive.sv:245    with dC not 0, abs(dC) >= 2^(y-1) and v >= 8 give
-                           abs(a) >= 4, and dC = 0 gives k >= 3, so a is never 0
-                           when k < 1 (the else arm)
-   cpe_ref_prep.sv:227,    the first node of a CTU is offered at least 14
-   cpe_ref_prep.sv:263     cycles after the take, which waits for ctu_done of
-                           the previous CTU. By then every earlier node has been
-                           taken and its store writes have ended.
-   cpe_ref_store.sv:130    line_store is low only at the first line start after
-                           a core reset, which belongs to CTU (0, 0) of a
-                           picture, where line_load is low
-   cpe_satd_sum.sv:117     a node has at most 64 blocks, each with a SATD of at
-                           most 130,944 per component, so the sum stays below
-                           2^24 even over both components
-   cpe_reset_sync.sv:36    scan bypass, scan_en is 0 in functional mode
-   ======================  =======================================================
+   ========================  =======================================================
+   place                     reason
+   ========================  =======================================================
+   cpe_control.sv:226        ctu_x stays below ceil(pic_width / 16) of the CTU's
+                             own working set, which is applied a cycle before the
+                             position is taken, so remaining_x is at least 1
+   cpe_lm_derive.sv:245      with dC not 0, abs(dC) >= 2^(y-1) and v >= 8 give
+                             abs(a) >= 4, and dC = 0 gives k >= 3, so a is never 0
+                             when k < 1 (the else arm)
+   cpe_ref_prep.sv:227,      the first node of a CTU is offered at least 14
+   cpe_ref_prep.sv:263       cycles after the take, which waits for ctu_done of
+                             the previous CTU. By then every earlier node has been
+                             taken and its store writes have ended.
+   cpe_ref_store.sv:130      line_store is low only at the first line start after
+                             a core reset, which belongs to CTU (0, 0) of a
+                             picture, where line_load is low
+   cpe_satd_sum.sv:117       a node has at most 64 blocks, each with a SATD of at
+                             most 130,944 per component, so the sum stays below
+                             2^24 even over both components
+   cpe_reset_sync.sv:36      scan bypass, scan_en is 0 in functional mode
+   cpe_cost_compare.sv:279   the item queue's front taken from its back entry
+   cpe_cost_compare.sv:283   a pop and a push of the item queue in one cycle
+   cpe_resolver.sv:272       a search frame in the frame-kind branch
+   cpe_resolver.sv:652       an advance outside a search frame
+   ========================  =======================================================
 
 7 Mutants
 =========
