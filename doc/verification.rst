@@ -234,9 +234,9 @@ them, and no argument shows that none can.
 =========
 
 The mutant draw of the sign-off tool is caught at 30 of 30 over all modules
-and 19 of 20 in control logic (bars 26 and 14), on the RTL of the datapath
-timing fixes. The one mutant that survives is given in the next table with
-the reason that no test of the decisions can catch it.
+and 19 of 20 in control logic (bars 26 and 14), on commit 3708396. The one
+mutant that survives is given in the next table with the reason that no test
+of the decisions can catch it.
 
 .. table:: Surviving mutants
 

@@ -35,7 +35,7 @@ The table below gives each target against the measured figure, with the run
 |---|---|---|---|---|
 | sustained CTU interval | at most 16,000 clk cycles | 14,912 (`bench_ctu_cycles`) | bench | b501ddb |
 | bench against the model | every run passes | 11 of 11 runs pass | bench | b501ddb |
-| mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 | mutants | b501ddb |
+| mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30, 19 of 20 | mutants | 3708396 |
 | RTL coverage | 90% of lines and branches | 99.53% of lines, 98.76% of branches | coverage | 5cb70fa |
 | four-state reset simulation | no unknown control output | pass | xcheck | 745a2dc |
 | scan shift through every chain | every chain shifts | 16 of 16 chains (fresh stitch of synth-2) | scan-shift | 474584d |
