@@ -42,11 +42,11 @@ coverage:
 
 include flow/flow.mk
 
-early: global_place
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/3_1_global.odb -j $(THREADS) --out $(OUT)/early
+early: stitch
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/3_2_stitch.odb -j $(THREADS) --out $(OUT)/early
 
-floorplan-check: global_place
-	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR) --placed $(FLOW_DIR)/3_1_global.odb --global-placement
+floorplan-check: stitch
+	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR) --placed $(FLOW_DIR)/3_2_stitch.odb --global-placement
 
 xcheck:
 	$(PYTHON) scripts/reset_xcheck.py
@@ -68,7 +68,7 @@ test: selftest bench mutants coverage xcheck early floorplan-check
 # Sign-off
 # ----------------------------------------------------------------------------
 
-signoff: final own-checks
+signoff: final reports views own-checks
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
 
 clean:

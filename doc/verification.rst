@@ -194,13 +194,12 @@ The runs are given in the next table. Each names its case with
 6 Coverage
 ==========
 
-All runs together reach 99.53% of the lines and 98.76% of the branches of the
-RTL (coverage run on commit 5cb70fa). The points that no run reaches are in
-the next table. Each of the first five cannot be reached by any input, for the
-reason given. The scan bypass is reached only with scan_en high, which the
-testbench never drives. The last four came with the timing changes of the
-cost compare and the resolver and have not been analysed yet: no run reaches
-them, and no argument shows that none can.
+All runs together reach 99.53% of the lines (2,137 of 2,147) and 98.76% of
+the branches (878 of 889) of the RTL (coverage run on the working tree, whose
+RTL and cases are those of commit 5cb70fa). The points that no run reaches are
+in the next table. Each of them except the scan bypass cannot be reached by
+any input, for the reason given. The scan bypass is reached only with scan_en
+high, which the testbench never drives.
 
 .. table:: Points that no run reaches
 
@@ -224,10 +223,21 @@ them, and no argument shows that none can.
                              most 130,944 per component, so the sum stays below
                              2^24 even over both components
    cpe_reset_sync.sv:36      scan bypass, scan_en is 0 in functional mode
-   cpe_cost_compare.sv:279   the item queue's front taken from its back entry
-   cpe_cost_compare.sv:283   a pop and a push of the item queue in one cycle
-   cpe_resolver.sv:272       a search frame in the frame-kind branch
-   cpe_resolver.sv:652       an advance outside a search frame
+   cpe_cost_compare.sv:279,  results come at least 8 cycles apart (a node issues at
+   cpe_cost_compare.sv:283   least one block per component and mode, one block a
+                             cycle, at a fixed latency), and the compare leaves
+                             STATE_IDLE for at most 7 cycles (the two quad
+                             compares after the last 4x4 grandchild of a root).
+                             A queued item is therefore popped at the latest in
+                             the cycle in which the next result enters, so the
+                             queue never holds two items.
+   cpe_resolver.sv:272       the else arm: following_index has two callers,
+                             advance_of and sibling_target, and both call it only
+                             when the frame kind is KIND_SEARCH
+   cpe_resolver.sv:652       the else arm: every role of the step decision sets
+                             do_end, do_push_walk, do_push_search or do_advance (a
+                             walk or search visit advances or pushes, a half
+                             advances, a finished frame advances or ends the walk)
    ========================  =======================================================
 
 7 Mutants
@@ -235,16 +245,64 @@ them, and no argument shows that none can.
 
 The mutant draw of the sign-off tool is caught at 30 of 30 over all modules
 and 19 of 20 in control logic (bars 26 and 14), on commit 3708396. The one
-mutant that survives is given in the next table with the reason that no test
-of the decisions can catch it.
+mutant that survives is given in the next table with the reason that no input
+makes the outputs of the mutated design differ from those of the design.
 
 .. table:: Surviving mutants
 
    ======================  =======================================================
    place                   reason
    ======================  =======================================================
-   cpe_ref_prep.sv:956     a projection entry written outside the finish step:
-                           the extra write happens only in the first scan after
-                           a reset, and every node that reads the entry writes
-                           it again first
+   cpe_ref_prep.sv:956     'state == PREP_FINISH' stuck at 1 in the write enable
+                           of projection entry 11, which holds ref[-23] and
+                           ref[-24] of the DM reference line. The extra write
+                           needs step = 11 with projection_done low outside
+                           PREP_FINISH. PREP_FINISH always ends with
+                           projection_done high, and before the first PREP_FIX
+                           after a reset only PREP_SCAN counts step up
+                           (PREP_FIX sees 2, 4, 8 or 0), so the write falls
+                           only at scan step 11 of the first node after a
+                           reset, and only when that node is 32 samples wide or
+                           high. The entry reaches an output only through a DM
+                           prediction, which weights ref[px + i + 1] by 32 - f,
+                           never 0, and ref[px + i + 2] by f. The lower index is
+                           at least 1 for A >= 0 and at least 1 + ((H A) >> 5)
+                           for A < 0, so a sample reaches ref[-23] or below
+                           only when H = 32 and A <= -26. Such a node clears
+                           projection_done in PREP_FIX and writes entries 0 to
+                           15 in PREP_FINISH, with the same values in both
+                           designs, before PREP_DONE offers it to the datapath,
+                           which copies the entries only then. No output
+                           differs for any input.
    ======================  =======================================================
+
+8 Own Checks
+============
+
+The scripts in the next table measure what the sign-off command does not.
+Each exits non-zero when any of its checks fails or cannot run. Each was run
+once on a bad input, given in the table, and failed there.
+
+.. table:: Own checks
+
+   ============================  ==========================================  ==============================================
+   script                        checks                                      bad input and result
+   ============================  ==========================================  ==============================================
+   scripts/check_floorplan.py    utilization and aspect of the floorplan,    a copy of the place-3 database with lane
+                                 SRAM places and keep-outs, supplies, SLVT   register g_lane[5].u_pred_lane.chroma_sample[0]
+                                 share, pin sides and layers, every lane     moved two sites east: "lane registers in their
+                                 register in its slot and fixed, signal      slots" failed with 1 register off its slot
+                                 layers, scan replacement and chains
+   scripts/scan_shift.py         a pattern flushed through every chain of    a copy of the stitched database in which the
+                                 a database in Icarus, with the chain        SI pin of position 100 of chain 5 is fed from
+                                 order of the stitch                         position 98: chain 5 failed, shifting in 1,701
+                                                                             cycles instead of 1,702 (the other 15 passed)
+   scripts/reset_xcheck.py       four-state simulation in which no control   the RTL with tests/faults/lmap_ready_unreset.patch
+                                 output is unknown after reset               applied: XCHECK FAIL, run by the sign-off
+                                                                             command's faults check
+   ============================  ==========================================  ==============================================
+
+Skew and insertion delay at the port registers are measured by the sign-off
+command's clocks check (every register on a port path within 5% of the period
+or 30 ps of the mean arrival, and the figures clock_latency_ns and
+port_skew_ns), so the project has no script of its own for them.

@@ -30,10 +30,51 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+#  Trunk
+# ------------------------------------------------------------------------------
+# The clk port is on the south edge. A trunk buffer fixed at the core centre
+# takes every clk load, so the tree below it starts from the middle of the
+# sinks and reaches the lane band at the north edge as deep as the rest.
+proc build_trunk {block port master_name name} {
+    set port_net [[$block findBTerm $port] getNet]
+    set master [[ord::get_db] findMaster $master_name]
+    set trunk [odb::dbInst_create $block $master $name]
+    set trunk_net [odb::dbNet_create $block ${name}_net]
+    $trunk_net setSigType CLOCK
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isClocked]} {
+            $iterm disconnect
+            $iterm connect $trunk_net
+        }
+    }
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+        if {[$mterm getIoType] eq "INPUT"} {
+            [$trunk findITerm [$mterm getName]] connect $port_net
+        } else {
+            [$trunk findITerm [$mterm getName]] connect $trunk_net
+        }
+    }
+    # Core centre, on a site and a row
+    set core [$block getCoreArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set site [expr {round($::site_width * $dbu)}]
+    set row [expr {round($::row_height * $dbu)}]
+    set x [expr {[$core xMin] + (([$core xMax] - [$core xMin]) / 2 / $site) * $site}]
+    set y [expr {[$core yMin] + (([$core yMax] - [$core yMin]) / 2 / $row) * $row}]
+    $trunk setLocation $x $y
+    $trunk setPlacementStatus FIRM
+    return $trunk
+}
+set trunk [build_trunk $block clk $clock_trunk_buffer clk_trunk]
+puts "cts: trunk [$trunk getName] at [$trunk getLocation]"
+# The trunk keeps its place while the cells around it are legalized.
+detailed_placement
+$trunk setPlacementStatus FIRM
+
+# ------------------------------------------------------------------------------
 #  Tree
 # ------------------------------------------------------------------------------
-# A trunk buffer placed at the die centre with -clk_nets stopped the builder
-# (CTS-0056), so the tree is built from the clock ports.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
@@ -62,13 +103,14 @@ detailed_placement
 # ------------------------------------------------------------------------------
 # Port budgets follow the built tree, so the SDC is read again.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc constraints/flow.sdc
 estimate_parasitics -placement
 
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $repair_max_utilization
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-repair_timing -hold -hold_margin $hold_margin -max_utilization $repair_max_utilization
+repair_hold $hold_margin $repair_max_utilization
 detailed_placement
 check_placement -verbose
 

@@ -5,7 +5,9 @@ source [file dirname [info script]]/load.tcl
 
 read_db $build/5_route.odb
 
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers only: decap cells added after routing can break spacing to
+# the wires on M1.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement
 

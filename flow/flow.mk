@@ -1,7 +1,7 @@
 # ==============================================================================
 #  flow.mk : implementation flow from RTL to GDS
 # ==============================================================================
-# make -f flow/flow.mk synth | floorplan | place | cts | route | final
+# make -f flow/flow.mk synth | floorplan | global_place | stitch | place | cts | grt | route | final
 # Each stage reruns only when the content of its inputs changes (flow/stage.sh).
 
 THREADS         ?= 8
@@ -22,7 +22,8 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 COMMON   := flow/load.tcl flow/settings.tcl
 FLOW_SDC := constraints/func.sdc constraints/flow.sdc
 
-.PHONY: synth floorplan global_place place place_reports cts route final flow-clean
+.PHONY: synth floorplan global_place stitch place cts grt route final flow-clean \
+        place_reports cts_reports grt_reports final_reports reports views
 
 # ------------------------------------------------------------------------------
 #  Stages
@@ -39,32 +40,74 @@ floorplan: synth
 
 global_place: floorplan
 	@$(STAGE) global_place $(FLOW_DIR) $(FLOW_DIR)/2_floorplan.odb $(COMMON) $(FLOW_SDC) \
-	    flow/global_place.tcl flow/scan_stitch.tcl -- \
+	    flow/global_place.tcl -- \
 	    $(OPENROAD) flow/global_place.tcl
 
-place: global_place
-	@$(STAGE) place $(FLOW_DIR) $(FLOW_DIR)/3_1_global.odb $(COMMON) $(FLOW_SDC) flow/place.tcl -- \
-	    $(OPENROAD) flow/place.tcl
-	@$(MAKE) -f flow/flow.mk --no-print-directory place_reports
+# Scan stitching is a stage of its own, so that a change to the chains does
+# not repeat global placement.
+stitch: global_place
+	@$(STAGE) stitch $(FLOW_DIR) $(FLOW_DIR)/3_1_global.odb $(COMMON) flow/stitch.tcl flow/scan_stitch.tcl -- \
+	    $(OPENROAD) flow/stitch.tcl
 
-place_reports:
-	@$(STAGE) place_func $(FLOW_DIR) $(FLOW_DIR)/3_place.odb $(COMMON) constraints/func.sdc flow/report.tcl -- \
-	    env STAGE=3_place MODE=func $(OPENROAD) flow/report.tcl
-	@$(STAGE) place_shift $(FLOW_DIR) $(FLOW_DIR)/3_place.odb $(COMMON) constraints/shift.sdc flow/report.tcl -- \
-	    env STAGE=3_place MODE=shift $(OPENROAD) flow/report.tcl
+place: stitch
+	@$(STAGE) place $(FLOW_DIR) $(FLOW_DIR)/3_2_stitch.odb $(COMMON) $(FLOW_SDC) flow/place.tcl -- \
+	    $(OPENROAD) flow/place.tcl
 
 cts: place
 	@$(STAGE) cts $(FLOW_DIR) $(FLOW_DIR)/3_place.odb $(COMMON) $(FLOW_SDC) flow/cts.tcl -- \
 	    $(OPENROAD) flow/cts.tcl
 
-route: cts
-	@$(STAGE) route $(FLOW_DIR) $(FLOW_DIR)/4_cts.odb $(COMMON) $(FLOW_SDC) flow/route.tcl -- \
+grt: cts
+	@$(STAGE) grt $(FLOW_DIR) $(FLOW_DIR)/4_cts.odb $(COMMON) $(FLOW_SDC) flow/grt.tcl -- \
+	    $(OPENROAD) flow/grt.tcl
+
+route: grt
+	@$(STAGE) route $(FLOW_DIR) $(FLOW_DIR)/5_1_grt.odb $(COMMON) flow/route.tcl -- \
 	    $(OPENROAD) flow/route.tcl
 
 final: route
 	@$(STAGE) final $(FLOW_DIR) $(FLOW_DIR)/5_route.odb $(COMMON) $(FLOW_SDC) flow/final.tcl -- \
 	    sh -c '$(OPENROAD) flow/final.tcl && QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds.py \
 	        -rd def=$(FLOW_DIR)/6_final.def -rd out=$(FLOW_DIR)/6_final.gds -rd platform=$(PLATFORM_DIR)'
+
+# Hand-off views: Liberty at SS and at FF from sessions of their own, then LEF,
+# netlist, SPEF, SDC and GDS
+VIEWS_DIR ?= build/views
+export VIEWS_DIR
+
+views: final
+	@$(STAGE) views_ss $(FLOW_DIR) $(FLOW_DIR)/6_final.odb $(COMMON) constraints/func.sdc flow/views.tcl -- \
+	    env CORNER=ss $(OPENROAD) flow/views.tcl
+	@$(STAGE) views_ff $(FLOW_DIR) $(FLOW_DIR)/6_final.odb $(COMMON) constraints/func.sdc flow/views.tcl -- \
+	    env CORNER=ff $(OPENROAD) flow/views.tcl
+	cp $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
+
+# ------------------------------------------------------------------------------
+#  Timing reports
+# ------------------------------------------------------------------------------
+# $(call stage_reports,STAGE,CHECKPOINT): setup, hold and north ports in both modes
+define stage_reports
+	@$(STAGE) $(1)_func $(FLOW_DIR) $(FLOW_DIR)/$(2).odb $(COMMON) constraints/func.sdc flow/report.tcl -- \
+	    env STAGE=$(2) MODE=func $(OPENROAD) flow/report.tcl
+	@$(STAGE) $(1)_shift $(FLOW_DIR) $(FLOW_DIR)/$(2).odb $(COMMON) constraints/shift.sdc flow/report.tcl -- \
+	    env STAGE=$(2) MODE=shift $(OPENROAD) flow/report.tcl
+endef
+
+# Reports are targets of their own, so that make -j runs them beside the
+# next stage.
+place_reports: place
+	$(call stage_reports,place,3_place)
+
+cts_reports: cts
+	$(call stage_reports,cts,4_cts)
+
+grt_reports: grt
+	$(call stage_reports,grt,5_1_grt)
+
+final_reports: final
+	$(call stage_reports,final,6_final)
+
+reports: place_reports cts_reports grt_reports final_reports
 
 flow-clean:
 	rm -rf $(FLOW_DIR)

@@ -1,5 +1,5 @@
 # ==============================================================================
-#  global_place.tcl : global placement around the lane slots, scan stitch
+#  global_place.tcl : global placement around the lane slots
 # ==============================================================================
 source [file dirname [info script]]/load.tcl
 
@@ -18,13 +18,5 @@ set_routing_layers -signal M2-$signal_layer_max -clock M4-$signal_layer_max
 # around them.
 global_placement -density $place_density -routability_driven {*}[expr {$place_timing_driven ? "-timing_driven" : ""}] \
     -pad_left $place_padding -pad_right $place_padding
-
-# ------------------------------------------------------------------------------
-#  Scan chains
-# ------------------------------------------------------------------------------
-source [file dirname [info script]]/scan_stitch.tcl
-
-# Repair and scan cells join the supply nets
-global_connect
 
 write_db $build/3_1_global.odb

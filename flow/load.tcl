@@ -74,6 +74,30 @@ proc protect_cells {} {
     if {[llength $kept]} { set_dont_touch $kept }
 }
 
+# The port buffers from placement (input*, output*), as cells
+proc port_buffer_cells {{kind "input|output"}} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp "^($kind)\[0-9\]+\$" [$inst getName]]} { lappend names [$inst getName] }
+    }
+    return [get_cells $names]
+}
+
+# Hold repair on a port's path puts its delay on the net between the port and
+# its buffer, or between the buffer and the logic, where the port buffer is
+# the only load or driver: the port buffers are released for the repair.
+# The HB delay cells are barred with the other *xp* cells, and are freed here:
+# with buffers alone, the 300 ps of ring_clk hold takes over 20 cells a path.
+proc repair_hold {margin max_utilization} {
+    set buffers [port_buffer_cells]
+    set delay_cells [get_lib_cells */HB*_ASAP7_75t_L]
+    unset_dont_touch $buffers
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $margin -max_utilization $max_utilization
+    set_dont_use $delay_cells
+    set_dont_touch $buffers
+}
+
 # ------------------------------------------------------------------------------
 #  Parasitics estimate
 # ------------------------------------------------------------------------------
@@ -87,9 +111,13 @@ proc set_parasitics_model {} {
 # ------------------------------------------------------------------------------
 #  Reports
 # ------------------------------------------------------------------------------
-proc cell_class {master} {
+proc cell_class {inst} {
+    set master [$inst getMaster]
     set name [$master getName]
     if {[$master isBlock]} { return macro }
+    # Tree cells and hold buffers by the names that CTS and repair give them
+    if {[regexp {^(clkbuf|clkload|delaybuf|clk_trunk)} [$inst getName]]} { return clock_tree }
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} { return hold_buffer }
     switch -glob -- $name {
         TAPCELL*  { return tap }
         FILLER*   { return fill }
@@ -111,7 +139,7 @@ proc report_cell_classes {file} {
     set cells 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        set class [cell_class $master]
+        set class [cell_class $inst]
         dict incr counts $class
         if {$class in {macro tap fill}} continue
         incr cells
@@ -119,7 +147,7 @@ proc report_cell_classes {file} {
     }
     set handle [open $file w]
     puts $handle [format "%-16s %8s" class cells]
-    foreach class {flop clock_gate combinational inverter buffer tie tap macro fill} {
+    foreach class {flop clock_gate combinational inverter buffer clock_tree hold_buffer tie tap macro fill} {
         set count [expr {[dict exists $counts $class] ? [dict get $counts $class] : 0}]
         puts $handle [format "%-16s %8d" $class $count]
     }

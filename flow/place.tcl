@@ -5,7 +5,7 @@
 # and repair_design crashed on the timing graph left from before it.
 source [file dirname [info script]]/load.tcl
 
-read_db $build/3_1_global.odb
+read_db $build/3_2_stitch.odb
 load_libs
 read_sdc constraints/flow.sdc
 set_parasitics_model
@@ -26,14 +26,9 @@ set_dont_touch $synchronizers
 # global_connect skips dont_touch cells, so the port buffers join the
 # supplies before they are kept.
 global_connect
-set port_buffers {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
-        lappend port_buffers [$inst getName]
-    }
-}
+set port_buffers [port_buffer_cells]
 puts "place: [llength $port_buffers] port buffers"
-set_dont_touch [get_cells $port_buffers]
+set_dont_touch $port_buffers
 
 # ------------------------------------------------------------------------------
 #  Electrical repair and legalization

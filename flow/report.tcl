@@ -9,13 +9,25 @@ set mode  $::env(MODE)
 
 read_db $build/$stage.odb
 load_libs
-read_sdc constraints/$mode.sdc
 set_parasitics_model
-if {[string match 3_* $stage]} {
-    estimate_parasitics -placement
-} else {
-    estimate_parasitics -global_routing
+# After the tree, the port budgets count from the built tree's mean arrival,
+# so the SDC is read once parasitics are in; they are made again after it,
+# since a port load set later is timed wrongly until then.
+set ::clock_tree_built [expr {![string match 3_* $stage]}]
+proc stage_parasitics {stage} {
+    global platform
+    if {[string match 3_* $stage] || [string match 4_* $stage]} {
+        estimate_parasitics -placement
+    } elseif {[string match 5_1_* $stage]} {
+        estimate_parasitics -global_routing
+    } else {
+        # Routed: extracted with the kit's rules, the same at both corners
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    }
 }
+stage_parasitics $stage
+read_sdc constraints/$mode.sdc
+stage_parasitics $stage
 
 set prefix $build/reports/${stage}_$mode
 
@@ -23,6 +35,11 @@ report_checks -path_delay max -corner ss -group_path_count 20 -format end > $pre
 report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $prefix.setup.rpt
 report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $prefix.hold.rpt
 check_setup -verbose > $prefix.check_setup.rpt
+# North ports (DR-11): the worst input and output paths at SS
+set north_in  [get_ports {src_c_rdata* src_y_rdata*}]
+set north_out [get_ports {src_c_re src_c_addr* src_y_re src_y_addr*}]
+report_checks -path_delay max -corner ss -from $north_in -group_path_count 3 -digits 1 > $prefix.north_in.rpt
+report_checks -path_delay max -corner ss -to $north_out -group_path_count 3 -digits 1 > $prefix.north_out.rpt
 
 set handle [open $prefix.summary.txt w]
 puts $handle [format "%-24s %10s" item value]
@@ -30,5 +47,10 @@ puts $handle [format "%-24s %10.1f" "setup wns ss (ps)" [sta::worst_slack -max -
 puts $handle [format "%-24s %10.1f" "setup tns ss (ps)" [sta::total_negative_slack -max -corner ss]]
 puts $handle [format "%-24s %10.1f" "hold wns ff (ps)" [sta::worst_slack -min -corner ff]]
 puts $handle [format "%-24s %10.1f" "hold tns ff (ps)" [sta::total_negative_slack -min -corner ff]]
+foreach {label ports} [list "north input wns (ps)" $north_in "north output wns (ps)" $north_out] {
+    set worst [lindex [find_timing_paths -path_delay max -corner ss \
+        {*}[expr {[string match *input* $label] ? [list -from $ports] : [list -to $ports]}]] 0]
+    puts $handle [format "%-24s %10.1f" $label [expr {$worst eq "" ? "nan" : [get_property $worst slack]}]]
+}
 close $handle
 puts [exec cat $prefix.summary.txt]

@@ -49,6 +49,7 @@ set slvt_share_max          28
 #  Routing
 # ------------------------------------------------------------------------------
 set signal_layer_max        M7
+set route_adjustment        0.25
 
 # ------------------------------------------------------------------------------
 #  Placement and repair
@@ -64,5 +65,6 @@ set hold_margin             0
 # ------------------------------------------------------------------------------
 #  Clock tree
 # ------------------------------------------------------------------------------
+set clock_trunk_buffer      BUFx16f_ASAP7_75t_L
 set clock_root_buffer       BUFx12f_ASAP7_75t_L
 set clock_buffers           {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

@@ -1,0 +1,58 @@
+# ==============================================================================
+#  grt.tcl : global route on M2-M7, repair against its parasitics, antennas
+# ==============================================================================
+source [file dirname [info script]]/load.tcl
+
+read_db $build/4_cts.odb
+load_libs
+set_parasitics_model
+restrict_cells
+protect_cells
+
+# ------------------------------------------------------------------------------
+#  Global route
+# ------------------------------------------------------------------------------
+set_routing_layers -signal M2-$signal_layer_max -clock M4-$signal_layer_max
+set_global_routing_layer_adjustment M2-$signal_layer_max $route_adjustment
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_1_congestion.rpt \
+    -allow_congestion
+
+# ------------------------------------------------------------------------------
+#  Repair against the routed estimate
+# ------------------------------------------------------------------------------
+# The port budgets count from the tree's mean arrival with these parasitics.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+estimate_parasitics -global_routing
+puts "grt: before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+repair_design -max_utilization $repair_max_utilization
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization \
+    -max_iterations $repair_max_iterations
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+repair_hold $hold_margin $repair_max_utilization
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_after_repair.rpt \
+    -allow_congestion
+
+# ------------------------------------------------------------------------------
+#  Antennas
+# ------------------------------------------------------------------------------
+repair_antennas -iterations 3
+global_connect
+
+estimate_parasitics -global_routing
+puts "grt: after repair"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_cell_classes $build/reports/5_1_grt_cells.txt
+
+write_db $build/5_1_grt.odb
+

@@ -10,14 +10,17 @@ The block is hardened flat on ASAP7 by one script per stage. Each stage reads
 the checkpoint of the stage before it and writes its own under `build/flow`.
 The stages are listed in the next table.
 
-| target      | script                                  | checkpoint                   |
-|-------------|-----------------------------------------|------------------------------|
-| synth       | synth.tcl, synth_report.tcl             | 1_synth.v                    |
-| floorplan   | floorplan.tcl (scan_replace, lane_slots, pins, pdn) | 2_floorplan.odb  |
-| place       | global_place.tcl (scan_stitch), place.tcl, report.tcl | 3_1_global.odb, 3_place.odb |
-| cts         | cts.tcl                                 | 4_cts.odb                    |
-| route       | route.tcl                               | 5_route.odb                  |
-| final       | final.tcl, gds.py                       | 6_final.odb, 6_final.gds     |
+| target       | script                                         | checkpoint                   |
+|--------------|------------------------------------------------|------------------------------|
+| synth        | synth.tcl, synth_report.tcl                    | 1_synth.v                    |
+| floorplan    | floorplan.tcl (scan_replace, lane_slots, pins, pdn) | 2_floorplan.odb         |
+| global_place | global_place.tcl                               | 3_1_global.odb               |
+| stitch       | stitch.tcl (scan_stitch)                       | 3_2_stitch.odb, scan_chains.tsv |
+| place        | place.tcl, report.tcl                          | 3_place.odb                  |
+| cts          | cts.tcl, report.tcl                            | 4_cts.odb                    |
+| grt          | grt.tcl, report.tcl                            | 5_1_grt.odb                  |
+| route        | route.tcl                                      | 5_route.odb                  |
+| final        | final.tcl, gds.py, report.tcl                  | 6_final.odb, 6_final.def, 6_final.v, 6_final.gds |
 
 A stage is run with `make -f flow/flow.mk TARGET` from the repository root, or
 through the root Makefile, which includes `flow/flow.mk`. `THREADS` (default 8)
@@ -27,8 +30,21 @@ its inputs, its command line or the flow variables change, because
 run left in `build/flow/stamps`. Logs are written to `build/flow/logs` and
 reports to `build/flow/reports`.
 
-The cts, route and final stages hold the intended commands. Only cts has been
-run, on a stand-in netlist.
+report.tcl times a checkpoint in one mode with that mode's sign-off SDC:
+setup at SS, hold at FF, and the worst north input and output paths. Before
+the tree it uses the placement estimate; after it, the SDC is read once
+parasitics are in, so that the port budgets count from the tree's mean
+arrival; the routed checkpoint is extracted with the kit's rules.
+
+## 1.1 Clock tree
+
+The cts stage takes the SRAM clock pins off the clock net, puts a trunk buffer
+(`clock_trunk_buffer`) fixed at the core centre between the clk port and every
+clk load, and builds the tree below it. Each SRAM clock pin then joins the leaf
+net of the flop nearest to it. The SDC is read again after the tree, and setup
+and hold are repaired against it. Hold repair releases the port buffers
+for its own run, because the delay of a port's path goes on a net whose only
+other pin is the port buffer.
 
 ## 2 Settings
 
