@@ -12,8 +12,8 @@ if {![grt::have_routes]} {
     error "route: 5_1_grt.odb holds no global route"
 }
 
-set route_args [list -output_drc $build/reports/5_route_drc.rpt -bottom_routing_layer M2 \
-    -top_routing_layer $signal_layer_max -droute_end_iter 64 -verbose 1]
+set_routing_layers -signal M2-$signal_layer_max -clock M4-$signal_layer_max
+set route_args [list -output_drc $build/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
 # Antenna violations left by the router are repaired and routed again.

@@ -23,10 +23,12 @@ reached. Each run has a record of the same name in this folder.
    place-2  3bdc3ed  detailed placement  -524.6 (clk +1.0)  -29.4     -299.7     not run          not run  0.6%  132,235, 239.8 x 183.6 um
    synth-3  b501ddb  synthesis           \-                 \-        \-         \-               \-       0%    121,780
    place-3  b501ddb  detailed placement  +2.6               0         -285.7     not run          not run  0.1%  121,690, 239.8 x 183.6 um
+   grt-1    b501ddb  global route        +0.3               0         -31.3      not run          not run  0.3%  138,503, 239.8 x 183.6 um
    =======  =======  ==================  =================  ========  =========  ===============  =======  ====  =========================
 
 Note 1: synth-1 and place-1 ran on the RTL of the working tree between
 commits 061819c and 19048d3, with the flow scripts later committed in 57faccf.
 The global-placement WNS of gp-notd is before any repair. place-3 used the
 flow of commit a945ca1 with the RTL of b501ddb. Hold is not repaired before
-the clock tree in any run.
+the clock tree in any run before grt-1, whose figures have propagated clocks
+(flow of commit 23ec371).

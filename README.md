@@ -20,11 +20,13 @@ their slots along the north edge (yellow), the datapath (blue), the control
 group (green), the periphery (magenta), logic that synthesis left without a
 unit name (grey) and the six SRAMs in their columns (white).
 
-**Status: not signed off.** The design is placed and meets setup at the
-slow corner after placement in both modes, but it is about two and a half
-times the planned cell count, hold is not repaired yet, and the clock tree,
-routing, the final views and the full sign-off run have not been done. The
-open items stand in `signoff/pending`.
+**Status: not signed off.** The design has its scan chains, clock tree
+and global route (run `grt-1`): setup meets at the slow corner at global
+route in both modes, hold at the fast corner is short by 31.3 ps in func
+mode, and the design holds 138,503 cells against about 48,000 planned.
+Detailed routing, the final database, the GDS, the hand-off views and the
+full sign-off run have not been done yet. The open items stand in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -50,7 +52,24 @@ The table below gives each target against the measured figure, with the run
 | signal routing | M1 to M7 | no signal shape above M7 at placement | place-3 | b501ddb |
 | constraints | sdc, constrained, exceptions clean | `signoff --early` passes | early-3 | b501ddb |
 | hold at FF | WNS >= 0 | -285.7 ps, not repaired before the clock tree | place-3 | b501ddb |
-| clock tree, routing, DRC, LVS, IR drop, power | sign-off | not run | | |
+| setup at SS, global route, func | WNS >= 0 | +0.3 ps, TNS 0 | grt-1 | b501ddb (flow 23ec371) |
+| setup at SS, global route, shift | WNS >= 0 | +107.4 ps | grt-1 | b501ddb (flow 23ec371) |
+| hold at FF, global route | WNS >= 0 | -31.3 ps func, -23.3 ps shift (not met) | grt-1 | b501ddb (flow 23ec371) |
+| cells by class at global route | about 48,000 placed | 138,503, of which 12,921 hold buffers and 3,844 clock tree (not met) | grt-1 | b501ddb (flow 23ec371) |
+| global route overflow | none | none reported | grt-1 | b501ddb (flow 23ec371) |
+| detailed routing, DRC, LVS, IR drop, power, full sign-off run | sign-off | not run | | |
+
+## RTL freeze
+
+The RTL is frozen at commit b501ddb. Its synthesized area (synthesis
+report of run grt-1) is 21,247.6 um2 including the six SRAMs. The outline
+that the target of 54% utilization at 1.3:1 gives, rounded to whole
+multiples of the floorplan's step of 8 rows and 45 M4 tracks, is a core of
+239.76 x 183.60 um (1.306:1, 52.7% at the floorplan) in a die of
+244.08 x 187.92 um. A later change to `rtl/` needs a reason from a report,
+a review or a failing test, named in its commit message. The freeze does
+not close the size miss: the frozen RTL holds about 2.9 times the planned
+cell count (see `signoff/pending`).
 
 ## Building and testing
 
@@ -69,7 +88,8 @@ It runs the model's self-test, the bench, mutants and coverage through
 placement, `signoff --early` on the placed database and the floorplan check.
 Other targets: `make cases` regenerates the bench cases from the model,
 `make place` runs the flow through detailed placement, and `make signoff`
-rebuilds everything to GDS and runs the full sign-off.
+rebuilds everything to GDS and runs the full sign-off; it has not yet
+been run to its end.
 
 ## Repository
 
