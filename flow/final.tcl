@@ -3,7 +3,8 @@
 # ==============================================================================
 source [file dirname [info script]]/load.tcl
 
-read_db $build/5_route.odb
+# The routed database, or the hold ECO's (make ECO=1)
+read_db $build/$::env(ROUTED).odb
 
 # Plain fillers only: decap cells added after routing can break spacing to
 # the wires on M1.

@@ -65,9 +65,24 @@ route: grt
 	@$(STAGE) route $(FLOW_DIR) $(FLOW_DIR)/5_1_grt.odb $(COMMON) flow/route.tcl -- \
 	    $(OPENROAD) flow/route.tcl
 
+# Hold ECO on the routed database. make ECO=1 final builds the final
+# database from it; by default final reads the routed database directly.
+eco: route
+	@$(STAGE) eco $(FLOW_DIR) $(FLOW_DIR)/5_route.odb $(COMMON) $(FLOW_SDC) flow/eco.tcl -- \
+	    $(OPENROAD) flow/eco.tcl
+
+ifeq ($(ECO),1)
+ROUTED := 5_2_eco
+final: eco
+else
+ROUTED := 5_route
 final: route
-	@$(STAGE) final $(FLOW_DIR) $(FLOW_DIR)/5_route.odb $(COMMON) $(FLOW_SDC) flow/final.tcl -- \
-	    sh -c '$(OPENROAD) flow/final.tcl && QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds.py \
+endif
+export ROUTED
+
+final:
+	@$(STAGE) final $(FLOW_DIR) $(FLOW_DIR)/$(ROUTED).odb $(COMMON) $(FLOW_SDC) flow/final.tcl -- \
+	    sh -c 'env ROUTED=$(ROUTED) $(OPENROAD) flow/final.tcl && QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds.py \
 	        -rd def=$(FLOW_DIR)/6_final.def -rd out=$(FLOW_DIR)/6_final.gds -rd platform=$(PLATFORM_DIR)'
 
 # Hand-off views: Liberty at SS and at FF from sessions of their own, then LEF,

@@ -159,3 +159,23 @@ proc report_cell_classes {file} {
     close $handle
     puts [exec cat $file]
 }
+
+# ------------------------------------------------------------------------------
+#  Detailed routing
+# ------------------------------------------------------------------------------
+# Detailed route on M2 up to the top signal layer, then up to two rounds of
+# antenna repair, each routed again. Reports go to PREFIX_drc.rpt and
+# PREFIX_antenna.rpt.
+proc route_with_antennas {prefix tag} {
+    global signal_layer_max
+    set_routing_layers -signal M2-$signal_layer_max -clock M4-$signal_layer_max
+    set route_args [list -output_drc ${prefix}_drc.rpt -droute_end_iter 64 -verbose 1]
+    detailed_route {*}$route_args
+    for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
+        puts "$tag: antenna repair, round $round"
+        repair_antennas
+        detailed_route {*}$route_args
+    }
+    check_antennas -report_file ${prefix}_antenna.rpt
+    global_connect
+}

@@ -35,6 +35,10 @@ report_checks -path_delay max -corner ss -group_path_count 20 -format end > $pre
 report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $prefix.setup.rpt
 report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $prefix.hold.rpt
 check_setup -verbose > $prefix.check_setup.rpt
+# Every hold-side check that fails, at either corner, by end point: data, removal and
+# clock gating, so that the summary's worst hold slack can be traced.
+report_check_types -min_delay -removal -clock_gating_hold -violators -format end -digits 1 \
+    > $prefix.hold_violators.rpt
 # North ports (DR-11): the worst input and output paths at SS
 set north_in  [get_ports {src_c_rdata* src_y_rdata*}]
 set north_out [get_ports {src_c_re src_c_addr* src_y_re src_y_addr*}]

@@ -12,17 +12,6 @@ if {![grt::have_routes]} {
     error "route: 5_1_grt.odb holds no global route"
 }
 
-set_routing_layers -signal M2-$signal_layer_max -clock M4-$signal_layer_max
-set route_args [list -output_drc $build/reports/5_route_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-
-# Antenna violations left by the router are repaired and routed again.
-for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
-    puts "route: antenna repair, round $round"
-    repair_antennas
-    detailed_route {*}$route_args
-}
-check_antennas -report_file $build/reports/5_route_antenna.rpt
-global_connect
+route_with_antennas $build/reports/5_route route
 
 write_db $build/5_route.odb

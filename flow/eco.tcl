@@ -1,0 +1,94 @@
+# ==============================================================================
+#  eco.tcl : hold repair on the routed database, as a placement-and-metal ECO
+# ==============================================================================
+# Reads 5_route.odb, times it with extracted parasitics against the flow's
+# SDC (func with scan_en free), inserts hold delay where setup allows, places
+# only the new cells, reroutes only the nets whose pins changed and writes
+# 5_2_eco.odb.
+source [file dirname [info script]]/load.tcl
+
+# Detailed routing repeats at one fixed count, as in route.tcl.
+set_thread_count 12
+
+read_db $build/5_route.odb
+load_libs
+set_parasitics_model
+restrict_cells
+protect_cells
+
+proc eco_parasitics {} {
+    global platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
+set ::clock_tree_built 1
+eco_parasitics
+read_sdc constraints/flow.sdc
+eco_parasitics
+puts "eco: before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# ------------------------------------------------------------------------------
+#  Cells before the ECO: locked, so that only new cells move
+# ------------------------------------------------------------------------------
+set block [ord::get_db_block]
+set masters_before [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+
+global_route -start_incremental
+repair_hold $hold_margin $repair_max_utilization
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+#  Nets whose pins changed lose their wires and are routed again
+# ------------------------------------------------------------------------------
+set touched [dict create]
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name]} {
+        if {[dict get $masters_before $name] eq [[$inst getMaster] getName]} continue
+        incr resized
+    } else {
+        incr added
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+set rerouted 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+puts "eco: $added cells added, $resized resized, [dict size $touched] nets touched, $rerouted wires removed"
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $build/reports/5_2_eco_congestion.rpt
+
+route_with_antennas $build/reports/5_2_eco eco
+
+eco_parasitics
+puts "eco: after repair"
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_cell_classes $build/reports/5_2_eco_cells.txt
+
+write_db $build/5_2_eco.odb
