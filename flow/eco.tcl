@@ -43,6 +43,9 @@ foreach inst [$block getInsts] {
     }
 }
 
+set_routing_layers -signal M2-$signal_layer_max -clock M4-$signal_layer_max
+source [file dirname [info script]]/route_layers.tcl
+set_route_adjustments
 global_route -start_incremental
 repair_hold $hold_margin $repair_max_utilization
 detailed_placement

@@ -58,7 +58,7 @@ cts: place
 	    $(OPENROAD) flow/cts.tcl
 
 grt: cts
-	@$(STAGE) grt $(FLOW_DIR) $(FLOW_DIR)/4_cts.odb $(COMMON) $(FLOW_SDC) flow/grt.tcl -- \
+	@$(STAGE) grt $(FLOW_DIR) $(FLOW_DIR)/4_cts.odb $(COMMON) $(FLOW_SDC) flow/grt.tcl flow/route_layers.tcl -- \
 	    $(OPENROAD) flow/grt.tcl
 
 route: grt
@@ -68,7 +68,7 @@ route: grt
 # Hold ECO on the routed database. make ECO=1 final builds the final
 # database from it; by default final reads the routed database directly.
 eco: route
-	@$(STAGE) eco $(FLOW_DIR) $(FLOW_DIR)/5_route.odb $(COMMON) $(FLOW_SDC) flow/eco.tcl -- \
+	@$(STAGE) eco $(FLOW_DIR) $(FLOW_DIR)/5_route.odb $(COMMON) $(FLOW_SDC) flow/eco.tcl flow/route_layers.tcl -- \
 	    $(OPENROAD) flow/eco.tcl
 
 ifeq ($(ECO),1)

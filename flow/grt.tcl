@@ -13,7 +13,8 @@ protect_cells
 #  Global route
 # ------------------------------------------------------------------------------
 set_routing_layers -signal M2-$signal_layer_max -clock M4-$signal_layer_max
-set_global_routing_layer_adjustment M2-$signal_layer_max $route_adjustment
+source [file dirname [info script]]/route_layers.tcl
+set_route_adjustments
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_1_congestion.rpt \
     -allow_congestion
 
