@@ -39,8 +39,17 @@ ports are not timed at speed in shift). Worst hold paths at global route in
 func: ``src_c_rdata[6]`` to ``g_lane[0].u_pred_lane.chroma_sample[6]``
 (-11.5 ps in the path report), ``src_c_rdata[8]`` to ``chroma_sample[8]``
 (-10.1 ps), ``u_registers.sequence_next[13]`` to
-``u_registers.ring_acknowledge`` (-8.5 ps). The summary's -31.3 ps and the
-path report's -11.5 ps differ; the cause was not read before this record.
+``u_registers.ring_acknowledge`` (-8.5 ps). The summary's -31.3 ps is in the
+ring_clk path group, which the first reading of the path report missed: a
+later probe on the same database (same stage inputs, rebuilt in the next
+session) listed every failing hold end point by group. The worst is the scan
+path from ``u_ring.data_high[5]`` to ``u_ring.data_low[5]/SI`` through eight
+HB4 delay cells (364.7 ps arrival against 396.0 ps required, with ring_clk's
+300 ps hold uncertainty), then 23 more u_ring SI pins down to -10 ps. The same
+figures came with the flow SDC (scan_en free) as with the func SDC. The
+global route stage's own report after repair, in the session that repaired,
+gave -11.5 ps (clk group) and the repair's log did not see these paths; why
+the same database read afresh gives -31.3 ps was not established.
 Worst north input path: ``src_c_rdata[0]`` to ``chroma_sample[0]``, +2.9 ps.
 
 Repair log figures (flow's own corner set, from ``build/flow/logs``): after
