@@ -23,7 +23,10 @@ reached. Each run has a record of the same name in this folder.
    place-2  3bdc3ed  detailed placement  -524.6 (clk +1.0)  -29.4     -299.7     not run          not run  0.6%  132,235, 239.8 x 183.6 um
    synth-3  b501ddb  synthesis           \-                 \-        \-         \-               \-       0%    121,780
    place-3  b501ddb  detailed placement  +2.6               0         -285.7     not run          not run  0.1%  121,690, 239.8 x 183.6 um
-   grt-1    b501ddb  global route        +0.3               0         -31.3      not run          not run  0.3%  138,503, 239.8 x 183.6 um
+   grt-1    b501ddb  global route        +0.3               0         -31.3      none reported    not run  0.3%  138,503, 239.8 x 183.6 um
+   route-1  ef7b846  detailed routing    \-                 \-        \-         none (grt-1)     52,550   0.3%  138,503, out of memory
+   grt-2    0091cc7  global route        +0.1 (note 2)      0         -8.0       none reported    not run  0.2%  141,059, 239.8 x 183.6 um
+   route-2  0091cc7  detailed routing    \-                 \-        \-         none (grt-2)     8        0.2%  141,059, stopped
    =======  =======  ==================  =================  ========  =========  ===============  =======  ====  =========================
 
 Note 1: synth-1 and place-1 ran on the RTL of the working tree between
@@ -32,3 +35,10 @@ The global-placement WNS of gp-notd is before any repair. place-3 used the
 flow of commit a945ca1 with the RTL of b501ddb. Hold is not repaired before
 the clock tree in any run before grt-1, whose figures have propagated clocks
 (flow of commit 23ec371).
+
+Note 2: grt-2, route-1 and route-2 ran the RTL of b501ddb. The DRC column of
+route-1 and route-2 is the detailed router's violation count after its last finished pass: route-1
+was killed out of memory in its second pass, route-2 stopped at the end of
+the session. The grt-2 figures are the global route stage's own report in
+the repairing session (flow SDC, scan_en free); the report stage was not
+run on it.

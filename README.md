@@ -21,11 +21,16 @@ group (green), the periphery (magenta), logic that synthesis left without a
 unit name (grey) and the six SRAMs in their columns (white).
 
 **Status: not signed off.** The design has its scan chains, clock tree
-and global route (run `grt-1`): setup meets at the slow corner at global
-route in both modes, hold at the fast corner is short by 31.3 ps in func
-mode, and the design holds 138,503 cells against about 48,000 planned.
-Detailed routing, the final database, the GDS, the hand-off views and the
-full sign-off run have not been done yet. The open items stand in
+and global route (runs `grt-1` and `grt-2`), but detailed routing has not
+finished in any run: run `route-1` ran out of the machine's 47 GB of memory
+in its second pass, and run `route-2`, after global route held the lower
+layers back more, went from 36,516 violations after its first pass to
+8 after its sixth; it was stopped in its seventh pass, before the antenna
+check, when the session had to land. There is no
+final database, GDS, hand-off views or full sign-off run yet. Setup meets
+at the slow corner at global route; hold at the fast corner is short by up
+to 31.3 ps (run `grt-1`, ring_clk scan paths), and the design holds 141,059
+cells against about 48,000 planned. The open items stand in
 `signoff/pending`.
 
 ## Targets and results
@@ -56,8 +61,13 @@ The table below gives each target against the measured figure, with the run
 | setup at SS, global route, shift | WNS >= 0 | +107.4 ps | grt-1 | b501ddb (flow 23ec371) |
 | hold at FF, global route | WNS >= 0 | -31.3 ps func, -23.3 ps shift (not met) | grt-1 | b501ddb (flow 23ec371) |
 | cells by class at global route | about 48,000 placed | 138,503, of which 12,921 hold buffers and 3,844 clock tree (not met) | grt-1 | b501ddb (flow 23ec371) |
-| global route overflow | none | none reported | grt-1 | b501ddb (flow 23ec371) |
-| detailed routing, DRC, LVS, IR drop, power, full sign-off run | sign-off | not run | | |
+| global route overflow | none | none reported | grt-1, grt-2 | b501ddb (flows 23ec371, 0091cc7) |
+| setup at SS, global route, route layers by layer | WNS >= 0 | +0.1 ps (stage's own report, flow SDC) | grt-2 | b501ddb (flow 0091cc7) |
+| hold at FF, global route, route layers by layer | WNS >= 0 | -8.0 ps (stage's own report, flow SDC; not met) | grt-2 | b501ddb (flow 0091cc7) |
+| cells by class, route layers by layer | about 48,000 placed | 141,059, of which 15,484 hold buffers and 3,844 clock tree (not met) | grt-2 | b501ddb (flow 0091cc7) |
+| detailed routing | no violation | out of memory in pass 2, 52,550 violations after pass 1 | route-1 | b501ddb (flow ef7b846) |
+| detailed routing | no violation | 36,516 violations after pass 1, 8 after pass 6 (M2-M4 spacing, M3 shorts); stopped in pass 7, no routed database | route-2 | b501ddb (flow 0091cc7) |
+| DRC, LVS, IR drop, power, full sign-off run | sign-off | not run: no routed database | | |
 
 ## RTL freeze
 
@@ -78,6 +88,10 @@ sign-off tool, together with Yosys (with `read_slang`), OpenROAD, Verilator,
 Icarus Verilog, KLayout, Python 3.11 and the ASAP7 platform under
 `$FLOW_HOME/platforms/asap7`. Only `SIGNOFF PASS` from `signoff` counts as
 signed off.
+
+Detailed routing at this size needs about 48 GB: run `route-2` peaked at
+47.8 GB at its pinned 12 threads and used up to 4 GB of swap on a machine
+of 47 GB, and run `route-1`, without swap, was killed out of memory.
 
 The test command, which CI runs, is:
 
