@@ -81,8 +81,8 @@ slowly (560, 289, 231): M1 holds only the cells' pins and the router's
 access patches, so the rest may need placement changes, which were not
 tried.
 
-The last eight after pass 6, the sixth pass at 8 or 9: metal spacing on M2,
-M3 and M4 (two each) and two shorts on M3. The run was stopped during pass 7
+Passes 4 to 6 ended at 9, 8 and 8. The eight left after pass 6 are metal
+spacing on M2, M3 and M4 (two each) and two shorts on M3. The run was stopped during pass 7
 (a stubborn-tiles pass), 3 h 0 min after detailed routing started, before
 the antenna check, when the session had to land. There is no routed database,
 GDS, views, own checks on a final database or full sign-off run. At the

@@ -24,9 +24,9 @@ unit name (grey) and the six SRAMs in their columns (white).
 and global route (runs `grt-1` and `grt-2`), but detailed routing has not
 finished in any run: run `route-1` ran out of the machine's 47 GB of memory
 in its second pass, and run `route-2`, after global route held the lower
-layers back more, went from 36,516 violations after its first pass to
-8 after its sixth; it was stopped in its seventh pass, before the antenna
-check, when the session had to land. There is no
+layers back more, went from 36,516 violations after the router's pass 0 to
+8 after pass 6; it was stopped in pass 7, before the antenna check, when
+the session had to land. There is no
 final database, GDS, hand-off views or full sign-off run yet. Setup meets
 at the slow corner at global route; hold at the fast corner is short by up
 to 31.3 ps (run `grt-1`, ring_clk scan paths), and the design holds 141,059
@@ -65,8 +65,8 @@ The table below gives each target against the measured figure, with the run
 | setup at SS, global route, route layers by layer | WNS >= 0 | +0.1 ps (stage's own report, flow SDC) | grt-2 | b501ddb (flow 0091cc7) |
 | hold at FF, global route, route layers by layer | WNS >= 0 | -8.0 ps (stage's own report, flow SDC; not met) | grt-2 | b501ddb (flow 0091cc7) |
 | cells by class, route layers by layer | about 48,000 placed | 141,059, of which 15,484 hold buffers and 3,844 clock tree (not met) | grt-2 | b501ddb (flow 0091cc7) |
-| detailed routing | no violation | out of memory in pass 2, 52,550 violations after pass 1 | route-1 | b501ddb (flow ef7b846) |
-| detailed routing | no violation | 36,516 violations after pass 1, 8 after pass 6 (M2-M4 spacing, M3 shorts); stopped in pass 7, no routed database | route-2 | b501ddb (flow 0091cc7) |
+| detailed routing | no violation | 52,550 violations after the router's pass 0, out of memory in pass 1 | route-1 | b501ddb (flow ef7b846) |
+| detailed routing | no violation | 36,516 violations after the router's pass 0, 8 after pass 6 (M2-M4 spacing, M3 shorts); stopped in pass 7, no routed database | route-2 | b501ddb (flow 0091cc7) |
 | DRC, LVS, IR drop, power, full sign-off run | sign-off | not run: no routed database | | |
 
 ## RTL freeze
