@@ -1,16 +1,16 @@
 # ==============================================================================
 #  eco.tcl : hold repair on the routed database, as a placement-and-metal ECO
 # ==============================================================================
-# Reads 5_route.odb, times it with extracted parasitics against the flow's
+# Reads the routed database ($ROUTE_OUT.odb), times it with extracted parasitics against the flow's
 # SDC (func with scan_en free), inserts hold delay where setup allows, places
 # only the new cells, reroutes only the nets whose pins changed and writes
-# 5_2_eco.odb.
+# 5_3_eco.odb.
 source [file dirname [info script]]/load.tcl
 
 # Detailed routing repeats at one fixed count, as in route.tcl.
 set_thread_count 12
 
-read_db $build/5_route.odb
+read_db $build/$::env(ROUTE_OUT).odb
 load_libs
 set_parasitics_model
 restrict_cells
@@ -82,9 +82,9 @@ dict for {name net} $touched {
 }
 puts "eco: $added cells added, $resized resized, [dict size $touched] nets touched, $rerouted wires removed"
 global_route -end_incremental -allow_congestion \
-    -congestion_report_file $build/reports/5_2_eco_congestion.rpt
+    -congestion_report_file $build/reports/5_3_eco_congestion.rpt
 
-route_with_antennas $build/reports/5_2_eco eco
+route_with_antennas $build/reports/5_3_eco eco
 
 eco_parasitics
 puts "eco: after repair"
@@ -92,6 +92,6 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
-report_cell_classes $build/reports/5_2_eco_cells.txt
+report_cell_classes $build/reports/5_3_eco_cells.txt
 
-write_db $build/5_2_eco.odb
+write_db $build/5_3_eco.odb

@@ -1,7 +1,7 @@
 # ==============================================================================
 #  flow.mk : implementation flow from RTL to GDS
 # ==============================================================================
-# make -f flow/flow.mk synth | floorplan | global_place | stitch | place | cts | grt | route | final
+# make -f flow/flow.mk synth | floorplan | global_place | stitch | place | cts | grt | route | antenna | final
 # Each stage reruns only when the content of its inputs changes (flow/stage.sh).
 
 THREADS         ?= 8
@@ -22,7 +22,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 COMMON   := flow/load.tcl flow/settings.tcl
 FLOW_SDC := constraints/func.sdc constraints/flow.sdc
 
-.PHONY: synth floorplan global_place stitch place cts grt route final flow-clean \
+.PHONY: synth floorplan global_place stitch place cts grt route antenna routed eco final flow-clean \
         place_reports cts_reports grt_reports final_reports reports views
 
 # ------------------------------------------------------------------------------
@@ -65,18 +65,33 @@ route: grt
 	@$(STAGE) route $(FLOW_DIR) $(FLOW_DIR)/5_1_grt.odb $(COMMON) flow/route.tcl -- \
 	    $(OPENROAD) flow/route.tcl
 
+antenna: route
+	@$(STAGE) antenna $(FLOW_DIR) $(FLOW_DIR)/5_route.odb $(COMMON) flow/antenna.tcl -- \
+	    $(OPENROAD) flow/antenna.tcl
+
+# The routed database: after antenna repair, or straight from the router with
+# ANT=0.
+ifeq ($(ANT),0)
+ROUTE_OUT := 5_route
+routed: route
+else
+ROUTE_OUT := 5_2_antenna
+routed: antenna
+endif
+export ROUTE_OUT
+
 # Hold ECO on the routed database. make ECO=1 final builds the final
 # database from it; by default final reads the routed database directly.
-eco: route
-	@$(STAGE) eco $(FLOW_DIR) $(FLOW_DIR)/5_route.odb $(COMMON) $(FLOW_SDC) flow/eco.tcl flow/route_layers.tcl -- \
-	    $(OPENROAD) flow/eco.tcl
+eco: routed
+	@$(STAGE) eco $(FLOW_DIR) $(FLOW_DIR)/$(ROUTE_OUT).odb $(COMMON) $(FLOW_SDC) flow/eco.tcl flow/route_layers.tcl -- \
+	    env ROUTE_OUT=$(ROUTE_OUT) $(OPENROAD) flow/eco.tcl
 
 ifeq ($(ECO),1)
-ROUTED := 5_2_eco
+ROUTED := 5_3_eco
 final: eco
 else
-ROUTED := 5_route
-final: route
+ROUTED := $(ROUTE_OUT)
+final: routed
 endif
 export ROUTED
 
