@@ -96,7 +96,7 @@ endif
 export ROUTED
 
 final:
-	@$(STAGE) final $(FLOW_DIR) $(FLOW_DIR)/$(ROUTED).odb $(COMMON) $(FLOW_SDC) flow/final.tcl -- \
+	@$(STAGE) final $(FLOW_DIR) $(FLOW_DIR)/$(ROUTED).odb $(COMMON) $(FLOW_SDC) flow/final.tcl flow/gds.py -- \
 	    sh -c 'env ROUTED=$(ROUTED) $(OPENROAD) flow/final.tcl && QT_QPA_PLATFORM=offscreen klayout -zz -r flow/gds.py \
 	        -rd def=$(FLOW_DIR)/6_final.def -rd out=$(FLOW_DIR)/6_final.gds -rd platform=$(PLATFORM_DIR)'
 

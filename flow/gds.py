@@ -20,11 +20,19 @@ options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
 layout.read(globals()["def"], options)
+design = [cell.name for cell in layout.top_cells()]
+if len(design) != 1:
+    raise RuntimeError(f"gds.py: the DEF gives {len(design)} top cells: {design}")
 for gds in sorted(glob.glob(os.path.join(platform, "gds", "asap7sc7p5t_28_*_220121a.gds"))):
     layout.read(gds)
 
-top = [cell for cell in layout.top_cells() if not cell.name.startswith("fakeram")]
-if len(top) != 1:
-    raise SystemExit(f"gds.py: expected one top cell, found {[cell.name for cell in top]}")
+# Each kit library brings all of its cells; those that the design does not
+# place are top cells of their own and are dropped.
+for cell in list(layout.top_cells()):
+    if cell.name != design[0]:
+        layout.prune_cell(cell.cell_index(), -1)
+top = [cell.name for cell in layout.top_cells()]
+if top != design:
+    raise RuntimeError(f"gds.py: expected the one top cell {design[0]}, found {top}")
 layout.write(globals()["out"])
-print(f"gds.py: wrote {globals()['out']} with top cell {top[0].name}")
+print(f"gds.py: wrote {globals()['out']} with top cell {top[0]}")
