@@ -484,7 +484,12 @@ def check_pins(results, block, settings):
     results.add("pin layers", layers <= PIN_LAYERS, f"{sorted(layers)}")
 
 
-def check_lanes(results, block, settings):
+def lane_slots(block, settings):
+    """Each lane register of a database and the slot that the floorplan's rule
+    gives it: {name: (x, y, orient)} in database units, and the count by lane.
+    The rule ranks a lane's registers by whether their D input reaches the
+    lane's pins, so it holds on the netlist that the slots were assigned on:
+    buffers inserted later on a D path would change the ranks."""
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
     core_lx, core_ly = core.xMin() / dbu, core.yMin() / dbu
@@ -509,8 +514,7 @@ def check_lanes(results, block, settings):
             continue
         lane, rest = int(match.group(1)), match.group(2)
         if lane >= count:
-            results.add("lane registers", False, f"{inst.getName()} in lane {lane} of {count}")
-            return
+            raise ValueError(f"{inst.getName()} in lane {lane} of {count}")
         d_pin = iterm(inst, "D")
         if d_pin is not None and reaches_lane_pins(d_pin, lane, settings["lane_capture_depth"]):
             group = 0
@@ -522,11 +526,7 @@ def check_lanes(results, block, settings):
             group = 3
         lanes[lane].append((group, natural_key(rest), inst))
 
-    empty = [lane for lane, registers in lanes.items() if not registers]
-    counts = " ".join(str(len(lanes[lane])) for lane in range(count))
-    results.add("lane registers found", not empty, f"per lane: {counts}" + (f"; empty lanes {empty}" if empty else ""))
-
-    misplaced, loose = [], []
+    slots = {}
     for lane, registers in lanes.items():
         column_lx = lane_lx + lane * lane_width
         first_x = core_lx + math.ceil((column_lx + settings["lane_edge_gap"] - core_lx) / settings["site_width"] - 1e-9) \
@@ -535,15 +535,37 @@ def check_lanes(results, block, settings):
             row = top_row - (rank // per_row) * settings["lane_row_step"]
             x = round((first_x + (rank % per_row) * settings["lane_slot_pitch"]) * dbu)
             y = round((core_ly + row * settings["row_height"]) * dbu)
-            location = inst.getLocation()
-            if abs(location[0] - x) > 1 or abs(location[1] - y) > 1 or inst.getOrient() != orients.get(y):
-                misplaced.append(f"{inst.getName()} at ({location[0] / dbu:.3f}, {location[1] / dbu:.3f}) "
-                                 f"{inst.getOrient()}, slot ({x / dbu:.3f}, {y / dbu:.3f}) {orients.get(y)}")
-            if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
-                loose.append(inst.getName())
-    results.add("lane registers in their slots", not misplaced,
-                f"{len(misplaced)} off slot: " + "; ".join(misplaced[:3]) if misplaced
-                else f"{sum(len(r) for r in lanes.values())} registers, {per_row} slots a row")
+            slots[inst.getName()] = (x, y, orients.get(y))
+    return slots, [len(lanes[lane]) for lane in range(count)], per_row
+
+
+def check_lanes(results, block, settings, reference=None):
+    """Every lane register in its slot and fixed. The slots are those of the
+    reference database (the floorplan, where they are assigned) when one is
+    given, else those of this database's own netlist."""
+    dbu = block.getDbUnitsPerMicron()
+    slots, counts, per_row = lane_slots(reference if reference is not None else block, settings)
+    empty = [lane for lane, number in enumerate(counts) if not number]
+    results.add("lane registers found", not empty and slots,
+                f"per lane: {' '.join(str(number) for number in counts)}" + (f"; empty lanes {empty}" if empty else ""))
+
+    misplaced, loose, missing = [], [], []
+    for name, (x, y, orient) in sorted(slots.items()):
+        inst = block.findInst(name)
+        if inst is None:
+            missing.append(name)
+            continue
+        location = inst.getLocation()
+        if abs(location[0] - x) > 1 or abs(location[1] - y) > 1 or inst.getOrient() != orient:
+            misplaced.append(f"{name} at ({location[0] / dbu:.3f}, {location[1] / dbu:.3f}) "
+                             f"{inst.getOrient()}, slot ({x / dbu:.3f}, {y / dbu:.3f}) {orient}")
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
+            loose.append(name)
+    source = "the floorplan's slots" if reference is not None else "slots from this netlist"
+    bad = misplaced + [f"{name} missing" for name in missing]
+    results.add("lane registers in their slots", not bad,
+                f"{len(bad)} off {source}: " + "; ".join(bad[:3]) if bad
+                else f"{len(slots)} registers in {source}, {per_row} slots a row")
     results.add("lane registers fixed", not loose,
                 f"{len(loose)} not FIRM: " + "; ".join(loose[:3]) if loose else "all FIRM")
 
@@ -648,13 +670,23 @@ def check_layers(results, block, settings):
         wire = net.getWire()
         if wire is None:
             continue
-        shapes = odb.dbWireShapeItr()
-        shapes.begin(wire)
-        shape = odb.dbShape()
-        while shapes.next(shape):
-            layer = shape.getTechLayer()
+        # The Python binding has no shape iterator: walk the wire's encoding,
+        # whose paths name their layer and whose vias name their top layer.
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        step = decoder.next()
+        while step != odb.dbWireDecoder.END_DECODE:
+            layer = None
+            if step in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION,
+                        odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE):
+                layer = decoder.getLayer()
+            elif step == odb.dbWireDecoder.TECH_VIA:
+                layer = decoder.getTechVia().getTopLayer()
+            elif step == odb.dbWireDecoder.VIA:
+                layer = decoder.getVia().getTopLayer()
             if layer is not None and layer.getRoutingLevel() > limit:
                 high.add(layer.getName())
+            step = decoder.next()
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
@@ -702,6 +734,7 @@ def main():
         results.add("settings", False, str(error))
         return results.summary()
 
+    floorplan_block = None
     for label, path, checks in (
         ("floorplan database", floorplan_path, [check_floorplan]),
         ("placed database", placed_path, [check_macros, check_supplies, check_flavours, check_pins, check_lanes, check_layers]),
@@ -715,9 +748,14 @@ def main():
             results.add(label, False, f"{path}: {error}")
             continue
         results.add(label, True, path)
+        if label == "floorplan database":
+            floorplan_block = block
         for check in checks:
             try:
-                check(results, block, settings)
+                if check is check_lanes:
+                    check(results, block, settings, floorplan_block)
+                else:
+                    check(results, block, settings)
             except Exception as error:
                 results.add(check.__name__, False, f"could not run: {error!r}")
         if label == "placed database":
