@@ -78,7 +78,44 @@ $trunk setPlacementStatus FIRM
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
-# Each SRAM joins the leaf net of the flop nearest its clock pin.
+# Each SRAM joins the leaf net of the nearest flop whose clock is not gated:
+# the SRAMs take clk itself (their enables gate them), so a leaf below a
+# clock gate would stop them. A net counts as ungated when the drivers from
+# it back to the trunk are buffers and inverters only.
+proc leaf_is_ungated {net trunk_net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {($trunk_net ne "NULL" && $trunk_net ne "" && [$net getName] eq [$trunk_net getName])
+                || [lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] clk] >= 0} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {![string match BUF* $master] && ![string match INV* $master] && ![string match CKINV* $master]} {
+            return 0
+        }
+        set next ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne ""} {
+                set next [$iterm getNet]
+            }
+        }
+        if {$next eq ""} {
+            return 0
+        }
+        set net $next
+    }
+    return 0
+}
+set trunk_net [$block findNet clk_trunk_net]
+set ungated [dict create]
 foreach entry $sram_clocks {
     lassign $entry inst old_net
     set pin [$inst findITerm clk]
@@ -89,12 +126,23 @@ foreach entry $sram_clocks {
         if {![string match SDFH* [[$flop getMaster] getName]]} continue
         lassign [$flop getLocation] x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
+        if {$distance >= $best_distance} continue
+        set leaf [[$flop findITerm CLK] getNet]
+        set name [$leaf getName]
+        if {![dict exists $ungated $name]} {
+            dict set ungated $name [leaf_is_ungated $leaf $trunk_net]
+        }
+        if {[dict get $ungated $name]} {
             set best $flop
             set best_distance $distance
         }
     }
-    $pin connect [[$best findITerm CLK] getNet]
+    if {$best eq ""} {
+        error "cts: no flop on an ungated clock leaf for [$inst getName]"
+    }
+    set leaf [[$best findITerm CLK] getNet]
+    $pin connect $leaf
+    puts "cts: [$inst getName] clk on [$leaf getName] (flop [$best getName])"
 }
 detailed_placement
 
