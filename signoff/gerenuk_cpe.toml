@@ -105,8 +105,8 @@ reason = "request and acknowledge of the register handshake and the core state, 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.ring_write", "u_ring.ring_index", "u_ring.ring_wdata"]
-reason = "held stable from the request until the acknowledge; the clk side loads them only on the synchronized request"
+from = ["u_ring.ring_write", "u_ring.ring_index", "u_ring.data_low", "u_ring.data_high"]
+reason = "held stable from the request until the acknowledge (ring_wdata is {data_high, data_low}); the clk side loads them only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
