@@ -291,8 +291,18 @@ once on a bad input, given in the table, and failed there.
    scripts/check_floorplan.py    utilization and aspect of the floorplan,    a copy of the place-3 database with lane
                                  SRAM places and keep-outs, supplies, SLVT   register g_lane[5].u_pred_lane.chroma_sample[0]
                                  share, pin sides and layers, every lane     moved two sites east: "lane registers in their
-                                 register in its slot and fixed, signal      slots" failed with 1 register off its slot
-                                 layers, scan replacement and chains
+                                 register in its slot and fixed, signal      slots" failed with 1 register off its slot.
+                                 layers, scan replacement and chains         After the slots were taken from the floorplan
+                                                                             database and the wires read through their
+                                                                             encoding (commit f51534e), two copies of the
+                                                                             final database of run final-1 made by
+                                                                             tests/bad_inputs/final_db.py: the same register
+                                                                             moved two sites ("1 off the floorplan's
+                                                                             slots"), and a net with a wire on M8 ("signal
+                                                                             shapes above M7: ['M8']")
+   flow/gds.py                   the streamed GDS has the design as its one  a copy of the script that keeps the kit
+                                 top cell                                    libraries' unused cells: RuntimeError, exit
+                                                                             code 1 (run final-1)
    scripts/scan_shift.py         a pattern flushed through every chain of    a copy of the stitched database in which the
                                  a database in Icarus, with the chain        SI pin of position 100 of chain 5 is fed from
                                  order of the stitch                         position 98: chain 5 failed, shifting in 1,701

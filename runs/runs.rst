@@ -27,6 +27,8 @@ reached. Each run has a record of the same name in this folder.
    route-1  ef7b846  detailed routing    \-                 \-        \-         none (grt-1)     52,550   0.3%  138,503, out of memory
    grt-2    0091cc7  global route        +0.1 (note 2)      0         -8.0       none reported    not run  0.2%  141,059, 239.8 x 183.6 um
    route-2  0091cc7  detailed routing    \-                 \-        \-         none (grt-2)     8        0.2%  141,059, stopped
+   route-3  4619e00  detailed routing    \-                 \-        \-         none (grt-2)     0        0.2%  141,059, 239.8 x 183.6 um
+   final-1  3389c0f  final and GDS       +53.5 (note 3)     0         -87.0      none (grt-2)     0        0.2%  141,059, 239.8 x 183.6 um
    =======  =======  ==================  =================  ========  =========  ===============  =======  ====  =========================
 
 Note 1: synth-1 and place-1 ran on the RTL of the working tree between
@@ -42,3 +44,13 @@ was killed out of memory in its second pass, route-2 stopped at the end of
 the session. The grt-2 figures are the global route stage's own report in
 the repairing session (flow SDC, scan_en free); the report stage was not
 run on it.
+
+Note 3: route-3 and final-1 ran the RTL of b501ddb on the placed,
+clock-tree and global-route databases of grt-2. The final-1 figures are
+the flow's report stage on the final database in func mode (extracted
+parasitics, func SDC); shift mode gave +106.9 ps setup and -23.7 ps hold.
+The DRC column of route-3 and final-1 is the detailed router's count after
+its pass 7. The sign-off runs on final-1 are signoff-1 and signoff-2 (see
+the record of route-3); the command's own figures there differ from the
+flow's: setup -22.3 ps func and -344.5 ps shift at SS, hold -14.2 ps at
+FF.

@@ -13,25 +13,27 @@ prediction with 4x4 Hadamard SATD plus lambda times the mode and flag bits.
 Sixteen prediction lanes evaluate one 4x4 block per cycle. The block is one
 flat level, `gerenuk_cpe`, hardened on ASAP7 at 1.0 GHz with six SRAM macros.
 
-![Placed design, coloured by unit](runs/layout_place.png)
+![Final database, coloured by unit](runs/layout_route.png)
 
-The picture shows the placed design of run `place-3`: the lane registers in
-their slots along the north edge (yellow), the datapath (blue), the control
-group (green), the periphery (magenta), logic that synthesis left without a
-unit name (grey) and the six SRAMs in their columns (white).
+The picture shows the final database of run `final-1`, drawn from its
+cells (wires, fillers and taps are not drawn): the lane registers in their
+slots along the north edge (yellow), the datapath (blue), the control
+group (green), the periphery (magenta), logic that synthesis left without
+a unit name (grey) and the six SRAMs in their columns (white). The picture
+of the placed design of run `place-3` is `runs/layout_place.png`.
 
-**Status: not signed off.** The design has its scan chains, clock tree
-and global route (runs `grt-1` and `grt-2`), but detailed routing has not
-finished in any run: run `route-1` ran out of the machine's 47 GB of memory
-in its second pass, and run `route-2`, after global route held the lower
-layers back more, went from 36,516 violations after the router's pass 0 to
-8 after pass 6; it was stopped in pass 7, before the antenna check, when
-the session had to land. There is no
-final database, GDS, hand-off views or full sign-off run yet. Setup meets
-at the slow corner at global route; hold at the fast corner is short by up
-to 31.3 ps (run `grt-1`, ring_clk scan paths), and the design holds 141,059
-cells against about 48,000 planned. The open items stand in
-`signoff/pending`.
+**Status: not signed off.** The design has been routed to a final
+database and GDS (runs `route-3` and `final-1`: no router violation, no
+antenna violation), and the first full sign-off run in both modes
+(`signoff-1`) was made on it; every miss is listed in `signoff/pending`.
+The final netlist fails the gate-level bench in every run, because the cts
+stage put both luma-map SRAMs on the leaf of a clock gate; the flow was
+fixed after the run (commit c39ba99) but the tree, global route and
+routing have not been rebuilt with the fix. Hold at FF is short by up to
+87.0 ps in the flow's own report (14.2 ps in the sign-off run's timing),
+mostly from the clock tree's latency balancing, which puts the ungated
+registers about 137 ps behind the gated ones. The design holds 141,059
+cells against about 48,000 planned.
 
 ## Targets and results
 
@@ -67,7 +69,20 @@ The table below gives each target against the measured figure, with the run
 | cells by class, route layers by layer | about 48,000 placed | 141,059, of which 15,484 hold buffers and 3,844 clock tree (not met) | grt-2 | b501ddb (flow 0091cc7) |
 | detailed routing | no violation | 52,550 violations after the router's pass 0, out of memory in pass 1 | route-1 | b501ddb (flow ef7b846) |
 | detailed routing | no violation | 36,516 violations after the router's pass 0, 8 after pass 6 (M2-M4 spacing, M3 shorts); stopped in pass 7, no routed database | route-2 | b501ddb (flow 0091cc7) |
-| DRC, LVS, IR drop, power, full sign-off run | sign-off | not run: no routed database | | |
+| detailed routing | no violation | 0 after the router's pass 7; 0 antenna violations | route-3 | b501ddb (flow 4619e00) |
+| scan shift through every chain | every chain shifts | 16 of 16 chains on the final database | final-1 | b501ddb (flow 3389c0f) |
+| lane registers in slots | every register, held through routing | 2,312 registers in the floorplan's slots, FIRM, on the final database | final-1 | b501ddb (flow 3389c0f) |
+| signal routing | M1 to M7 | no signal wire above M7 | final-1 | b501ddb (flow 3389c0f) |
+| SLVT share, final | at most 28% of cells | 0.2% | final-1 | b501ddb (flow 3389c0f) |
+| cells by class, final | about 48,000 placed | 141,059, of which 15,484 hold buffers and 3,844 clock tree (not met) | final-1 | b501ddb (flow 3389c0f) |
+| setup at SS, routed, flow report | WNS >= 0 | +53.5 ps func, +106.9 ps shift | final-1 | b501ddb (flow 3389c0f) |
+| hold at FF, routed, flow report | WNS >= 0 | -87.0 ps func on 2,819 end points, -23.7 ps shift (not met) | final-1 | b501ddb (flow 3389c0f) |
+| north ports after routing (DR-11) | met at SS, func | inputs +90.4 ps; outputs +104.8 ps | final-1 | b501ddb (flow 3389c0f) |
+| sign-off slack | not negative in every mode and corner | setup -22.3 ps func, -344.5 ps shift at SS; hold -14.2 ps at FF (not met) | signoff-1 | 3389c0f |
+| gate-level bench on the final netlist | every run passes | 0 of 11 (luma-map SRAMs on a gated clock leaf; flow fixed in c39ba99, not rebuilt) | signoff-1 | 3389c0f |
+| DRC, LVS, routing, antenna, placement, grid, macros | no violation | pass | signoff-1 | 3389c0f |
+| power, IR drop | within limits | not computed: the workload fails on the final netlist | signoff-1 | 3389c0f |
+| full sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL: every miss listed, but rows under which nothing failed were left in pending | signoff-1 | 3389c0f |
 
 ## RTL freeze
 
@@ -89,9 +104,13 @@ Icarus Verilog, KLayout, Python 3.11 and the ASAP7 platform under
 `$FLOW_HOME/platforms/asap7`. Only `SIGNOFF PASS` from `signoff` counts as
 signed off.
 
-Detailed routing at this size needs about 48 GB: run `route-2` peaked at
-47.8 GB at its pinned 12 threads and used up to 4 GB of swap on a machine
-of 47 GB, and run `route-1`, without swap, was killed out of memory.
+Detailed routing at this size needs about 48 GB: runs `route-2` and
+`route-3` peaked at 47.8 GB at their pinned 12 threads and used up to 4 GB
+of swap on a machine of 47 GB, and run `route-1`, without swap, was killed
+out of memory. From an empty build folder the flow takes about 4.5 hours
+to GDS on this machine (75 minutes to global route, 3 h 16 min of detailed
+routing in run `route-3`), and the full sign-off run about 53 minutes at
+`-j 8` (run `signoff-1`).
 
 The test command, which CI runs, is:
 
@@ -102,8 +121,10 @@ It runs the model's self-test, the bench, mutants and coverage through
 placement, `signoff --early` on the placed database and the floorplan check.
 Other targets: `make cases` regenerates the bench cases from the model,
 `make place` runs the flow through detailed placement, and `make signoff`
-rebuilds everything to GDS and runs the full sign-off; it has not yet
-been run to its end.
+rebuilds everything to GDS, makes the views, runs the own checks on the
+final database and then the full sign-off. It has not been run in one go
+from a clean checkout; its steps were run one by one on a kept build folder
+for runs `route-3`, `final-1` and `signoff-1`.
 
 ## Repository
 

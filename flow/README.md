@@ -43,7 +43,7 @@ arrival; the routed checkpoint is extracted with the kit's rules.
 The cts stage takes the SRAM clock pins off the clock net, puts a trunk buffer
 (`clock_trunk_buffer`) fixed at the core centre between the clk port and every
 clk load, and builds the tree below it. Each SRAM clock pin then joins the leaf
-net of the flop nearest to it. The SDC is read again after the tree, and setup
+net of the nearest flop whose leaf no clock gate drives. The SDC is read again after the tree, and setup
 and hold are repaired against it. Hold repair releases the port buffers
 for its own run, because the delay of a port's path goes on a net whose only
 other pin is the port buffer.
