@@ -175,9 +175,16 @@ judged item. The pending list was rewritten from this run: rows under
 which nothing failed were removed and the open ones carry the figures
 above.
 
-Run signoff-2, the same command without ``--record`` on the same database
-with the rewritten pending list and crossing entry (commit 596c486), had
-not finished when this record was written.
+Run signoff-2: ``signoff run signoff/gerenuk_cpe.toml -j 8 --out
+build/signoff/full2``, without ``--record``, on the same database with the
+pending list and crossing entry of commit 596c486. It took about 50
+minutes and ended **SIGNOFF OPEN**: 22 checks passed, and every check that
+failed failed only on items in the pending list: gatesim, equiv, rtl,
+power, ir, slack, clocks and electrical, with the same figures as in
+signoff-1. Crossings passed (8 of 8), and record passed (15 of 15: the
+figures lie within 2% of ``runs/signoff.csv``). Antenna, frozen, rebuilt
+and levels were not applicable. The check lines and the verdict are in
+``runs/signoff-2.txt``.
 
 Own checks on the final database
 ================================
@@ -221,9 +228,11 @@ Causes found, and what was changed after this run
    database, stopped after the tree and timed with placement parasitics,
    were compared: as built, 416.1 ps setup skew on clk (137 delay buffers);
    with ``-no_insertion_delay``, no delay buffer and 380.9 ps, now with the
-   gated registers late; with ``-delay_buffer_derate 0`` the same 416.1 ps and 137 delay
-   buffers, and with 0.01 the same 137 delay buffers (that run was stopped
-   before its skew report). No setting was adopted.
+   gated registers late; with ``-delay_buffer_derate 0`` or 0.5, or with ``-balance_levels``, the
+   same 416.1 ps and 137 delay buffers; with 0.01 the same 137 delay
+   buffers (that run was stopped before its skew report). The reported
+   skew is between a register and a clock gate's clock pin, so it is not
+   the flop-to-flop skew of the routed hold path. No setting was adopted.
 3. Hold buffers on the ring_clk-to-clk synchronizer inputs (767 ps on the
    request path) cost setup against the 1 ns max_delay; the sign-off run
    finds this path short at SS.

@@ -24,8 +24,9 @@ of the placed design of run `place-3` is `runs/layout_place.png`.
 
 **Status: not signed off.** The design has been routed to a final
 database and GDS (runs `route-3` and `final-1`: no router violation, no
-antenna violation), and the first full sign-off run in both modes
-(`signoff-1`) was made on it; every miss is listed in `signoff/pending`.
+antenna violation), and full sign-off runs in both modes were made on it:
+the second (`signoff-2`) ends SIGNOFF OPEN, with 22 checks passing and
+every miss listed in `signoff/pending`.
 The final netlist fails the gate-level bench in every run, because the cts
 stage put both luma-map SRAMs on the leaf of a clock gate; the flow was
 fixed after the run (commit c39ba99) but the tree, global route and
@@ -83,6 +84,7 @@ The table below gives each target against the measured figure, with the run
 | DRC, LVS, routing, antenna, placement, grid, macros | no violation | pass | signoff-1 | 3389c0f |
 | power, IR drop | within limits | not computed: the workload fails on the final netlist | signoff-1 | 3389c0f |
 | full sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL: every miss listed, but rows under which nothing failed were left in pending | signoff-1 | 3389c0f |
+| full sign-off run, both modes | SIGNOFF PASS | SIGNOFF OPEN: 22 checks pass; gatesim, equiv, rtl, power, ir, slack, clocks and electrical open, each miss in `signoff/pending` | signoff-2 | 596c486 |
 
 ## RTL freeze
 
