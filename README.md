@@ -141,4 +141,4 @@ for runs `route-3`, `final-1` and `signoff-1`.
 | `flow/` | Yosys and OpenROAD stage scripts, driven by `flow/flow.mk` |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `runs/` | the table of runs, their records and the layout picture |
+| `runs/` | the table of runs, their records, the layout pictures and `signoff.csv`, the main figures that `signoff run --record` wrote in run signoff-1 |
