@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned 48,000 placed cells; the ceiling is twice that
+# Twice the kickoff's estimate of 48,000 placed cells; the size bar is a
+# multiple of this setting. The frozen RTL synthesizes to about 122,000.
 cells = 96000
 
 [limits]
@@ -86,3 +87,10 @@ macro_mw.fakeram7_256x34 = 0.9
 [[goal]]
 figure = "bench_ctu_cycles"
 max = 16000
+
+# Outline at RTL freeze: 54% of the frozen floorplan's 23,200 um2 of cells and
+# SRAMs, at 1.3:1, is a core of about 236 x 182 um, and the die adds the
+# 2.16 um core margin on each side (44,790 um2, with room for the row grid)
+[[goal]]
+figure = "die_area_um2"
+max = 45000
