@@ -73,10 +73,30 @@ detailed_placement
 $trunk setPlacementStatus FIRM
 
 # ------------------------------------------------------------------------------
+#  Clock gates
+# ------------------------------------------------------------------------------
+# ICGx1 drives the root of its subtree with a 150 ps slew and 70 to 80 ps of
+# delay at SS (run final-1), and that stage varies most with the wire's load.
+set gates 0
+foreach inst [$block getInsts] {
+    if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster $clock_gate_cell]
+        incr gates
+    }
+}
+puts "cts: $gates clock gates take $clock_gate_cell"
+detailed_placement
+$trunk setPlacementStatus FIRM
+
+# ------------------------------------------------------------------------------
 #  Tree
 # ------------------------------------------------------------------------------
+# Leaf clusters of at most 10 sinks and 30 um keep the leaf wires short: with
+# 50 um, a leaf of u_west's write gate reached 80 ps of slew at TT (run
+# signoff-1). Given the diameter alone, the builder took clusters of 30.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+    -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    -repair_clock_nets -dont_use_dummy_load
 
 # Each SRAM joins the leaf net of the nearest flop whose clock is not gated:
 # the SRAMs take clk itself (their enables gate them), so a leaf below a
@@ -153,6 +173,131 @@ detailed_placement
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc constraints/flow.sdc
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+#  Gate balance
+# ------------------------------------------------------------------------------
+# The tree builder balances each clock gate's subtree against the register
+# tree only coarsely: in sign-off on run final-1 the gated registers arrived
+# at 477 to 624 ps at SS, the ungated ones at 555 to 611. Each gate on clk
+# whose registers arrive early by more than half a delay buffer gets that many
+# buffers ahead of its clock pin, measured at SS on the placement estimate.
+proc clock_arrival {inst pin} {
+    set arrival ""
+    foreach vertex [[get_pins "[$inst getName]/$pin"] vertices] {
+        set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+        if {$path ne "NULL" && $path ne ""} { set arrival [expr {[$path arrival] * 1e12}] }
+    }
+    if {$arrival eq ""} { error "cts: no clock arrival at [$inst getName]/$pin" }
+    return $arrival
+}
+
+proc gate_registers {inst} {
+    set registers {}
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[string match SDFH* $master]} {
+                lappend registers $load
+            } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+                lappend nets [[$load findITerm Y] getNet]
+            }
+        }
+    }
+    return $registers
+}
+
+proc mean {values} { return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] }
+
+proc gate_report {label gates registers} {
+    sta::worst_slack -max
+    set gated {}
+    foreach gate $gates { lappend gated {*}[lmap register [gate_registers $gate] {clock_arrival $register CLK}] }
+    set free [lmap register $registers {clock_arrival $register CLK}]
+    puts [format "cts: %s gated %d registers %.1f to %.1f ps (mean %.1f), ungated %d %.1f to %.1f ps (mean %.1f)" \
+        $label [llength $gated] [tcl::mathfunc::min {*}$gated] [tcl::mathfunc::max {*}$gated] [mean $gated] \
+        [llength $free] [tcl::mathfunc::min {*}$free] [tcl::mathfunc::max {*}$free] [mean $free]]
+}
+
+set free_registers {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set leaf [[$inst findITerm CLK] getNet]
+    set name [$leaf getName]
+    if {![dict exists $ungated $name]} { dict set ungated $name [leaf_is_ungated $leaf $trunk_net] }
+    if {[dict get $ungated $name]} { lappend free_registers $inst }
+}
+set gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[leaf_is_ungated [[$inst findITerm CLK] getNet] $trunk_net] && [llength [gate_registers $inst]]} {
+        lappend gates $inst
+    }
+}
+gate_report "before balance," $gates $free_registers
+
+# Every gate is measured before any buffer goes in.
+sta::worst_slack -max
+set target [mean [lmap register $free_registers {clock_arrival $register CLK}]]
+set counts {}
+foreach gate $gates {
+    set early [expr {$target - [mean [lmap register [gate_registers $gate] {clock_arrival $register CLK}]]}]
+    lappend counts [expr {max(0, int(floor($early / $clock_delay_step + 0.5)))}]
+}
+set dbu [$block getDbUnitsPerMicron]
+set added 0
+foreach gate $gates count $counts {
+    lassign [[$gate findITerm CLK] getAvgXY] found x y
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins "[$gate getName]/CLK"] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name gate_delay_$added -net_name gate_delay_net_$added
+        incr added
+    }
+}
+estimate_parasitics -placement
+puts "cts: $added delay buffers ahead of [llength $gates] clock gates"
+gate_report "after balance," $gates $free_registers
+detailed_placement
+
+# ------------------------------------------------------------------------------
+#  Crossing paths
+# ------------------------------------------------------------------------------
+# A synchronizer's input from ring_clk shares its nets with ring-domain loads,
+# whose hold carries the ring clock's 300 ps of uncertainty. Hold repair would
+# put that delay on the shared net, and so on the crossing against its 1 ns
+# bound. The other loads of each net on the way move behind a buffer of their
+# own, and the crossing's nets are then kept from repair.
+set sync_inputs [get_pins -quiet *_sync.stage0*/D]
+if {![llength $sync_inputs]} { error "cts: no synchronizer first stage found" }
+set crossing_nets [dict create]
+foreach path [find_timing_paths -from [get_clocks ring_clk] -to $sync_inputs -path_delay max \
+        -group_path_count 1000 -endpoint_path_count 4 -unique_paths_to_endpoint] {
+    set pins [lmap point [get_property $path points] {get_property $point pin}]
+    foreach pin [lrange $pins 0 end-1] next [lrange $pins 1 end] {
+        if {[get_property $pin direction] ne "output"} continue
+        set net [get_nets -of_objects $pin]
+        set name [get_full_name $net]
+        if {[dict exists $crossing_nets $name]} continue
+        set others {}
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            if {[get_full_name $load] ne [get_full_name $next]} { lappend others $load }
+        }
+        if {[llength $others]} {
+            set index [dict size $crossing_nets]
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $others \
+                -buffer_name crossing_split_$index -net_name crossing_split_net_$index
+        }
+        dict set crossing_nets $name [get_full_name $next]
+    }
+}
+foreach name [dict keys $crossing_nets] { set_dont_touch [get_nets $name] }
+puts "cts: [dict size $crossing_nets] crossing nets kept from repair"
 estimate_parasitics -placement
 
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]

@@ -8,7 +8,7 @@
 source [file dirname [info script]]/load.tcl
 
 # Detailed routing repeats at one fixed count, as in route.tcl.
-set_thread_count 12
+set_thread_count 14
 
 read_db $build/$::env(ROUTE_OUT).odb
 load_libs
@@ -16,14 +16,10 @@ set_parasitics_model
 restrict_cells
 protect_cells
 
-proc eco_parasitics {} {
-    global platform
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-}
 set ::clock_tree_built 1
-eco_parasitics
+extract_routed
 read_sdc constraints/flow.sdc
-eco_parasitics
+extract_routed
 puts "eco: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -47,6 +43,9 @@ set_routing_layers -signal M2-$signal_layer_max -clock M4-$signal_layer_max
 source [file dirname [info script]]/route_layers.tcl
 set_route_adjustments
 global_route -start_incremental
+# Slew was repaired at global route only, and routing left pins over 320 ps
+# (run signoff-1): the margin keeps the repaired ones clear of the limit.
+repair_design -slew_margin 10 -max_utilization $repair_max_utilization
 repair_hold $hold_margin $repair_max_utilization
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
@@ -86,7 +85,7 @@ global_route -end_incremental -allow_congestion \
 
 route_with_antennas $build/reports/5_3_eco eco
 
-eco_parasitics
+extract_routed
 puts "eco: after repair"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1

@@ -102,10 +102,35 @@ proc repair_hold {margin max_utilization} {
 #  Parasitics estimate
 # ------------------------------------------------------------------------------
 proc set_parasitics_model {} {
-    global platform
+    global platform clock_wire_resistance clock_wire_capacitance
     source $platform/setRC.tcl
-    # The platform's clock wire estimate is M2-like; the tree is routed on M5.
-    set_wire_rc -clock -layer M5
+    set_wire_rc -clock -resistance $clock_wire_resistance -capacitance $clock_wire_capacitance
+}
+
+# The kit's extraction rules leave the vias without resistance. The cut
+# layers take the platform's via values (kilohms in setRC.tcl, ohms here), so
+# that the flow's routed timing counts its vias as sign-off does. The result
+# goes through a SPEF file: extracted in the session alone, it reached no
+# timing corner, and the routed reports of run final-1 were timed without
+# wire parasitics.
+proc extract_routed {} {
+    global platform build
+    set handle [open $platform/setRC.tcl]
+    set text [read $handle]
+    close $handle
+    set tech [ord::get_db_tech]
+    foreach {line layer kilohms} [regexp -all -inline -line {^set_layer_rc -via (V[0-9]) -resistance (\S+)} $text] {
+        [$tech findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+    }
+    if {![info exists ::routed_corner]} {
+        define_process_corner -ext_model_index 0 routed
+        set ::routed_corner 1
+    }
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef $build/extracted_[pid].spef
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
 }
 
 # ------------------------------------------------------------------------------

@@ -22,7 +22,7 @@ proc stage_parasitics {stage} {
         estimate_parasitics -global_routing
     } else {
         # Routed: extracted with the kit's rules, the same at both corners
-        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        extract_routed
     }
 }
 stage_parasitics $stage

@@ -5,9 +5,11 @@
 # is saved before it.
 source [file dirname [info script]]/load.tcl
 
-# Detailed routing runs on 12 threads whatever THREADS is, so that its result
-# repeats at one fixed count while the rest of the flow keeps THREADS.
-set_thread_count 12
+# Detailed routing runs on 14 threads whatever THREADS is, so that its result
+# repeats at one fixed count while the rest of the flow keeps THREADS. Its
+# memory follows the design, not the count: pass 0 of run route-3's global
+# route held 31.6 GB at 30% on 8 threads and 33.0 GB on 12.
+set_thread_count 14
 
 read_db $build/5_1_grt.odb
 if {![grt::have_routes]} {

@@ -68,3 +68,16 @@ set hold_margin             0
 set clock_trunk_buffer      BUFx16f_ASAP7_75t_L
 set clock_root_buffer       BUFx12f_ASAP7_75t_L
 set clock_buffers           {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_gate_cell         ICGx3_ASAP7_75t_L
+set clock_cluster_size      10
+set clock_cluster_diameter  30
+set clock_delay_buffer      BUFx12f_ASAP7_75t_L
+# One delay buffer with a single load, at SS (15 to 20 ps in run final-1)
+set clock_delay_step        17
+
+# The platform's clock wire estimate is M2-like, and the tree is routed on M4
+# to M7. These values (kilohm and fF per um) put the mean clock arrival of the
+# gated and the ungated registers near sign-off's extraction on the routed
+# database of run final-1 at SS, where the M5 layer values read 45 to 56 ps late.
+set clock_wire_resistance   0.0125
+set clock_wire_capacitance  0.140
