@@ -8,7 +8,7 @@ THREADS ?= 8
 CONFIG  := signoff/gerenuk_cpe.toml
 OUT     := build/signoff
 
-.PHONY: all cases selftest bench mutants coverage xcheck scan-shift test early floorplan-check \
+.PHONY: all cases selftest bench mutants coverage xcheck scan-shift test ci-flow early floorplan-check \
         signoff own-checks clean
 
 all: place
@@ -54,6 +54,18 @@ xcheck:
 scan-shift: place
 	$(PYTHON) scripts/scan_shift.py $(FLOW_DIR)/3_place.odb --chains $(FLOW_DIR)/scan_chains.tsv
 
+.PHONY: clock-groups
+clock-groups: cts
+	$(PYTHON) scripts/clock_groups.py $(FLOW_DIR)/4_cts.odb
+
+.PHONY: hold-buffers
+hold-buffers: final
+	$(PYTHON) scripts/hold_buffers.py $(FLOW_DIR)/6_final.odb --chains $(FLOW_DIR)/scan_chains.tsv
+
+.PHONY: check-views
+check-views: views
+	$(PYTHON) scripts/check_views.py $(VIEWS_DIR) --def $(FLOW_DIR)/6_final.def
+
 own-checks: final xcheck
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR) --placed $(FLOW_DIR)/6_final.odb
 	$(PYTHON) scripts/scan_shift.py $(FLOW_DIR)/6_final.odb --chains $(FLOW_DIR)/scan_chains.tsv
@@ -62,7 +74,14 @@ own-checks: final xcheck
 # Test command of the README and CI
 # ----------------------------------------------------------------------------
 
-test: selftest bench mutants coverage xcheck early floorplan-check
+# CI's flow stops after global placement, without timing-driven placement, in
+# a folder of its own, so that it leaves the build of make place alone.
+CI_FLOW_DIR := build/ci
+
+ci-flow:
+	$(MAKE) early floorplan-check FLOW_DIR=$(CI_FLOW_DIR) PLACE_TIMING_DRIVEN=0 OUT=build/signoff/ci
+
+test: selftest bench mutants coverage xcheck ci-flow
 
 # ----------------------------------------------------------------------------
 # Sign-off

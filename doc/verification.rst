@@ -299,20 +299,61 @@ once on a bad input, given in the table, and failed there.
                                                                              tests/bad_inputs/final_db.py: the same register
                                                                              moved two sites ("1 off the floorplan's
                                                                              slots"), and a net with a wire on M8 ("signal
-                                                                             shapes above M7: ['M8']")
+                                                                             shapes above M7: ['M8']"). After the
+                                                                             tolerances of 1.0 point and 0.01 and the north
+                                                                             output check came in, the floorplan database of
+                                                                             run final-1 beside the placed database of run
+                                                                             place-4 ("utilization at floorplan" failed at
+                                                                             52.7%), and a copy of that placed database with
+                                                                             the register of src_c_addr[9] moved 40 um south
+                                                                             ("north output registers" failed, 46.0 um from
+                                                                             its pin)
+   scripts/check_views.py        LEF pins of the hand-off views against      three copies of views written by hand from
+                                 the pin plan (side, layer, track) and the   the final database of run final-1, made by
+                                 final DEF, every netlist port a LEF and     tests/bad_inputs/views.py: dec_valid moved
+                                 Liberty pin, and the Liberty arcs of        to the west edge ("LEF pin sides" failed,
+                                 every budgeted port against the delays of   "dec_valid on ['west'], planned east"),
+                                 the functional SDC, from the mean clock     src_c_rdata[0] put on M4 ("LEF pin
+                                 arrival at each corner                      layers" failed), and the SS setup arc of
+                                                                             dec_ready raised to 400 ps ("input setup
+                                                                             at ss" failed, "at most 114.6")
    flow/gds.py                   the streamed GDS has the design as its one  a copy of the script that keeps the kit
                                  top cell                                    libraries' unused cells: RuntimeError, exit
                                                                              code 1 (run final-1)
    scripts/scan_shift.py         a pattern flushed through every chain of    a copy of the stitched database in which the
                                  a database in Icarus, with the chain        SI pin of position 100 of chain 5 is fed from
-                                 order of the stitch                         position 98: chain 5 failed, shifting in 1,701
-                                                                             cycles instead of 1,702 (the other 15 passed)
+                                 order of the stitch, each chain in as many  position 98: chain 5 failed, shifting in 1,701
+                                 cycles as it has flops less one for each    cycles instead of 1,702 (the other 15 passed).
+                                 rising-edge flop ahead of a falling-edge    After the edge column came in, the chain order
+                                 one                                         of run place-4 with position 0 of chain 15
+                                                                             marked falling: chain 15 failed, "shifts in
+                                                                             161 cycles (equal), not 162" (the other 15
+                                                                             passed)
+   scripts/hold_buffers.py       every hold buffer of a database in one      two copies of the final database of run
+                                 class by the ports, pins and registers      final-1 made by tests/bad_inputs/hold_db.py,
+                                 that its chain starts and ends on, and      with the output and with the input of
+                                 every scan hop between neighbours of the    hold15825 left unconnected: "hold buffers
+                                 chain order                                 classified" failed on both ("hold15825
+                                                                             output drives nothing", "hold15825 has no
+                                                                             driver behind its input")
+   scripts/clock_groups.py       insertion delay and skew of clk by group    two copies made by tests/bad_inputs/cts_db.py:
+                                 of sinks (clock gates, gated and ungated    the tree database of run grt-2 with the CLK
+                                 registers, lane band, port registers,       pins of an ungated, a gated and a lane band
+                                 SRAMs) and of the ring_clk registers, at    register cut from the tree ("3 sinks without
+                                 SS and FF. Every sink must have an arrival  an arrival of their clock"), and the final
+                                 of its clock, and every clock net driver    database of run final-1 without the wire of
+                                 parasitics.                                 that ungated register's leaf net ("1 of 4066
+                                                                             clock net drivers without parasitics")
    scripts/reset_xcheck.py       four-state simulation in which no control   the RTL with tests/faults/lmap_ready_unreset.patch
                                  output is unknown after reset               applied: XCHECK FAIL, run by the sign-off
                                                                              command's faults check
    ============================  ==========================================  ==============================================
 
-Skew and insertion delay at the port registers are measured by the sign-off
+Skew and insertion delay at the port registers are judged by the sign-off
 command's clocks check (every register on a port path within 5% of the period
 or 30 ps of the mean arrival, and the figures clock_latency_ns and
-port_skew_ns), so the project has no script of its own for them.
+port_skew_ns). scripts/clock_groups.py counts port registers and takes each
+arrival midway between early and late as that check does, but judges only the
+spread of the register groups, and only when a limit is given. On the final
+database of run final-1 its mean over the registers of clk at SS is 514.7 ps,
+the figure clock_arrival_clk_func_SS_ns of run signoff-1.

@@ -41,9 +41,26 @@ set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_height [expr {sqrt($core_target / $core_aspect)}]
 
 # Both sides are whole multiples of core_step (8 rows, 45 M4 tracks), so the
-# SRAMs flush with the top and bottom keep their pins on track.
-set core_height [snap_up $core_height $core_step]
-set core_width  [snap_up [expr {$core_height * $core_aspect}] $core_step]
+# SRAMs flush with the top and bottom keep their pins on track. Of the grid
+# sizes around the target, the one nearest the utilization and the aspect in
+# relative terms is taken; rounding both sides up gave 52.7% at the freeze.
+set core_area    [expr {$cell_area + $macro_area}]
+set height_steps [expr {floor($core_height / $core_step)}]
+set width_steps  [expr {floor($core_height * $core_aspect / $core_step)}]
+set best_error 1e9
+foreach up [list [expr {$height_steps - 1}] $height_steps [expr {$height_steps + 1}] [expr {$height_steps + 2}]] {
+    foreach across [list [expr {$width_steps - 1}] $width_steps [expr {$width_steps + 1}] [expr {$width_steps + 2}]] {
+        set height [expr {$up * $core_step}]
+        set width  [expr {$across * $core_step}]
+        set error  [expr {abs($core_area / ($width * $height) / $core_utilization - 1)
+                          + abs($width / $height / $core_aspect - 1)}]
+        if {$error < $best_error} {
+            set best_error  $error
+            set core_width  $width
+            set core_height $height
+        }
+    }
+}
 
 # ------------------------------------------------------------------------------
 #  SRAMs by master
@@ -133,19 +150,21 @@ soft_blockage [expr {$east_column_lx + $leaf_width}] $core_ly \
     [expr {$east_column_lx + $leaf_width + $sram_channel}] [expr {$core_ly + $leaf_height + $macro_halo}]
 
 # ------------------------------------------------------------------------------
-#  Rows, lane slots and taps
+#  Rows, lane slots, pins and taps
 # ------------------------------------------------------------------------------
 # The slots go in between the row cut and the taps: taps then step around the
-# fixed lane registers, while rows that hold a placed cell are never cut.
+# fixed lane and north output registers, while rows that hold a placed cell
+# are never cut. The north output slots follow the pins.
 cut_rows -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x $macro_halo -halo_width_y $macro_halo
 source [file dirname [info script]]/lane_slots.tcl
+source [file dirname [info script]]/pins.tcl
+source [file dirname [info script]]/north_slots.tcl
 place_endcaps -left_edge TAPCELL_ASAP7_75t_L -right_edge TAPCELL_ASAP7_75t_L
 place_tapcells -master TAPCELL_ASAP7_75t_L -distance $tap_distance
 
 # ------------------------------------------------------------------------------
-#  Pins and grid
+#  Grid
 # ------------------------------------------------------------------------------
-source [file dirname [info script]]/pins.tcl
 source [file dirname [info script]]/pdn.tcl
 
 # ------------------------------------------------------------------------------

@@ -10,6 +10,8 @@ DESIGN          ?= gerenuk_cpe
 FLOW_DIR        ?= build/flow
 PLATFORM_DIR    ?= $(FLOW_HOME)/platforms/asap7
 CLOCK_PERIOD_PS ?= 1000
+# Empty keeps flow/settings.tcl's choice; CI sets 0
+PLACE_TIMING_DRIVEN ?=
 
 # RTL from design.json, else every file in rtl/
 RTL_FILES ?= $(if $(wildcard design.json),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
@@ -23,7 +25,7 @@ COMMON   := flow/load.tcl flow/settings.tcl
 FLOW_SDC := constraints/func.sdc constraints/flow.sdc
 
 .PHONY: synth floorplan global_place stitch place cts grt route antenna routed eco final flow-clean \
-        place_reports cts_reports grt_reports final_reports reports views
+        place_reports cts_reports grt_reports final_reports reports views views-update
 
 # ------------------------------------------------------------------------------
 #  Stages
@@ -35,13 +37,13 @@ synth:
 
 floorplan: synth
 	@$(STAGE) floorplan $(FLOW_DIR) $(FLOW_DIR)/1_synth.v $(COMMON) \
-	    flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl flow/pdn.tcl flow/lane_slots.tcl -- \
+	    flow/floorplan.tcl flow/scan_replace.tcl flow/pins.tcl flow/pdn.tcl flow/lane_slots.tcl flow/north_slots.tcl -- \
 	    $(OPENROAD) flow/floorplan.tcl
 
 global_place: floorplan
 	@$(STAGE) global_place $(FLOW_DIR) $(FLOW_DIR)/2_floorplan.odb $(COMMON) $(FLOW_SDC) \
 	    flow/global_place.tcl -- \
-	    $(OPENROAD) flow/global_place.tcl
+	    env PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) $(OPENROAD) flow/global_place.tcl
 
 # Scan stitching is a stage of its own, so that a change to the chains does
 # not repeat global placement.
@@ -105,12 +107,23 @@ final:
 VIEWS_DIR ?= build/views
 export VIEWS_DIR
 
+# The shift session reads the SPEF of the SS session. The LEF and both
+# Liberty models are committed under views/; sign-off holds them equal to the
+# views just built, and make views-update renews them after a change.
 views: final
+	@mkdir -p $(VIEWS_DIR)
 	@$(STAGE) views_ss $(FLOW_DIR) $(FLOW_DIR)/6_final.odb $(COMMON) constraints/func.sdc flow/views.tcl -- \
-	    env CORNER=ss $(OPENROAD) flow/views.tcl
+	    env CORNER=ss VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl
 	@$(STAGE) views_ff $(FLOW_DIR) $(FLOW_DIR)/6_final.odb $(COMMON) constraints/func.sdc flow/views.tcl -- \
-	    env CORNER=ff $(OPENROAD) flow/views.tcl
+	    env CORNER=ff VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl
+	@$(STAGE) views_shift $(FLOW_DIR) $(FLOW_DIR)/6_final.odb $(VIEWS_DIR)/$(DESIGN)_ss.spef $(COMMON) \
+	    constraints/shift.sdc flow/views.tcl -- \
+	    env CORNER=ss MODE=shift VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl
 	cp $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
+
+views-update: views
+	@mkdir -p views
+	cp $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_ss.lib $(VIEWS_DIR)/$(DESIGN)_ff.lib views/
 
 # ------------------------------------------------------------------------------
 #  Timing reports

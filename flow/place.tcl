@@ -17,7 +17,28 @@ set_routing_layers -signal M2-$signal_layer_max -clock M4-$signal_layer_max
 #  Port buffers
 # ------------------------------------------------------------------------------
 # Every switching port gets exactly one buffer. They are kept through repair,
-# which would otherwise remove or multiply them.
+# which would otherwise remove or multiply them. The fetch request outputs
+# lose synthesis's buffer first, so that each register drives its port buffer
+# through the inverter on its QN alone (DR-11).
+set block [ord::get_db_block]
+set removed 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^src_[cy]_(re|addr\[[0-9]+\])$} [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength [$net getITerms]] != 1} continue
+    set source [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    $bterm disconnect
+    odb::dbNet_destroy $net
+    $bterm connect $source
+    incr removed
+}
+puts "place: $removed synthesis buffers taken off the fetch request outputs"
+
 set synchronizers [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*"]
 unset_dont_touch $synchronizers
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L

@@ -182,9 +182,13 @@ foreach chain $clk_chains {
     incr remaining -$count
     incr strips -1
 }
-# A rising-edge flop ahead of a falling-edge one would pass its bit on in the
-# same cycle, so the falling-edge flops of the ring (its delay line) come
-# first in the ring chain.
+# The ring chain takes the falling-edge flops of the ring (its delay line)
+# after one rising-edge flop, the one nearest scan_in, so that the tester's
+# bit is captured on a rising edge a whole cycle after its launch. That flop
+# passes its bit to the first falling-edge flop in the same cycle, so the chain
+# shifts in one cycle fewer than it has flops. A rising-edge flop anywhere else
+# ahead of a falling-edge one would do the same, so the other rising-edge
+# flops come last.
 set falling_units {}
 set rising_units {}
 foreach unit [dict get $units ring_clk] {
@@ -194,8 +198,22 @@ foreach unit [dict get $units ring_clk] {
         lappend rising_units $unit
     }
 }
-puts "scan_stitch: ring chain with [flop_count $falling_units] falling-edge flops first"
-dict set chains $scan_ring_chain [concat [serpentine $falling_units] [serpentine $rising_units]]
+set scan_pin [[$block findBTerm "scan_in\[$scan_ring_chain\]"] getBBox]
+set first ""
+set first_distance 1e18
+foreach unit $rising_units {
+    if {[llength [lindex $unit 2]] != 1} continue
+    lassign $unit x y
+    set distance [expr {abs($x - [$scan_pin xMin]) + abs($y - [$scan_pin yMin])}]
+    if {$distance < $first_distance} {
+        set first $unit
+        set first_distance $distance
+    }
+}
+if {$first eq ""} { error "scan_stitch: no single rising-edge ring flop to start the ring chain" }
+set rising_units [lsearch -all -inline -not -exact $rising_units $first]
+puts "scan_stitch: ring chain starts on [[lindex $first 2 0] getName], then [flop_count $falling_units] falling-edge flops"
+dict set chains $scan_ring_chain [concat [lindex $first 2] [serpentine $falling_units] [serpentine $rising_units]]
 
 # ------------------------------------------------------------------------------
 #  Stitch
@@ -252,7 +270,7 @@ proc free_port {name} {
 }
 
 set order_file [open $build/scan_chains.tsv w]
-puts $order_file "# chain\tposition\tclock\tinstance"
+puts $order_file "# chain\tposition\tclock\tinstance\tedge"
 puts $order_file "# position 0 is next to scan_in; every SDFH inverts (QN = !SI while scan_en is high)"
 foreach chain [lsort -integer [dict keys $chains]] {
     set members [dict get $chains $chain]
@@ -262,7 +280,8 @@ foreach chain [lsort -integer [dict keys $chains]] {
     foreach inst $members {
         [$inst findITerm SI] connect $previous
         set previous [output_net $inst]
-        puts $order_file "$chain\t$position\t[dict get $domain $inst]\t[$inst getName]"
+        set edge [expr {[falling_edge $inst] ? "fall" : "rise"}]
+        puts $order_file "$chain\t$position\t[dict get $domain $inst]\t[$inst getName]\t$edge"
         incr position
     }
     free_port "scan_out\[$chain\]"

@@ -297,12 +297,14 @@ def check_floorplan(results, block, settings):
             cell_area += area
     utilization = 100.0 * (cell_area + macro_area) / (core_width * core_height)
     target = 100.0 * settings["core_utilization"]
-    results.add("utilization at floorplan", abs(utilization - target) <= 2.0,
-                f"{utilization:.1f}% (target {target:.0f} +/- 2)")
+    # Half a row-grid step on each side moves the utilization by under 0.7
+    # points and the aspect by under 0.008.
+    results.add("utilization at floorplan", abs(utilization - target) <= 1.0,
+                f"{utilization:.1f}% (target {target:.0f} +/- 1.0)")
 
     aspect = core_width / core_height
-    results.add("core aspect", abs(aspect - settings["core_aspect"]) <= 0.02,
-                f"{core_width:.2f} x {core_height:.2f} um, {aspect:.3f} (target {settings['core_aspect']})")
+    results.add("core aspect", abs(aspect - settings["core_aspect"]) <= 0.01,
+                f"{core_width:.2f} x {core_height:.2f} um, {aspect:.3f} (target {settings['core_aspect']} +/- 0.01)")
 
 
 # ------------------------------------------------------------------------------
@@ -484,6 +486,67 @@ def check_pins(results, block, settings):
     results.add("pin layers", layers <= PIN_LAYERS, f"{sorted(layers)}")
 
 
+NORTH_OUTPUT = re.compile(r"^src_[cy]_(re|addr\[\d+\])$")
+PORT_BUFFER = re.compile(r"^output\d+$")
+NORTH_REACH_UM = 30.0
+
+
+def check_north(results, block, settings):
+    """Each fetch request output's register is fixed beside its pin, and
+    reaches the port buffer through the inverter on its QN alone."""
+    dbu = block.getDbUnitsPerMicron()
+    problems = []
+    worst = 0.0
+    ports = 0
+    for bterm in block.getBTerms():
+        if not NORTH_OUTPUT.match(bterm.getName()):
+            continue
+        ports += 1
+        pins = list(bterm.getBPins())
+        if not pins:
+            problems.append(f"{bterm.getName()} unplaced")
+            continue
+        box = pins[0].getBBox()
+        pin_x, pin_y = (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+        net = bterm.getNet()
+        between = []
+        register = None
+        for _ in range(REPEATER_DEPTH):
+            driver = driver_iterm(net)
+            if driver is None:
+                break
+            inst = driver.getInst()
+            if is_flop(inst.getMaster()):
+                register = inst
+                break
+            if not is_repeater(inst):
+                break
+            if not PORT_BUFFER.match(inst.getName()):
+                between.append(inst.getMaster().getName())
+            inputs = [pin for pin in inst.getITerms() if pin.isInputSignal()]
+            net = inputs[0].getNet() if inputs else None
+        if register is None:
+            problems.append(f"{bterm.getName()} not driven by a register through repeaters")
+            continue
+        allowed = [name for name in between if not name.startswith("INV")]
+        inverters = len(between) - len(allowed)
+        if settings["global_only"]:
+            allowed = [name for name in allowed if not name.startswith("BUF")]
+        if allowed or inverters > 1:
+            problems.append(f"{bterm.getName()} passes {', '.join(between)}")
+        if register.getPlacementStatus() != "FIRM":
+            problems.append(f"{register.getName()} is {register.getPlacementStatus()}, not FIRM")
+        location = register.getBBox()
+        distance = (abs((location.xMin() + location.xMax()) / 2 - pin_x)
+                    + abs((location.yMin() + location.yMax()) / 2 - pin_y)) / dbu
+        worst = max(worst, distance)
+        if distance > NORTH_REACH_UM:
+            problems.append(f"{register.getName()} {distance:.1f} um from {bterm.getName()}")
+    results.add("north output registers", ports == 21 and not problems,
+                "; ".join(problems[:5]) if problems else
+                f"{ports} of 21 fixed within {worst:.1f} um of their pins, through one inverter at most")
+
+
 def lane_slots(block, settings):
     """Each lane register of a database and the slot that the floorplan's rule
     gives it: {name: (x, y, orient)} in database units, and the count by lane.
@@ -648,7 +711,7 @@ def check_scan(results, block, settings, order_path):
             if line.startswith("#") or not line.strip():
                 continue
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 4 or not fields[0].isdigit():
+            if len(fields) != 5 or not fields[0].isdigit():
                 results.add("scan order file", False, f"{order_path}:{number} unparsed")
                 return
             listed[fields[3]] = int(fields[0])
@@ -737,7 +800,7 @@ def main():
     floorplan_block = None
     for label, path, checks in (
         ("floorplan database", floorplan_path, [check_floorplan]),
-        ("placed database", placed_path, [check_macros, check_supplies, check_flavours, check_pins, check_lanes, check_layers]),
+        ("placed database", placed_path, [check_macros, check_supplies, check_flavours, check_pins, check_north, check_lanes, check_layers]),
     ):
         if not os.path.isfile(path):
             results.add(label, False, f"{path} missing")

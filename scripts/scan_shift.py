@@ -55,15 +55,17 @@ def read_chains(path):
             if not line.strip() or line.startswith("#"):
                 continue
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 4 or not fields[0].isdigit() or not fields[1].isdigit():
+            if (len(fields) != 5 or not fields[0].isdigit() or not fields[1].isdigit()
+                    or fields[4] not in ("rise", "fall")):
                 raise ScanError(f"{path}:{number}: cannot parse '{line.strip()}'")
-            chain, position, clock, instance = int(fields[0]), int(fields[1]), fields[2], fields[3]
-            members = chains.setdefault(chain, {"clock": clock, "flops": []})
+            chain, position, clock, instance, edge = int(fields[0]), int(fields[1]), fields[2], fields[3], fields[4]
+            members = chains.setdefault(chain, {"clock": clock, "flops": [], "edges": []})
             if position != len(members["flops"]):
                 raise ScanError(f"{path}:{number}: chain {chain} position {position} out of order")
             if clock != members["clock"]:
                 raise ScanError(f"{path}:{number}: chain {chain} mixes clocks {members['clock']} and {clock}")
             members["flops"].append(instance)
+            members["edges"].append(edge)
     if not chains:
         raise ScanError(f"{path} lists no chain")
     if sorted(chains) != list(range(len(chains))):
@@ -345,6 +347,12 @@ def matches(stream, pattern, delay):
     return None
 
 
+def shift_cycles(edges):
+    """Cycles from scan_in to scan_out: a rising-edge flop passes its bit to a
+    falling-edge one behind it in the same cycle."""
+    return len(edges) - sum(1 for ahead, behind in zip(edges, edges[1:]) if (ahead, behind) == ("rise", "fall"))
+
+
 def check_chain(chain, length, stream, pattern):
     filled = stream[length:]
     unknown = sum(bit not in "01" for bit in filled)
@@ -419,11 +427,12 @@ def main():
     # Per chain
     failed = 0
     for chain, members in sorted(chains.items()):
-        length = len(members["flops"])
+        length = shift_cycles(members["edges"])
         stream = [word[width - 1 - chain] for word in outputs]
         passed, detail = check_chain(chain, length, stream, patterns[chain])
         failed += not passed
-        print(f"{'PASS' if passed else 'FAIL'}  chain {chain:2d}  {members['clock']:<8} {length:5d} flops  {detail}")
+        print(f"{'PASS' if passed else 'FAIL'}  chain {chain:2d}  {members['clock']:<8} "
+              f"{len(members['flops']):5d} flops  {length:5d} cycles  {detail}")
     print(f"scan_shift: {time.monotonic() - started:.0f} s in all")
     print(f"{len(chains) - failed} passed, {failed} failed")
     return 1 if failed else 0

@@ -85,6 +85,20 @@ name = "fakeram7_256x34"
 name = "fakeram_256x128"
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# make views writes them into build/views; the LEF and both Liberty models are
+# committed under views/ by make views-update.
+
+[[rebuilt]]
+committed = "views/gerenuk_cpe.lef"
+built = "build/views/gerenuk_cpe.lef"
+
+[[rebuilt]]
+committed = "views/gerenuk_cpe_*.lib"
+built = "build/views/gerenuk_cpe_*.lib"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

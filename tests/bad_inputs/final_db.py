@@ -4,8 +4,9 @@
 # openroad -python -no_init -exit tests/bad_inputs/final_db.py KIND IN.odb OUT.odb
 #   KIND lane  : one lane register moved two sites east (its slot is left)
 #   KIND layer : a new signal net with one wire on M8, above the top signal layer
-# The check must fail on each copy: "lane registers in their slots" and
-# "signal layers M1-M7".
+#   KIND north : the register of src_c_addr[9] moved 40 um south of its slot
+# The check must fail on each copy: "lane registers in their slots",
+# "signal layers M1-M7" and "north output registers".
 import sys
 
 import odb
@@ -33,6 +34,15 @@ elif kind == "layer":
     encoder.addPoint(48000, 40000)
     encoder.end()
     print(f"added {net.getName()} with a wire on {layer.getName()}")
+elif kind == "north":
+    inst = next(inst for inst in block.getInsts()
+                if inst.getName().replace("\\", "").startswith("u_datapath.src_c_addr[9]"))
+    step = round(40 * block.getDbUnitsPerMicron())
+    x, y = inst.getLocation()
+    inst.setPlacementStatus("PLACED")
+    inst.setLocation(x, y - step)
+    inst.setPlacementStatus("FIRM")
+    print(f"moved {inst.getName()} from ({x}, {y}) to ({x}, {y - step})")
 else:
     sys.exit(f"final_db.py: unknown kind {kind}")
 odb.write_db(db, target)
