@@ -6,79 +6,429 @@
 Gerenuk-CPE Integration Notes
 =============================
 
-1 Deliverables
-==============
+1 Design
+========
 
-The block is handed over as a hard macro with the views in the next table.
-They are written from the final database, which the flow does not reach yet,
-so the ``make views`` target that builds them is still to be written.
+Gerenuk-CPE is handed over as one flat hard macro, ``gerenuk_cpe``, built on
+ASAP7 for 1.0 GHz with six SRAM macros inside. It reads the luma split map of
+each CTU on its West port and the CTU's samples on its two North read ports,
+sends the chroma decisions on its East port, and is configured over the
+register ring on its South edge. The ports, words, frames and registers are
+given in the interface specification and the rules of the decisions in the
+functional specification.
 
-.. table:: Hand-off views
+The design is not signed off. The measured figures in these notes come from
+the final database of run final-1 (RTL b501ddb) and its sign-off runs
+signoff-1 and signoff-2. That database is replaced by the closure rebuild,
+because its netlist fails the gate-level bench, since both luma-map SRAMs were
+clocked from the leaf of a clock gate. Each figure names its run, and a figure
+that the rebuilt database has not given yet is marked as not measured.
 
-   ====================  ====================================================
-   view                  file
-   ====================  ====================================================
-   layout                build/views/gerenuk_cpe.gds
-   abstract              build/views/gerenuk_cpe.lef
-   timing, slow corner   build/views/gerenuk_cpe_ss.lib
-   timing, fast corner   build/views/gerenuk_cpe_ff.lib
-   netlist               build/views/gerenuk_cpe.v
-   parasitics            build/views/gerenuk_cpe.spef
-   constraints           constraints/func.sdc, constraints/shift.sdc
-   reference model       model/
-   slice placement       flow/lane_slots.tcl
-   ====================  ====================================================
+The outline derived for the rebuilt database is a die of
+239.76 x 185.76 um (functional specification, section 11.2). The die of run
+final-1 was 244.08 x 187.92 um.
 
-The Liberty views are written in one OpenROAD session per corner, so the fast
-view carries the fast clock-to-output delays.
+2 Views
+=======
 
-2 Two Copies on One Ring
+2.1 Hand-off List
+-----------------
+
+The next table lists what is handed over and where each item comes from.
+``make views`` reads the final database and writes the views into
+``build/views``.
+
+.. table:: Hand-off list
+
+   ====================  ===================================  ================  ==========
+   item                  made by                              corner or mode    kept
+   ====================  ===================================  ================  ==========
+   layout (GDS)          final stage, copied by make views    \-                built
+   abstract (LEF)        make views                           \-                committed
+   timing model          make views, a session of its own     SS, func          committed
+   timing model          make views, a session of its own     FF, func          committed
+   netlist (Verilog)     make views                           \-                built
+   parasitics (SPEF)     make views                           each corner       built
+   constraints (SDC)     make views                           func, shift       built
+   scan chain order      stitch stage, scan_chains.tsv        \-                built
+   reference model       ``model/``                           \-                committed
+   lane slot placement   ``flow/lane_slots.tcl``              \-                committed
+   ====================  ===================================  ================  ==========
+
+The committed LEF and Liberty files are listed under ``[[rebuilt]]`` in the
+sign-off configuration, so every sign-off run holds them equal to the files
+that ``make views`` has just built (Liberty figures within 1% or 0.5 ps). The
+GDS, the netlist and the SPEF are built, never committed. At run signoff-2
+no view was listed yet, and the views that ``make views`` wrote from the
+final database of run final-1 were not committed, because they carry the
+SRAM clock fault. No view of the rebuilt database has been made yet.
+
+2.2 How the Views Are Made
+--------------------------
+
+Each Liberty model is written in an OpenROAD session of its own, with only
+its corner loaded. With both corners loaded the fast model takes the slow
+corner's clock-to-output, which hides hold misses at the top. The session
+extracts the parasitics with the kit's rules and reads an SDC without
+``set_driving_cell``. The timing model writer counts a clock port's driving
+cell into every arc, so with a driving cell the arcs would not be the
+block's own. The LEF abstract, the netlist and the SDC of each mode are
+written once, and the SPEF once for each corner.
+
+The views of run final-1 were written by the earlier form of the stage,
+which read the functional SDC with its driving cell, set the clock ports'
+drive to 0, and wrote one SPEF and one SDC.
+
+No check of the LEF's pins, sides and layers against the pin plan, or of the
+Liberty arcs at the ports against the port budgets, has been run on any view
+yet.
+
+3 Two Copies on One Ring
 ========================
 
-The SoC places two copies, one per encode pipe, on one register ring. The copies
-are identical. The ring address of each copy comes from the enumerate frame
-(interface specification, section 6.2), so no strap or parameter tells them
-apart. The ring enters on ``ring_in`` and leaves on ``ring_out`` of each copy,
-both on the south edge. Each copy adds 8 ring_clk cycles of latency.
-
-3 Clocks and Resets
-===================
-
-``clk`` (1.0 GHz) and ``ring_clk`` (100 MHz) are asynchronous. Both enter on
-the south edge. Each has its own reset, asserted asynchronously and released
-inside the block by a two-flop synchronizer. The SoC's duties after each
-reset are given in the interface specification, section 8. In scan shift
-(``scan_en`` high) both clocks run at 100 MHz and the resets bypass their
-synchronizers.
+The SoC places two copies, one per encode pipe, on one register ring. The
+copies are identical. The ring address of each copy comes from the enumerate
+frame (interface specification, section 6.2), so no strap or parameter tells
+them apart. The ring enters on ``ring_in`` and leaves on ``ring_out`` of each
+copy, both on the south edge. Each copy adds 8 ring_clk cycles of latency.
 
 4 Port Timing
 =============
 
-The budgets below count from the mean clock arrival at the port registers.
-They are the external delays that the SoC side may use.
+The port budgets are those of the functional specification, section 11.5.
+They count from the mean clock arrival at the port registers of each clock,
+so the block's insertion delay is not charged to the SoC. Every input is
+timed as driven by a BUFx2_ASAP7_75t_R and every output as loading 4 fF.
 
-.. table:: Port budgets
+The next table gives the worst port slack by interface in the sign-off
+timing of run signoff-2 (final database of run final-1, func mode), setup at
+SS and hold at FF. The rebuilt database has not been timed yet.
 
-   ==============  ==========  ==================  ====================================
-   interface       clock       input / output      note
-   ==============  ==========  ==================  ====================================
-   src_*           clk         650 ps / 650 ps     the buffer reads its SRAM in our cycle
-   lmap_*          clk         450 ps / 450 ps
-   dec_*           clk         400 ps / 400 ps
-   ring_in/out     ring_clk    5 ns / 5 ns
-   ==============  ==========  ==================  ====================================
+.. table:: Port slack, run signoff-2
 
-Every input is assumed driven by a BUFx2_ASAP7_75t_R and every output to
-drive 4 fF. ``src_c_rdata`` and ``src_y_rdata`` are captured by a register
-in the lane directly below each group of pins, with one buffer between.
+   =====================================  =====  ==========  =========================  =========================
+   ports                                  dir    budget      setup at SS                hold at FF
+   =====================================  =====  ==========  =========================  =========================
+   src_c_rdata, src_y_rdata               in     650 ps      +34.0 ps, src_c_rdata[2]   -14.2 ps, src_c_rdata[155]
+   src_c_re, src_c_addr, src_y_re/addr    out    650 ps      +41.6 ps, src_c_addr[8]    +78.4 ps, src_y_addr[1]
+   lmap_valid, lmap_data                  in     450 ps      +66.8 ps, lmap_data[19]    -0.3 ps, lmap_data[20]
+   lmap_ready                             out    450 ps      +182.2 ps                  +140.6 ps
+   dec_ready                              in     400 ps      +58.5 ps                   -3.5 ps
+   dec_valid, dec_data, dec_last          out    400 ps      +279.3 ps, dec_valid       +47.3 ps, dec_data[8]
+   ring_in                                in     5.0 ns      +2,725.3 ps                +0.6 ps
+   ring_out                               out    5.0 ns      +3,577.9 ps                +28.6 ps
+   =====================================  =====  ==========  =========================  =========================
 
-5 Physical
+The three negative hold figures are misses of the block and fall under the
+hold row of the sign-off pending list. The reset inputs have no port budget.
+Their paths into registers are bounded by 1.0 ns with clock latency ignored
+(functional specification, section 10.3).
+
+5 Clock Latency and Skew
+========================
+
+The next table gives the mean clock arrival at the port registers of each
+clock and the spread of the port registers about it, at every corner, in
+run signoff-1 (final database of run final-1), func mode. The skew limit is
+5% of the period.
+
+.. table:: Clock arrival at the port registers, run signoff-1
+
+   ==========  ======  ==============  ====================  ==========
+   clock       corner  mean arrival    port-register skew    limit
+   ==========  ======  ==============  ====================  ==========
+   clk         SS      514.7 ps        66.3 ps               50 ps
+   clk         TT      376.3 ps        50.3 ps               50 ps
+   clk         FF      300.7 ps        41.7 ps               50 ps
+   ring_clk    SS      171.1 ps        65.7 ps               500 ps
+   ring_clk    TT      121.5 ps        45.4 ps               500 ps
+   ring_clk    FF      94.5 ps         34.6 ps               500 ps
+   ==========  ======  ==============  ====================  ==========
+
+The clock-pin slew was 80.0 ps at TT, against a limit of 60 ps. The clk skew
+at SS and TT and the slew miss their limits, and the clock tree is rebuilt
+for that reason. The figures of the rebuilt tree are not measured yet. They
+will come from the sign-off run on the rebuilt final database, and the SoC
+must take them from the views of the database that is handed over, never
+from an earlier one.
+
+The block does not balance its clocks against the SoC. The SoC must treat
+each clock pin as a sink with the block's insertion delay at the port
+registers, and drive it that much earlier than its own registers on the
+other side of the ports, so that both sides of every clk interface (North,
+West and East) are clocked together within the SoC's own skew. A clk pin
+driven at the same time as the SoC's own leaves makes the block's port
+registers late by the insertion delay, which costs setup at the block's
+outputs and hold at its inputs. The North inputs have the least hold margin
+(section 4). ``clk`` and ``ring_clk`` are asynchronous, so no balance is
+needed between them.
+
+6 Resets
+========
+
+6.1 Core Reset
+--------------
+
+``rst_n`` is asserted asynchronously and released inside the block through a
+two-flop synchronizer on clk. The other flip-flops have synchronous resets,
+so clk must run while ``rst_n`` is low. The bench holds ``rst_n`` low for 25
+or 40 clk cycles in mid-traffic, and the four-state reset simulation for 100
+clk cycles from power-up. Shorter pulses are not tested. While the reset is
+asserted, and for up to three clk cycles after its release, ``lmap_ready``
+and ``dec_valid`` are low. Ring writes and reads addressed to the block are
+answered REFUSED while the core is in reset.
+
+After the release the SoC must drop every CTU whose total word was not
+transferred, write again every register that it had set and arm an apply
+(APPLY_INDEX 0 applies at the first CTU), refill slot 0 with the first CTU of
+a picture, and start the luma map at a picture start (interface
+specification, section 8.1).
+
+6.2 Ring Reset
+--------------
+
+``ring_rst_n`` is asserted asynchronously and released inside the ring node
+through a two-flop synchronizer on ring_clk. ring_clk must run while it is
+low. The bench holds it low for 4 or 9 ring_clk cycles while a frame is
+passing, and the four-state reset simulation for about 10 cycles from
+power-up.
+While it is low ``ring_out`` carries IDLE. The node leaves reset at the second
+rising edge of ring_clk after the release, and the first frame it takes is
+one whose START it samples at the third rising edge, so the host sends IDLE
+until then. The ring reset leaves the register set and the core alone. After
+it the host must enumerate the ring again and repeat every access whose frame
+did not come back with DONE (interface specification, section 8.2).
+
+6.3 Power-up
+------------
+
+The rules above are met at power-up when both resets are held low with both
+clocks running and then released, the ring is enumerated, the registers are
+written and applied, slot 0 is filled and the luma map starts with a picture
+start. The two resets may be released in either order.
+Enumeration works while the core is in reset, but write and read frames sent
+before the core leaves reset are refused.
+
+7 Duties of the SoC
+===================
+
+7.1 North Read Ports
+--------------------
+
+The source buffer holds two CTU slots. The block presents a read address
+with ``src_c_re`` or ``src_y_re`` at a rising edge and takes the block of
+samples at the next rising edge. The source buffer must therefore register
+the address within the 650 ps output budget and return the samples within
+650 ps of that edge, with no pipeline stage in between. The slot of a CTU is
+bit 0 of its sequence number, which runs on across pictures.
+
+The SoC must fill the slot of a CTU completely before it offers the first
+luma map word of that CTU, and must leave the slot unchanged until the block
+has transferred that CTU's total word (``dec_last``). The SoC fills the other
+slot while the block reads one (interface specification, section 3).
+
+7.2 West Port
+-------------
+
+The SoC sends 256 luma map words for each CTU, in unit raster order, with
+``ctu_start`` on the first word and ``pic_start`` with it on the first CTU of
+a picture. A word is transferred at each rising edge at which ``lmap_valid``
+and ``lmap_ready`` are both high, and ``lmap_ready`` is low while both map
+banks hold CTUs that are not fully evaluated (interface specification,
+section 4). The throughput requirement assumes that West always offers.
+
+7.3 East Port
+-------------
+
+The SoC takes the leaf words and then the total word of each CTU, in
+sequence order, and may stall with ``dec_ready`` low. The throughput
+requirement of 16,000 cycles a CTU assumes that East is always ready. After
+a core reset the SoC drops the unfinished CTU (interface specification,
+section 5).
+
+7.4 Register Ring
+-----------------
+
+The ring carries one byte per ring_clk cycle, IDLE between frames. After a
+ring reset the host sends one enumerate frame with DATA_LO = 0, which gives
+the two copies the addresses 0 and 1. The host repeats every access that
+returns REFUSED and every frame that does not return. Register writes take
+effect at the CTU named by APPLY_INDEX (interface specification, section 6).
+
+8 Power and IR Drop
+===================
+
+Power is judged at TT (0.70 V, 25 C) in func mode from the sustained workload:
+the bench case ``workload``, five worst-case CTUs back to back at B = 4 with
+West always offering and East always ready, run on the final netlist with
+extracted parasitics and clk at 1.0 GHz. The sign-off run reports it by
+group (internal, switching, leakage, clock, sequential, combinational and
+macro power). The static drop is then computed on each rail, VDD and VSS,
+fed at the M9 supply pins, and is limited to 3% of the supply, 21 mV at TT.
+
+Neither was measured on the final database of run final-1, because its
+netlist fails the workload (in run signoff-1, 4 East words differ from the
+model from the first word). The power by group and the drop by rail are not
+measured yet. They will come from the sign-off run on the rebuilt final
+database.
+
+The SRAM views are typical only, so the sign-off run adds a fixed figure for
+each SRAM, given in the next table, to the power and to the static drop.
+These figures are estimates, and so is the drop that they cause near each
+SRAM column.
+
+.. table:: SRAM power figures
+
+   ================  =====  ===========  ==========
+   macro             count  each         together
+   ================  =====  ===========  ==========
+   fakeram_256x128   2      2.0 mW       4.0 mW
+   fakeram7_256x32   2      0.9 mW       1.8 mW
+   fakeram7_256x34   2      0.9 mW       1.8 mW
+   ================  =====  ===========  ==========
+
+A drop in the SoC's grid adds to the block's own, so the SoC's drop budget
+must leave room for the block's figure once it is measured.
+
+9 Physical
 ==========
 
-Pins are grouped by interface: ``src_*`` on the north edge in lane order,
-``lmap_*`` on the west edge, ``dec_*`` on the east edge, and the ring, clocks,
-resets and scan on the south edge. Signals are routed on M1 to M7. The supply
-pins VDD and VSS are on the M8 and M9 mesh. The static drop inside the block
-was computed with 2.0 mW for each 256x128 macro and 0.9 mW for each 256x32 or
-256x34 macro. A drop above the block adds to it, so the SoC's share of the 3%
-limit must allow for the block's figure in the README.
+The next table gives the pins by edge. Pins lie on tracks of their layer.
+
+.. table:: Pins by edge
+
+   ======  =====  ==============================================================
+   edge    layer  pins
+   ======  =====  ==============================================================
+   north   M5     ``src_c_rdata`` and ``src_y_rdata`` lane by lane over the lane
+                  band, ``src_c_re`` and ``src_c_addr`` over the west SRAM
+                  column, ``src_y_re`` and ``src_y_addr`` over the east one
+   west    M4     ``lmap_valid``, ``lmap_ready``, ``lmap_data`` beside the luma
+                  map SRAMs
+   east    M4     ``dec_valid``, ``dec_ready``, ``dec_last``, ``dec_data``
+                  beside the leaf SRAMs
+   south   M5     scan pairs 0 to 7, ``scan_en``, ``clk``, ``rst_n``,
+                  ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_out``,
+                  scan pairs 8 to 15, spread over the lane band
+   ======  =====  ==============================================================
+
+Signals inside the block route on M1 to M7. M8 and M9 carry the supply mesh,
+and the supply pins VDD and VSS are the M9 straps, 1.6 um wide at a pitch of
+21.6 um (functional specification, section 11.6).
+
+10 Scan
+=======
+
+The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``.
+Chains 0 to 14 hold the clk flip-flops in strips from west to east, and
+chain 15 holds the ring_clk flip-flops. No chain crosses between the clocks.
+The four reset synchronizer flops are on no chain. Every scan flop (SDFH)
+shifts out the inverse of its scan input, so a chain with an odd number of
+flops inverts the shifted data. The order of every chain, position 0 next to
+``scan_in``, with the clock edge of each flop, is in ``scan_chains.tsv``,
+which the stitch stage writes beside the final database. The next table
+gives the chains. The flop counts and the polarity are those of run final-1,
+and the shift cycles follow from the chain order of the rebuild.
+
+.. table:: Scan chains
+
+   ========  ==========  ======  =============  ============
+   chains    clock       flops   shift cycles   scan_out
+   ========  ==========  ======  =============  ============
+   0 to 2    clk         1,703   1,703          inverted
+   3 to 14   clk         1,702   1,702          equal
+   15        ring_clk    162     161            equal
+   ========  ==========  ======  =============  ============
+
+In shift mode ``scan_en`` is high and both clocks run at 10 ns. The tester
+changes each ``scan_in`` at or after a rising edge of its chain's clock and
+at most 5 ns after it, and strobes ``scan_out`` in the last 5 ns before the
+next rising edge. Capture, with ``scan_en`` low, is timed by the functional
+mode. While ``scan_en`` is high the reset pins bypass their synchronizers and
+drive the resets directly.
+
+Chain 15 starts on one rising-edge flop, the one nearest ``scan_in[15]``,
+followed by the ring's falling-edge delay line and then the other
+rising-edge flops. ``scan_in[15]`` is therefore captured on a rising edge a
+whole cycle after the tester's launch. The first two flops pass a bit on in
+one cycle, so the chain shifts in one cycle fewer than it has flops, 161
+cycles for the 162 flops of run final-1. In run final-1 the chain still
+started on the delay line, which captured ``scan_in[15]`` half a cycle after
+the launch and missed setup by 344.5 ps at SS in shift (run signoff-1). The
+new order has not been simulated on a built database yet. The scan shift
+simulation of the rebuilt database will confirm the cycle count.
+
+11 Estimates from Typical-only SRAM Models
+==========================================
+
+The fakerams have only typical views. The following figures rest on them
+and are therefore estimates:
+
+- every timing arc into or out of an SRAM, at SS and FF alike, which carry a
+  10% derate on the SRAM cells in place of views of their own;
+- the arcs of the block's Liberty models whose paths pass through an SRAM,
+  such as ``dec_ready`` into the leaf SRAMs' enables;
+- the hold margin at the SRAM inputs, repaired with 50 ps over clk's own
+  10 ps in implementation;
+- the minimum-period check of the SRAMs, whose slack is 843 ps at SS, TT
+  and FF alike in run signoff-1;
+- the SRAM power and its share of the total power and of the static drop
+  (section 8).
+
+12 Reference Model and Lane Slot Script
+=======================================
+
+12.1 Reference Model
+--------------------
+
+``model/`` is a Python model of the block, bit-exact with the RTL, for
+checking decisions in the SoC's own benches. It needs Python 3 and nothing
+beyond the standard library, and is run from the repository root. The next
+table gives its entry points.
+
+.. table:: Model entry points
+
+   =============================================  ==================================================
+   command or call                                function
+   =============================================  ==================================================
+   ``python3 -m model.selftest``                  hand-computed checks of the model, ends with
+                                                  "N passed, M failed"
+   ``python3 -m model.generate --out DIR``        writes every bench case into DIR, or the named
+                                                  ones with ``--only NAME ...``
+   ``python3 -m model.trace CASE --list``         lists the CTUs of a case folder
+   ``python3 -m model.trace CASE --ctu K``        traces CTU K node by node
+   ``model.system.run_case(folder)``              runs a case folder, as the testbench reads it
+   ``model.ctu.Ctu(...).run()``                   decides one CTU from its map words, its planes,
+                                                  its position and a ``model.ctu.Settings``
+   =============================================  ==================================================
+
+A case folder holds the files of the verification plan, section 2. A ``Ctu``
+takes the 256 map words, the 64x64 Cb, Cr and luma planes as flat lists, the
+CTU position, the working register values and a function that returns the
+planes of an earlier CTU of the picture. After ``run()`` it holds the leaves,
+the total, the cycle count and the MAP_ERROR flag.
+
+12.2 Lane Slot Script
+---------------------
+
+``flow/lane_slots.tcl`` places every register of each lane,
+``g_lane[i].u_pred_lane`` and ``g_lane[i].u_satd_lane``, in a fixed bit-slice
+slot of lane i's column and marks it FIRM, so that the placer, repair and
+routing keep it there. The capture registers of lane i's ``src_c_rdata`` and
+``src_y_rdata`` bits come first, at the top of the column, then the
+prediction and the SATD registers, each group in the natural order of its
+names. The script is needed whenever the block is placed again, in this flow
+or in another.
+
+It is sourced by ``flow/floorplan.tcl`` in the floorplan session (``make -f
+flow/flow.mk floorplan``), after the rows are cut and before the taps are
+placed. It needs the settings of ``flow/settings.tcl`` (``lane_count``,
+``lane_edge_gap``, ``lane_slot_pitch``, ``lane_row_step``,
+``lane_top_free_rows``, ``lane_capture_depth``, ``site_width``,
+``row_height``, ``macro_halo``), the core and SRAM column edges and the
+helper procedures that ``flow/floorplan.tcl`` sets, a netlist whose lane
+registers are named ``g_lane[i].``, and the ``src_c_rdata`` and
+``src_y_rdata`` ports, whose bit 10 i to 10 i + 9 belong to lane i. It stops
+with an error when a lane has no register or runs out of rows.
+``scripts/check_floorplan.py`` checks that every lane register lies in its
+slot and is fixed.

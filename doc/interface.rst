@@ -20,8 +20,8 @@ is seen at the ports and registers, and what the SoC must do.
 2 Ports
 =======
 
-The ports are listed in the next table. All ports except the ring and the
-resets are synchronous to ``clk``.
+The ports are listed in the next table. All ports except the ring, the
+resets and scan chain 15 are synchronous to ``clk``.
 
 .. table:: Ports
 
@@ -48,8 +48,8 @@ resets are synchronous to ``clk``.
    ring_in              in     8      ring_clk    ring bytes from the upstream node
    ring_out             out    8      ring_clk    ring bytes to the downstream node
    scan_en              in     1      clk         scan shift enable, 0 in functional mode
-   scan_in              in     16     clk         scan chain inputs
-   scan_out             out    16     clk         scan chain outputs
+   scan_in              in     16     clk         scan chain inputs, bit 15 on ring_clk
+   scan_out             out    16     clk         scan chain outputs, bit 15 on ring_clk
    ===================  =====  =====  ==========  ==========================================
 
 3 North Read Ports

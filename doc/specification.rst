@@ -19,7 +19,7 @@ mode and of the split flags.
 
 The block is one flat level, ``gerenuk_cpe``, hardened on ASAP7 at 1.0 GHz.
 Its ports, registers and the duties of the SoC are given in the interface
-specification (doc/interface.rst). This document gives the rules by which the
+specification. This document gives the rules by which the
 decisions are computed. The Python model in ``model/`` implements them and is
 bit-exact with the RTL.
 
@@ -378,10 +378,19 @@ evaluation. The luma state load adds at most 256 cycles, and the pipeline fill
 about 20. The design target is 15,000 cycles for the worst CTU. The
 requirement is that the longest interval between consecutive ``dec_last``
 transfers stays at or below 16,000 clk cycles in a sustained workload of
-worst-case CTUs, with West always offering and East always ready.
+worst-case CTUs, with West always offering and East always ready. The
+``workload`` bench case measures 14,912 cycles on the frozen RTL (run
+signoff-2).
+
+These figures assume sixteen lanes, one 4x4 block a cycle. With eight lanes a
+block takes two cycles, and evaluation alone takes 28,672 cycles, so sixteen
+is the smallest width that meets the requirement.
 
 10 Clocks, Resets and Modes
 ===========================
+
+10.1 Clocks and Corners
+-----------------------
 
 The next table gives the clocks of the two modes.
 
@@ -394,17 +403,25 @@ The next table gives the clocks of the two modes.
    ring_clk    10 ns      10 ns      300 ps, 300 ps
    ==========  =========  =========  ==========================
 
-Setup is signed off at SS (0.63 V, 100 C) and hold at FF, with 5% derates on
-cells and nets and 10% on the fakerams, which have only a typical view.
+Setup is signed off at SS (0.63 V, 100 C) and hold at FF (0.77 V, 0 C), with
+5% derates on cells and nets and 10% on the fakerams, which have only a
+typical view. Power and the static drop are judged at TT (0.70 V, 25 C).
 ``ring_clk`` clocks only the ring node. Everything else runs on ``clk``.
+
+10.2 Resets
+-----------
 
 Each reset pin is asserted asynchronously and released by a two-flop
 synchronizer of DFFASRHQNx1 cells in its own domain. The other flip-flops
-have synchronous resets, because the kit's scan flops have none. Every
-clock-gate enable is forced on while the synchronized reset is asserted, so a
-gated register group clears like the rest. While ``scan_en`` is high the
-synchronizers are bypassed, so the reset pins control the resets directly
-during shift.
+have synchronous resets, because the kit's scan flops have none, so each
+clock must run while its reset is asserted. Every clock-gate enable is
+forced on while the synchronized reset is asserted, so a gated register
+group clears like the rest. While ``scan_en`` is high the synchronizers are
+bypassed, so the reset pins control the resets directly during shift. The
+four synchronizer flops are the only flip-flops that are not on a scan chain.
+
+10.3 Crossings
+--------------
 
 One write or read frame at a time crosses from ring_clk to clk by a four-phase
 request and acknowledge handshake through two-flop synchronizers, with its
@@ -413,77 +430,330 @@ index and data held stable until acknowledged. The synchronized core state
 crossings and the asynchronous reset inputs are bounded by a 1.0 ns maximum
 delay that ignores clock latency.
 
+10.4 Ring Delay Line
+--------------------
+
 The ring node takes ``ring_in`` on the rising edge of ring_clk and forwards
 the bytes through an 8-entry delay line whose entries are written on the
 falling edge and read on the rising edge. Each register-to-register path of
 the line therefore has half a cycle of hold margin, which covers the 300 ps
 hold uncertainty without delay buffers.
 
+10.5 Timing Margins
+-------------------
+
+The margins that implementation and sign-off hold are given in the next
+table. They apply in both modes and come on top of the derates of
+section 10.1.
+
+.. table:: Timing margins
+
+   ============================  ===========================  ==========================================
+   margin                        value                        applies to
+   ============================  ===========================  ==========================================
+   clock uncertainty, clk        30 ps setup, 10 ps hold      every clk path
+   clock uncertainty, ring_clk   300 ps setup and hold        every ring_clk path
+   SRAM input hold               60 ps (50 ps over clk's)     every SRAM input, in implementation only
+   port-register skew            5% of the period             each port register against the mean
+                                                              arrival of its clock, at every corner
+   clock-pin slew                at most 60 ps at TT          every clock pin
+   crossing and reset bound      1.0 ns, latency ignored      clk to ring_clk, ring_clk to clk,
+                                                              rst_n and ring_rst_n into registers
+   repair margin                 0 ps setup and hold          the flow's repair, beyond the above
+   ============================  ===========================  ==========================================
+
+The SRAM hold margin is applied by the implementation constraints to every
+SRAM clock pin, because the SRAM timing views are typical only. Sign-off
+uses the plain 10 ps.
+
+The port-register skew limit is 50 ps for clk in func and 500 ps for every
+clock at 10 ns. The port budgets of section 11.5 count from the mean
+arrival, so the skew limit is what the budgets leave to the tree.
+
+Two hazards follow from these margins. The north inputs reach their capture
+registers through one buffer and a short wire, and the minimum input delay is
+0, so a capture register whose clock arrives later than the mean by more than
+that buffer and wire fails hold. The worst hold miss of run signoff-1 is such
+a path, ``src_c_rdata[155]`` into lane 15, at -14.2 ps at FF.
+
+The 300 ps hold uncertainty of ring_clk is met by hold buffers on every
+ring_clk path that does not end in the delay line. On the input of the
+request synchronizer those buffers count against the 1.0 ns crossing bound,
+which run signoff-1 misses by 22.3 ps at SS behind ten hold cells of about
+770 ps in all. The ring domain's hold delay must therefore be kept off the
+crossing paths.
+
 11 Floorplan
 ============
 
-11.1 Outline
+11.1 Size
+---------
+
+The kickoff plan estimated 43,000 logic cells and 48,000 placed cells before
+any RTL was synthesized. Those figures were estimates, not targets, and they
+are replaced by the size of the frozen RTL (commit b501ddb). The next table
+gives the estimate beside the measured counts, each with its run.
+
+.. table:: Cell counts
+
+   ===========================================  ===========  ===========================
+   figure                                       cells        run
+   ===========================================  ===========  ===========================
+   estimate, logic cells                        43,000       kickoff plan, no run
+   estimate, placed cells                       48,000       kickoff plan, no run
+   synthesized cells                            121,780      synth-3
+   placed cells after detailed placement        121,690      place-3
+   logic cells in the final database            141,059      final-1
+   of which hold buffers                        15,484       final-1
+   of which clock tree                          3,844        final-1
+   cells that the size bar counts               113,097      signoff-1, signoff-2
+   size bar                                     144,000      locked limits
+   ===========================================  ===========  ===========================
+
+The size bar of the locked limits is 1.5 times the setting ``cells = 96000``,
+which is twice the estimate. It counts the synthesized cells without buffers
+and ties, and the frozen design meets it.
+
+Two causes account for the difference. The reference data are held three
+times, in the reference store, in the staging set of the reference preparation
+and in the two component reference sets, which the plan did not budget. The
+plan also set aside 5,000 cells for the clock tree and hold buffers, against
+19,328 in the final database of run final-1. Of its 15,484 hold buffers,
+12,512 lie on scan hops between neighbouring flops of a chain, 795 on port
+inputs and 650 on SRAM inputs (scripts/hold_buffers.py on that database).
+
+Flat synthesis names most combinational cells anonymously, so the split by
+unit is known only for flip-flops, from their names. The next table gives it
+for the first full synthesis (run synth-1, an RTL before the freeze) and, where
+a figure is recorded, for the frozen RTL.
+
+.. table:: Flip-flops by unit
+
+   ============================================  ==========  ==============================
+   unit                                          synth-1     frozen RTL
+   ============================================  ==========  ==============================
+   reference store                               9,957       not recorded
+   reference preparation, with the staging set   3,771       not recorded
+   component reference sets (two)                3,336       not recorded
+   luma state                                    3,084       not recorded
+   resolver and cost compare                     3,222       not recorded
+   sixteen lanes                                 1,936       2,312 (place-3, final-1)
+   other units, by difference                    2,742       not recorded
+   all flip-flops                                28,048      25,699 (synth-3)
+   all cells                                     152,390     121,780 (synth-3)
+   ============================================  ==========  ==============================
+
+The three copies of the reference data hold 17,064 of the 28,048 flip-flops
+of run synth-1 (61%). The flip-flop count by unit of the frozen netlist, other
+than the lanes, and the combinational cell count by unit of either netlist
+are not recorded by any run. Of the 2,312 lane registers of the frozen
+netlist, 320 are north capture registers, 1,144 prediction registers and 848
+SATD registers (floorplan stage of the build behind run final-1).
+
+The lane count cannot be cut to save area, since sixteen lanes is the
+smallest width that meets the throughput requirement (section 9), and 32
+lanes would add roughly 30,000 lane and SATD cells (run synth-1). The planned
+size is therefore that of the frozen design, about 122,000 cells after
+synthesis and about 141,000 logic cells when placed and routed (run
+final-1). The rebuild
+with the new clock tree and hold repair changes the placed count, and that
+count is not measured yet. Holding the reference data once instead of three
+times is the largest known area recovery, and the frozen RTL does not take
+it.
+
+11.2 Outline
 ------------
 
-The core is a rectangle of 1.3 to 1 at 54% utilization, sized at the
-floorplan from the scan-replaced netlist: its area is the standard-cell area
-plus the macro area, divided by 0.54. The plan assumed 7,600 um2 of cells and
-4,261 um2 of macros, a core of about 169 x 130 um. The first synthesis of the
-full RTL gave 22,021 um2 of cells, so the core became 252.7 x 194.4 um (run
-``place-1`` in runs/). The outline is fixed at RTL freeze.
+The core is sized at the floorplan from the scan-replaced netlist. Its target
+area is the standard-cell area plus the SRAM area, divided by 0.54, at a
+width to height of 1.3. Both sides are whole multiples of 2.16 um (8 rows of
+0.27 um, 45 M4 tracks of 0.048 um), so that the SRAMs flush with the core's
+top and bottom edges keep their pins on track. On each side the floorplan
+tries the grid sizes from one step below to two steps above the target
+rounded down, and takes the pair with the least sum of the relative errors
+in utilization and aspect. The
+die adds a core margin of 2.16 um on every side and must not exceed
+45,000 um2. The floorplan check holds the utilization to within 1.0 point of
+54% and the aspect to within 0.01 of 1.3.
 
-11.2 Macros
------------
+The floorplan of the frozen netlist holds 18,950.0 um2 of cells and
+4,261.3 um2 of SRAMs (floorplan stage of the build behind run final-1). The
+next table derives its outline.
+
+.. table:: Outline of the frozen netlist
+
+   ==========================  ====================  ==================================
+   item                        value                 derivation
+   ==========================  ====================  ==================================
+   cells and SRAMs             23,211.3 um2          18,950.0 + 4,261.3
+   target core area            42,984 um2            divided by 0.54
+   target sides                236.39 x 181.84 um    at 1.3 : 1
+   core                        235.44 x 181.44 um    109 x 84 steps of 2.16 um
+   utilization                 54.3%                 within 1.0 point of 54%
+   aspect                      1.298                 within 0.01 of 1.3
+   rows                        672                   181.44 / 0.27
+   die                         239.76 x 185.76 um    core plus 2 x 2.16 um
+   die area                    44,537.8 um2          at most 45,000 um2
+   ==========================  ====================  ==================================
+
+Up to run final-1 the floorplan rounded both sides up, which gave a core of
+239.76 x 183.60 um at 52.7% and a die of 244.08 x 187.92 um, 45,867.5 um2
+(run signoff-1), over the limit. Run place-4 built the outline of the table,
+and the floorplan check read 54.3% and 1.298 there. The outline follows from
+the frozen netlist and changes only with it.
+
+11.3 SRAM Columns and Channels
+------------------------------
 
 Every fakeram has its signal pins on one edge, on M4, and obstructs M1 to M4
 over its whole area. The macros stand in two columns against the west and
 east core edges. At the bottom of the west column the two luma map macros
 stand side by side, mirrored so that their pin edges face each other across a
-6 um channel, and ``u_above_mem0`` stands above them with its pin edge facing
-the core. The east column holds the two leaf macros and ``u_above_mem1`` in
-the same way. The column is 42 + 84 um plus halos, which fits the core height.
-Soft placement blockages keep logic out of the channels, whose pin escapes
-climb to M5 to M7 over the macros.
+6.0 um channel, and ``u_above_mem0`` stands above them with its pin edge
+facing the core. The east column holds the two leaf macros and
+``u_above_mem1`` in the same way. Each macro has a halo of 1.08 um. The next
+table gives the sizes of the columns. A column is 42 + 84 um of SRAM, two
+halos and two rows high, 128.70 um, which fits the core height of
+181.44 um.
 
-11.3 Pins and Lanes
+.. table:: SRAM columns
+
+   =====================  ==========================  ==========================
+   item                   west                        east
+   =====================  ==========================  ==========================
+   bottom pair            2 x fakeram7_256x32         2 x fakeram7_256x34
+   pair width             2 x 8.36 + 6.0 = 22.72 um   2 x 8.93 + 6.0 = 23.86 um
+   upper macro            fakeram_256x128, 16.72 um   fakeram_256x128, 16.72 um
+   column height          128.70 um                   128.70 um
+   =====================  ==========================  ==========================
+
+The channel leaves 3.84 um between the halos of a pair. Soft placement
+blockages keep global placement out of it, while the hold buffers of the SRAM
+inputs can still be legalized there. The pin escapes climb to M5 to M7 over
+the macros.
+
+11.4 Pins and Lanes
 -------------------
 
 The ``lmap_`` pins sit on the west edge beside the luma map macros, and the
-``dec_`` pins on the east edge beside the leaf macros. The ring, clock, reset
-and scan pins are on the south edge, the ring near its middle. The north
-band between the macro columns holds the sixteen lanes in sample order, lane
-i at column i, with the ``src_c_rdata`` and ``src_y_rdata`` bits of sample i
-on the pins directly above it. Every register of ``g_lane[i].u_pred_lane`` and
-``g_lane[i].u_satd_lane`` is placed by ``flow/lane_slots.tcl`` in its bit-slice
-slot and held fixed through routing: the north capture registers at the top
-of the column, the prediction registers below them and the SATD registers at
-the bottom. The reference store, its selection network and the LM derivation
-sit under the lanes. The resolver is placed near the luma map macros and the
-cost compare near the leaf macros by the placer.
+``dec_`` pins on the east edge beside the leaf macros, both on M4. The ring,
+clock, reset and scan pins are on the south edge on M5, the ring near its
+middle. The north band between the macro columns holds the sixteen lanes in
+sample order, lane i at column i, with the ``src_c_rdata`` and
+``src_y_rdata`` bits of sample i on the M5 pins directly above it. The fetch
+requests leave on the north edge above the SRAM columns, ``src_c_`` in the
+west and ``src_y_`` in the east.
 
-11.4 North Port Margins
------------------------
+Every register of ``g_lane[i].u_pred_lane`` and ``g_lane[i].u_satd_lane`` is
+placed by ``flow/lane_slots.tcl`` in its bit-slice slot and held fixed
+through routing: the north capture registers at the top of the column, the
+prediction registers below them and the SATD registers at the bottom. The
+reference store, its selection network and the LM derivation sit under the
+lanes. The placer puts the resolver near the luma map macros and the cost
+compare near the leaf macros. The next table derives the lane columns for the
+outline of section 11.2.
 
-Each north input has one buffer, beside its capture register. At SS the input
-path has about 225 ps for wire (1,000 ps less 650 ps outside, 30 ps
-uncertainty, 30 ps derate, 35 ps for the buffer and 30 ps of setup), and an
-output about 160 ps after the scan flop's 90 ps clock-to-output. These
-margins bound the distance from a north pin to its register, which is why the
-capture registers sit in the top rows of their lane column.
+.. table:: Lane columns
 
-11.5 Power Grid
+   ==========================  ===============  ==========================================
+   item                        value            derivation
+   ==========================  ===============  ==========================================
+   lane band                   186.70 um        235.44 - 22.72 - 23.86 - 2 x 1.08
+   lane column                 11.67 um         band / 16
+   slots a row                 6                (11.67 - 2 x 0.216) / 1.728, rounded down
+   slot rows                   every 2nd row    from the second row below the core edge
+   largest lane                147 registers    lane 15, 25 slot rows, 13.5 um deep
+   capture registers           20 a lane        top 4 slot rows, within 2.16 um of the
+                                                core edge and 4.32 um of the die edge
+   ==========================  ===============  ==========================================
+
+The top row of the core stays free, because a top row full of slots leaves
+its outer well more than 30 um from a tap.
+
+11.5 Port Budgets and Wire Margins
+----------------------------------
+
+Each port is timed against the mean clock arrival at the port registers of
+its clock, so the tree's insertion delay is not charged to either side. The
+next table gives the external budgets, with the share of the period that is
+left inside the block after the budget and the setup uncertainty. The minimum
+external delay is 0 on every port.
+
+.. table:: Port budgets
+
+   ================  ========  =========  ===================  ===================
+   ports             clock     period     outside, in / out    inside, in / out
+   ================  ========  =========  ===================  ===================
+   src_*             clk       1,000 ps   650 / 650 ps         320 / 320 ps
+   lmap_*            clk       1,000 ps   450 / 450 ps         520 / 520 ps
+   dec_*             clk       1,000 ps   400 / 400 ps         570 / 570 ps
+   ring_in, out      ring_clk  10 ns      5.0 / 5.0 ns         4.7 / 4.7 ns
+   scan_*, func      both      as clock   0.5 / 0.5 ns         idle in func
+   scan_*, shift     both      10 ns      5.0 / 5.0 ns         4.97 / 4.97 ns (clk),
+                                                               4.7 / 4.7 ns (ring_clk)
+   ================  ========  =========  ===================  ===================
+
+Every input is timed as driven by a BUFx2_ASAP7_75t_R and every output as
+loading 4 fF.
+``rst_n`` and ``ring_rst_n`` have no port budget. Their paths into registers
+are bounded by the 1.0 ns of section 10.3.
+
+The north ports have the smallest inside share, and their register places
+follow from it. Each north input has one buffer, beside its capture
+register. Of its 320 ps, the 5% derate takes about 30 ps, the buffer 35 ps
+and the register's setup 30 ps, which leaves about 225 ps for wire. An output
+leaves from a flip-flop through the inverter behind its QN (the scan flop has
+only QN) and its port buffer. The flop's clock-to-output takes about 90 ps,
+the inverter and the port buffer about 40 ps and the derate about 30 ps,
+which leaves about 160 ps for wire. These margins bound the distance from a
+north pin to its register, which is why the capture registers sit in the top
+slot rows of their lane column (section 11.4).
+
+After routing, the worst north input had +34.0 ps and the worst north output
++41.6 ps of setup slack at SS in the sign-off timing (run signoff-2, final
+database of run final-1). In that run the north output registers were not
+placed by a script, and the worst output of the flow's report (``src_c_re``)
+left through an inverter, two repair buffers and its port buffer, against
+one buffer per port.
+
+11.6 Power Grid
 ---------------
 
-The grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh that
-carries the supply pins VDD and VSS. Signals route on M1 to M7. The static
-drop is held to 3% of the supply on each rail, with 2.0 mW for each 256x128
-macro and 0.9 mW for each 256x32 or 256x34 macro.
+The grid has M1 and M2 rails on the rows, straps on M5, M6 and M7, and an M8
+and M9 mesh. The supply pins VDD and VSS are the M9 straps. Over each SRAM,
+M5 straps drop onto the macro's M4 supply pins. Signals route on M1 to M7.
+The next table gives the straps.
 
-11.6 Clock Tree
+.. table:: Power straps
+
+   =======  ==========  ==========  =========================
+   layer    width       pitch       role
+   =======  ==========  ==========  =========================
+   M1, M2   0.018 um    0.54 um     rails along the rows
+   M5       0.12 um     5.4 um      core straps
+   M5       0.12 um     2.7 um      over each SRAM
+   M6       0.288 um    5.4 um      core straps
+   M7       0.544 um    10.8 um     core straps
+   M8, M9   1.6 um      21.6 um     mesh, supply pins on M9
+   =======  ==========  ==========  =========================
+
+The static drop is held to 3% of the supply on each rail, VDD and VSS, at TT.
+The SRAM views are typical only, so each 256x128 macro is counted at a fixed
+2.0 mW and each 256x32 or 256x34 macro at 0.9 mW.
+
+11.7 Clock Tree
 ---------------
 
-The clk tree starts from a placed trunk at the die centre and is balanced to
-the lane band. The SRAM clock pins hang on the register tree, not on a macro
-tree of their own, so that the macros are clocked with their registers and
+The clk tree starts from a trunk buffer (BUFx16f_ASAP7_75t_L) fixed at the
+core centre, with a BUFx12f_ASAP7_75t_L root and BUFx4, BUFx8 and BUFx12f
+buffers below it. The SRAM clock pins are taken off the clock net before the
+tree is built and joined afterwards to the leaf of the nearest flop that no
+clock gate drives, so that the macros are clocked with their registers and
 hold repair at the macro inputs stays small. The ring_clk tree is local to
 the ring node at the south edge.
+
+The tree of run final-1 missed its margins. Its latency balancing put 137
+delay buffers at the root of the register tree, so the ungated registers
+arrived about 137 ps after the gated ones (run route-3). The port-register
+skew was 66.3 ps at SS and the clock-pin slew 80.0 ps at TT (run signoff-1).
+The tree of the rebuild has not been measured yet.
