@@ -69,19 +69,29 @@ SRAM clock fault. No view of the rebuilt database has been made yet.
 Each Liberty model is written in an OpenROAD session of its own, with only
 its corner loaded. With both corners loaded the fast model takes the slow
 corner's clock-to-output, which hides hold misses at the top. The session
-extracts the parasitics with the kit's rules and reads an SDC without
-``set_driving_cell``. The timing model writer counts a clock port's driving
-cell into every arc, so with a driving cell the arcs would not be the
-block's own. The LEF abstract, the netlist and the SDC of each mode are
-written once, and the SPEF once for each corner.
+extracts the parasitics with the kit's rules, writes them as that corner's
+SPEF and reads them back, and reads the functional SDC with its
+``set_driving_cell`` commands held back. The timing model writer counts a
+port's driving cell into every arc, and ``set_drive 0`` after the SDC does
+not remove it. On the final database of run final-1 the driver made up
+about 60 ps of the clock port's tree arcs and of every clock-to-output at SS.
+The held commands are applied again before the SDC of the mode is written,
+so the SDC handed over still states the budgets' driver. A third session
+reads the SS SPEF and writes the SDC of the shift mode. The LEF abstract and
+the netlist are written once, in the SS session.
 
-The views of run final-1 were written by the earlier form of the stage,
-which read the functional SDC with its driving cell, set the clock ports'
-drive to 0, and wrote one SPEF and one SDC.
+``make views`` leaves the committed files alone. After a rebuild that moves
+them, ``make views-update`` copies the new LEF and Liberty files into
+``views/``.
 
-No check of the LEF's pins, sides and layers against the pin plan, or of the
-Liberty arcs at the ports against the port budgets, has been run on any view
-yet.
+``scripts/check_views.py`` compares the LEF's pins with the pin plan (side,
+layer and track) and with the final DEF, checks that every netlist port has
+a LEF and a Liberty pin, and checks the Liberty arcs of every budgeted port
+against the delays of the functional SDC, counted from the mean clock
+arrival at each corner. On views written by hand from the final database
+of run final-1 it passed 22 of 22 checks. Its arcs carry no derate, so the
+check is looser than sign-off's port timing on hold (there the src_c_rdata
+hold arc at FF was 245.3 ps against 265.4 ps in the derated session).
 
 3 Two Copies on One Ring
 ========================

@@ -29,6 +29,8 @@ reached. Each run has a record of the same name in this folder.
    route-2  0091cc7  detailed routing    \-                 \-        \-         none (grt-2)     8        0.2%  141,059, stopped
    route-3  4619e00  detailed routing    \-                 \-        \-         none (grt-2)     0        0.2%  141,059, 239.8 x 183.6 um
    final-1  3389c0f  final and GDS       +53.5 (note 3)     0         -87.0      none (grt-2)     0        0.2%  141,059, 239.8 x 183.6 um
+   place-4  5d5f5a3  detailed placement  +2.7               0         not run    not run          not run  0.1%  120,123, 235.4 x 181.4 um
+   grt-3    5d5f5a3  global route        +0.1 (note 4)      0         -22.7      none reported    not run  0.3%  136,369, 235.4 x 181.4 um
    =======  =======  ==================  =================  ========  =========  ===============  =======  ====  =========================
 
 Note 1: synth-1 and place-1 ran on the RTL of the working tree between
@@ -54,3 +56,10 @@ its pass 7. The sign-off runs on final-1 are signoff-1 and signoff-2 (see
 the record of route-3); the command's own figures there differ from the
 flow's: setup -22.3 ps func and -344.5 ps shift at SS, hold -14.2 ps at
 FF.
+
+Note 4: place-4 and grt-3 are the closure rebuild from the floorplan, with
+the RTL of b501ddb and the flow of commits d0518f6 and 5d5f5a3 (record
+grt-3). Their figures are the flow's report stage in func mode; the hold of
+final-1 (note 3) was timed without wire parasitics, a fault of the flow's
+extraction found before this rebuild (record tree-probe), so it does not
+compare with the rows from grt-3 on.
