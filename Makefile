@@ -66,9 +66,12 @@ hold-buffers: final
 check-views: views
 	$(PYTHON) scripts/check_views.py $(VIEWS_DIR) --def $(FLOW_DIR)/6_final.def
 
-own-checks: final xcheck
+own-checks: final views xcheck
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR) --placed $(FLOW_DIR)/6_final.odb
 	$(PYTHON) scripts/scan_shift.py $(FLOW_DIR)/6_final.odb --chains $(FLOW_DIR)/scan_chains.tsv
+	$(PYTHON) scripts/clock_groups.py $(FLOW_DIR)/6_final.odb
+	$(PYTHON) scripts/hold_buffers.py $(FLOW_DIR)/6_final.odb --chains $(FLOW_DIR)/scan_chains.tsv
+	$(PYTHON) scripts/check_views.py $(VIEWS_DIR) --def $(FLOW_DIR)/6_final.def
 
 # ----------------------------------------------------------------------------
 # Test command of the README and CI

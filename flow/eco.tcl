@@ -1,10 +1,12 @@
 # ==============================================================================
 #  eco.tcl : hold repair on the routed database, as a placement-and-metal ECO
 # ==============================================================================
-# Reads the routed database ($ROUTE_OUT.odb), times it with extracted parasitics against the flow's
-# SDC (func with scan_en free), inserts hold delay where setup allows, places
-# only the new cells, reroutes only the nets whose pins changed and writes
-# 5_3_eco.odb.
+# Reads the routed database ($ROUTE_OUT.odb), times it with extracted
+# parasitics against each sign-off mode's SDC in turn, repairs slew and
+# inserts hold delay where setup allows, places only the new cells, reroutes
+# only the nets whose pins changed and writes 5_3_eco.odb. The flow SDC
+# (scan_en free) missed 88 func hold end points at global route in run grt-3
+# that the func SDC shows, so the ECO repairs in the modes themselves.
 source [file dirname [info script]]/load.tcl
 
 # Detailed routing repeats at one fixed count, as in route.tcl.
@@ -18,7 +20,7 @@ protect_cells
 
 set ::clock_tree_built 1
 extract_routed
-read_sdc constraints/flow.sdc
+read_sdc constraints/func.sdc
 extract_routed
 puts "eco: before repair"
 report_worst_slack -max -digits 1
@@ -47,6 +49,14 @@ global_route -start_incremental
 # (run signoff-1): the margin keeps the repaired ones clear of the limit.
 repair_design -slew_margin 10 -max_utilization $repair_max_utilization
 repair_hold $hold_margin $repair_max_utilization
+
+# Shift mode holds scan_en at 1 and has its own scan port budgets. Its
+# output loads are those of func, so the parasitics are not read again.
+read_sdc constraints/shift.sdc
+puts "eco: shift mode"
+report_worst_slack -min -digits 1
+repair_hold $hold_margin $repair_max_utilization
+read_sdc constraints/func.sdc
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
