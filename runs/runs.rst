@@ -31,6 +31,8 @@ reached. Each run has a record of the same name in this folder.
    final-1  3389c0f  final and GDS       +53.5 (note 3)     0         -87.0      none (grt-2)     0        0.2%  141,059, 239.8 x 183.6 um
    place-4  5d5f5a3  detailed placement  +2.7               0         not run    not run          not run  0.1%  120,123, 235.4 x 181.4 um
    grt-3    5d5f5a3  global route        +0.1 (note 4)      0         -22.7      none reported    not run  0.3%  136,369, 235.4 x 181.4 um
+   route-4  5d5f5a3  detailed routing    \-                 \-        \-         none (grt-3)     0        0.3%  136,369, 235.4 x 181.4 um
+   final-2  5d5f5a3  final and GDS       -5.6               -5.6e-3   -13.7      none (grt-3)     0        0.3%  136,369, 235.4 x 181.4 um
    =======  =======  ==================  =================  ========  =========  ===============  =======  ====  =========================
 
 Note 1: synth-1 and place-1 ran on the RTL of the working tree between
