@@ -1,64 +1,157 @@
 # ==============================================================================
-#  eco.tcl : hold repair on the routed database, as a placement-and-metal ECO
+#  eco.tcl : timing repair on the routed database, as a placement-and-metal ECO
 # ==============================================================================
 # Reads the routed database ($ROUTE_OUT.odb), times it with extracted
-# parasitics against each sign-off mode's SDC in turn, repairs slew and
-# inserts hold delay where setup allows, places only the new cells, reroutes
-# only the nets whose pins changed and writes 5_3_eco.odb. The flow SDC
-# (scan_en free) missed 88 func hold end points at global route in run grt-3
-# that the func SDC shows, so the ECO repairs in the modes themselves.
+# parasitics at SS, TT and FF against each sign-off mode's SDC in turn,
+# upsizes the clock leaves that carry SRAM clock pins, repairs slew and
+# setup, inserts hold delay where setup allows, places only the new and
+# resized cells, reroutes only the nets whose pins changed and writes
+# 5_3_eco.odb. The flow SDC (scan_en free) missed 88 func hold end points at
+# global route in run grt-3 that the func SDC shows, so the ECO repairs in
+# the modes themselves.
 source [file dirname [info script]]/load.tcl
 
 # Detailed routing repeats at one fixed count, as in route.tcl.
 set_thread_count 14
 
+# Margins of the ECO alone, in ps. The routed nets that the ECO reroutes move
+# a few ps (run signoff-3 against the flow's own report): the margins keep
+# the repaired paths clear of that.
+set eco_setup_margin 3
+set eco_hold_margin  5
+
+# Sign-off judges SS, TT and FF. Run signoff-3 found hold -0.7 ps at TT on 3
+# end points that the SS and FF repair did not see, so all three are loaded.
+set eco_corners {ss tt ff}
+
+# The extracted parasitics, read for each corner. Read once for all corners
+# (as extract_routed in load.tcl does), the FF hold of run final-2 read
+# -13.7 ps where sign-off, one corner at a time, read -9.1 ps.
+proc extract_routed_corners {} {
+    global platform build eco_corners
+    set handle [open $platform/setRC.tcl]
+    set text [read $handle]
+    close $handle
+    set tech [ord::get_db_tech]
+    foreach {line layer kilohms} [regexp -all -inline -line {^set_layer_rc -via (V[0-9]) -resistance (\S+)} $text] {
+        [$tech findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+    }
+    if {![info exists ::routed_corner]} {
+        define_process_corner -ext_model_index 0 routed
+        set ::routed_corner 1
+    }
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef $build/extracted_[pid].spef
+    write_spef $spef
+    foreach corner $eco_corners {
+        read_spef -corner $corner $spef
+    }
+    file delete $spef
+}
+
+proc report_eco_slack {} {
+    global eco_corners
+    foreach corner $eco_corners {
+        puts "eco: corner $corner"
+        report_checks -path_delay max -corner $corner -format slack_only -digits 1
+        report_checks -path_delay min -corner $corner -format slack_only -digits 1
+    }
+    report_tns -max -digits 1
+    report_tns -min -digits 1
+}
+
 read_db $build/$::env(ROUTE_OUT).odb
-load_libs
+load_libs $eco_corners
 set_parasitics_model
 restrict_cells
 protect_cells
 
 set ::clock_tree_built 1
-extract_routed
 read_sdc constraints/func.sdc
-extract_routed
-puts "eco: before repair"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
+extract_routed_corners
+puts "eco: before repair, func"
+report_eco_slack
 
 # ------------------------------------------------------------------------------
 #  Cells before the ECO: locked, so that only new cells move
 # ------------------------------------------------------------------------------
 set block [ord::get_db_block]
-set masters_before [dict create]
-set locked {}
+# Each cell's master and the net on each of its pins, before the ECO: a cell
+# whose master or connections differ afterwards has its nets routed again.
+proc cell_connections {inst} {
+    set pins [list [[$inst getMaster] getName]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return $pins
+}
+set before [dict create]
 foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    dict set before [$inst getName] [cell_connections $inst]
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
-        lappend locked $inst
     }
 }
 
-set_routing_layers -signal M2-$signal_layer_max -clock M4-$signal_layer_max
-source [file dirname [info script]]/route_layers.tcl
-set_route_adjustments
-global_route -start_incremental
+# ------------------------------------------------------------------------------
+#  Clock leaves with SRAM clock pins
+# ------------------------------------------------------------------------------
+# The tree stage hangs each SRAM clock pin (25 fF) on the leaf of the nearest
+# flop. In run signoff-3 the leaf that carries both luma-map SRAMs was driven
+# by a BUFx8 whose 7 flops saw 69 to 72 ps of clock slew at TT (limit 60 ps)
+# and the SRAM pins about 100 ps. Each leaf driver with an SRAM clock pin on
+# its net takes the trunk buffer's size.
+set leaf_master [[ord::get_db] findMaster $clock_trunk_buffer]
+set upsized 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set clk [$inst findITerm clk]
+    if {$clk eq "NULL" || [$clk getNet] eq "NULL"} continue
+    foreach iterm [[$clk getNet] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        set from [[$driver getMaster] getName]
+        if {[string match BUF* $from] && $from ne $clock_trunk_buffer} {
+            $driver swapMaster $leaf_master
+            $driver setPlacementStatus PLACED
+            incr upsized
+            puts "eco: [$driver getName] $from -> $clock_trunk_buffer for [$inst getName]/clk"
+        }
+    }
+}
+puts "eco: $upsized clock leaf drivers upsized"
+
 # Slew was repaired at global route only, and routing left pins over 320 ps
 # (run signoff-1): the margin keeps the repaired ones clear of the limit.
 repair_design -slew_margin 10 -max_utilization $repair_max_utilization
-repair_hold $hold_margin $repair_max_utilization
+# SLVT is freed for setup repair alone, as in the placement and route stages.
+unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_max_utilization \
+    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+repair_hold $eco_hold_margin $repair_max_utilization
 
 # Shift mode holds scan_en at 1 and has its own scan port budgets. Its
 # output loads are those of func, so the parasitics are not read again.
 read_sdc constraints/shift.sdc
 puts "eco: shift mode"
-report_worst_slack -min -digits 1
-repair_hold $hold_margin $repair_max_utilization
+report_eco_slack
+repair_hold $eco_hold_margin $repair_max_utilization
 read_sdc constraints/func.sdc
+# A cell that the repair resized keeps its site only if it still fits there:
+# it is released so that placement may move it, with the new cells.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "LOCKED"} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        $inst setPlacementStatus PLACED
+    }
+}
 detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
@@ -66,19 +159,23 @@ check_placement -verbose
 # ------------------------------------------------------------------------------
 set touched [dict create]
 set added 0
-set resized 0
+set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters_before $name]} {
-        if {[dict get $masters_before $name] eq [[$inst getMaster] getName]} continue
-        incr resized
-    } else {
+    set now [cell_connections $inst]
+    if {![dict exists $before $name]} {
         incr added
+        set was {}
+    } else {
+        set was [dict get $before $name]
+        if {$was eq $now} continue
+        incr changed
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched [$net getName] $net
+    foreach {pin net} [concat [lrange $was 1 end] [lrange $now 1 end]] {
+        if {$net eq ""} continue
+        set handle [$block findNet $net]
+        if {$handle eq "NULL" || [$handle isSpecial]} continue
+        dict set touched $net $handle
     }
 }
 set rerouted 0
@@ -89,18 +186,19 @@ dict for {name net} $touched {
         incr rerouted
     }
 }
-puts "eco: $added cells added, $resized resized, [dict size $touched] nets touched, $rerouted wires removed"
+puts "eco: $added cells added, $changed changed, [dict size $touched] nets touched, $rerouted wires removed"
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/5_3_eco_congestion.rpt
 
 route_with_antennas $build/reports/5_3_eco eco
 
-extract_routed
-puts "eco: after repair"
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
+extract_routed_corners
+puts "eco: after repair, func"
+report_eco_slack
+read_sdc constraints/shift.sdc
+puts "eco: after repair, shift"
+report_eco_slack
+read_sdc constraints/func.sdc
 report_cell_classes $build/reports/5_3_eco_cells.txt
 
 write_db $build/5_3_eco.odb

@@ -82,10 +82,11 @@ routed: antenna
 endif
 export ROUTE_OUT
 
-# Hold ECO on the routed database. make ECO=1 final builds the final
-# database from it; by default final reads the routed database directly.
+# Timing ECO on the routed database (flow/eco.tcl). The final database is
+# built from it; make ECO=0 final builds it from the routed database directly.
+ECO ?= 1
 eco: routed
-	@$(STAGE) eco $(FLOW_DIR) $(FLOW_DIR)/$(ROUTE_OUT).odb $(COMMON) $(FLOW_SDC) flow/eco.tcl flow/route_layers.tcl -- \
+	@$(STAGE) eco $(FLOW_DIR) $(FLOW_DIR)/$(ROUTE_OUT).odb $(COMMON) $(FLOW_SDC) constraints/shift.sdc flow/eco.tcl flow/route_layers.tcl -- \
 	    env ROUTE_OUT=$(ROUTE_OUT) $(OPENROAD) flow/eco.tcl
 
 ifeq ($(ECO),1)
