@@ -61,7 +61,20 @@ hierarchy -check -top $design
 # ------------------------------------------------------------------------------
 # No adder map and no abc inside synth: the speed script below maps the
 # arithmetic, which met timing better at this size.
-synth -flatten -top $design -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+#
+# The registers keep the RTL's encoding and count, so that sign-off's rtl
+# check can pair each flip-flop with its RTL register: no state machine is
+# recoded (-nofsm), and every register from proc carries keep, so that
+# registers with equal inputs are not merged. Run signoff-3 and the rtl probe
+# of this flow's previous synthesis (record rtl-probe) found the u_prep and
+# u_east state machines recoded one-hot and 445 RTL registers merged away,
+# and 8,993 registers differing through them.
+synth -flatten -top $design -run :coarse
+yosys proc
+yosys setattr -set keep 1 {t:$dff} {t:$adff} {t:$sdff} {t:$dffe} {t:$adffe} {t:$sdffe} {t:$sdffce} \
+    {t:$dffsr} {t:$dffsre} {t:$aldff} {t:$aldffe}
+synth -flatten -top $design -nofsm -noabc \
+    -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run coarse:
 
 chformal -remove
 delete t:\$print
