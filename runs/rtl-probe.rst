@@ -1,0 +1,78 @@
+.. ============================================================================
+.. rtl-probe.rst : record of runs rtl-1 to rtl-4 and clean-1
+.. ============================================================================
+
+=====================================================================
+Runs rtl-1 to rtl-4: the rtl check on floorplan databases
+=====================================================================
+
+Sign-off's rtl check compares the final netlist with the RTL. Run
+signoff-3 found 8,993 of 25,976 registers differing and gave no cause. The
+probes below ran the same check (``signoff run ... --only rtl``, signoff
+1.6d, ``-j 4``) on the floorplan database instead of the final one: the
+floorplan stage already has the scan flip-flops, and the equiv check holds
+the final netlist equal to the synthesized one, so the registers that the
+rtl check pairs are the same. Each probe used a copy of
+``signoff/gerenuk_cpe.toml`` whose ``[files]`` named the probe's netlist
+and database; the copies lay in the uncommitted build folder and are not
+part of the repository. RTL b501ddb throughout.
+
+======  ===================================================  ==============================================
+run     netlist and configuration                            rtl result
+======  ===================================================  ==============================================
+rtl-1   synthesis of commit 945424e (as run signoff-3),      FAIL: 1 of 66 outputs, 8,993 of 25,976
+        floorplan of run clean-1                             registers, 32 of 454 macro inputs differ
+rtl-2   as rtl-1, with a [[retimed]] entry naming every RTL  FAIL: 1 output, 10,441 of 24,371 registers,
+        register without a partner (probe only)              34 macro inputs differ
+rtl-3   synthesis with ``-nofsm`` and keep on every          FAIL: 31 of 26,375 registers differ, all
+        register (commit 64cf052), its own floorplan          through 3 registers without a partner
+rtl-4   as rtl-3, with the [[retimed]] entry of commit       PASS, 7 of 7 items, 664 s
+        64cf052
+======  ===================================================  ==============================================
+
+Run rtl-1 reproduced signoff-3's figures exactly. Its ``points.txt`` listed
+445 RTL registers and 16 netlist registers without a partner: synthesis had
+recoded the state machines ``u_datapath.u_prep.state`` (3 bits into 8
+one-hot flip-flops), ``u_prep.step`` and ``u_east.pending``, and merged
+registers that take equal inputs (the bottom-right sample of each interior
+group, bits 30 to 39 of ``interior_bottom``, with ``interior_right``; lane
+taps; ``src_c_re`` with the stage-6 valid flag). The check's random runs
+start each design's registers at random, so a register without a partner
+starts apart from its RTL twin, and the difference spread to 8,993
+registers.
+
+Run rtl-2 listed those RTL registers under [[retimed]]; the difference grew,
+and the entry was dropped. Run rtl-3 changed synthesis instead
+(``flow/synth.tcl``): no state machine extraction, and keep on every
+register after ``proc``. It kept 26,287 flip-flops against 25,699
+(121,999 synthesized cells against 121,780), equiv passed on it in 45 s,
+and the rtl check said::
+
+    fail registers: 31 of 26375 registers' next states differ from the RTL: u_datapath.u_prep.lm_chroma[30], ...
+    note: 3 registers of the RTL have no partner: u_datapath.u_prep.last_step[0], u_datapath.u_prep.pair_port[3], u_datapath.u_prep.pair_top[3]
+    note: every difference comes through those registers: rebuild if the RTL changed; if synthesis moved or recoded them, keep their names or list them in [[retimed]] (signoff help logic)
+
+The three registers are ones that keep does not hold: ``offer_top`` and
+``offer_port`` of ``cpe_ref_prep`` are equal for pairs 2 and 3 in every
+branch, so ``pair_top[3]`` and ``pair_port[3]`` merge into the pair-2
+registers once an enable is folded in, and ``last_step`` is
+``(2 << n) - 1``, always odd, so bit 0 becomes the constant 1. Run rtl-4
+lists them under [[retimed]] with that reason and passes::
+
+    PASS  rtl          7 of 7 items passed, 664 s
+            note: not a full proof: 510 of 79135 compare points rest on 20000 random cycles (u_datapath.angle_position[18], u_datapath.angle_position[19], u_datapath.angle_position[46] and 507 more)
+
+The rtl check on the final database of this synthesis is part of the clean
+build started after commit 64cf052 (see the README).
+
+Run clean-1: first clean-checkout build, stopped
+================================================
+
+``make signoff THREADS=8`` from a fresh clone of commit 945424e with an
+empty build folder, started 2026-12-23 at 15:30 UTC. It
+was stopped in global route at 16:19 for the synthesis change above, and a
+new clean build of commit 64cf052 started. Until then it had reproduced
+the closure rebuild: 120,123 logic cells and +2.7 ps setup after detailed
+placement, as run place-4, and 133,626 cells after the tree stage, as in
+run place-4's tree stage. Stage times: synthesis 239 s, floorplan 23 s, global
+placement 1,281 s, stitch 31 s, detailed placement 194 s, tree 508 s.
