@@ -4,9 +4,9 @@
 # Reads the routed database ($ROUTE_OUT.odb), times it with extracted
 # parasitics at SS, TT and FF against each sign-off mode's SDC in turn,
 # upsizes the clock leaves that carry SRAM clock pins, repairs slew and
-# setup, inserts hold delay where setup allows, places only the new and
-# resized cells, reroutes only the nets whose pins changed and writes
-# 5_3_eco.odb. The flow SDC (scan_en free) missed 88 func hold end points at
+# setup, inserts hold delay where setup allows, legalizes the new and
+# resized cells, reroutes the nets of every cell whose master, place or
+# connections changed and writes 5_3_eco.odb. The flow SDC (scan_en free) missed 88 func hold end points at
 # global route in run grt-3 that the func SDC shows, so the ECO repairs in
 # the modes themselves.
 source [file dirname [info script]]/load.tcl
@@ -68,18 +68,19 @@ protect_cells
 
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-extract_routed_corners
-puts "eco: before repair, func"
-report_eco_slack
 
 # ------------------------------------------------------------------------------
-#  Cells before the ECO: locked, so that only new cells move
+#  Cells before the ECO
 # ------------------------------------------------------------------------------
 set block [ord::get_db_block]
-# Each cell's master and the net on each of its pins, before the ECO: a cell
-# whose master or connections differ afterwards has its nets routed again.
+# Each cell's master, place, orientation and the net on each of its pins,
+# before the ECO: a cell that differs in any of them afterwards has its nets
+# routed again. No cell is locked, so that detailed placement may move a
+# neighbour to legalize a new or resized cell (with every placed cell locked,
+# detailed placement failed its overlap check when this stage was tried on a
+# placed database).
 proc cell_connections {inst} {
-    set pins [list [[$inst getMaster] getName]]
+    set pins [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
@@ -89,9 +90,6 @@ proc cell_connections {inst} {
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_connections $inst]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-    }
 }
 
 # ------------------------------------------------------------------------------
@@ -102,7 +100,6 @@ foreach inst [$block getInsts] {
 # by a BUFx8 whose 7 flops saw 69 to 72 ps of clock slew at TT (limit 60 ps)
 # and the SRAM pins about 100 ps. Each leaf driver with an SRAM clock pin on
 # its net takes the trunk buffer's size.
-set leaf_master [[ord::get_db] findMaster $clock_trunk_buffer]
 set upsized 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -113,14 +110,27 @@ foreach inst [$block getInsts] {
         set driver [$iterm getInst]
         set from [[$driver getMaster] getName]
         if {[string match BUF* $from] && $from ne $clock_trunk_buffer} {
-            $driver swapMaster $leaf_master
-            $driver setPlacementStatus PLACED
+            replace_cell [$driver getName] $clock_trunk_buffer
             incr upsized
             puts "eco: [$driver getName] $from -> $clock_trunk_buffer for [$inst getName]/clk"
         }
     }
 }
 puts "eco: $upsized clock leaf drivers upsized"
+
+# The parasitics are extracted after the upsizing: a cell changed outside the
+# repair commands leaves the estimator's parasitics inconsistent (EST-0104,
+# seen when this stage was tried on a placed database).
+extract_routed_corners
+puts "eco: before repair, func"
+report_eco_slack
+
+# The global router records from here on each net whose pins change, so that
+# the repaired nets get new guides.
+set_routing_layers -signal M2-$signal_layer_max -clock M4-$signal_layer_max
+source [file dirname [info script]]/route_layers.tcl
+set_route_adjustments
+global_route -start_incremental
 
 # Slew was repaired at global route only, and routing left pins over 320 ps
 # (run signoff-1): the margin keeps the repaired ones clear of the limit.
@@ -139,19 +149,7 @@ puts "eco: shift mode"
 report_eco_slack
 repair_hold $eco_hold_margin $repair_max_utilization
 read_sdc constraints/func.sdc
-# A cell that the repair resized keeps its site only if it still fits there:
-# it is released so that placement may move it, with the new cells.
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "LOCKED"} continue
-    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-        $inst setPlacementStatus PLACED
-    }
-}
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
@@ -171,7 +169,7 @@ foreach inst [$block getInsts] {
         if {$was eq $now} continue
         incr changed
     }
-    foreach {pin net} [concat [lrange $was 1 end] [lrange $now 1 end]] {
+    foreach {pin net} [concat [lrange $was 3 end] [lrange $now 3 end]] {
         if {$net eq ""} continue
         set handle [$block findNet $net]
         if {$handle eq "NULL" || [$handle isSpecial]} continue
