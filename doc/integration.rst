@@ -337,16 +337,15 @@ shifts out the inverse of its scan input, so a chain with an odd number of
 flops inverts the shifted data. The order of every chain, position 0 next to
 ``scan_in``, with the clock edge of each flop, is in ``scan_chains.tsv``,
 which the stitch stage writes beside the final database. The next table
-gives the chains. The flop counts and the polarity are those of run final-1,
-and the shift cycles follow from the chain order of the rebuild.
+gives the chains, as the stitch stage of run clean-2 built them.
 
 .. table:: Scan chains
 
    ========  ==========  ======  =============  ============
    chains    clock       flops   shift cycles   scan_out
    ========  ==========  ======  =============  ============
-   0 to 2    clk         1,703   1,703          inverted
-   3 to 14   clk         1,702   1,702          equal
+   0 to 5    clk         1,742   1,742          equal
+   6 to 14   clk         1,741   1,741          inverted
    15        ring_clk    162     161            equal
    ========  ==========  ======  =============  ============
 
@@ -362,11 +361,11 @@ followed by the ring's falling-edge delay line and then the other
 rising-edge flops. ``scan_in[15]`` is therefore captured on a rising edge a
 whole cycle after the tester's launch. The first two flops pass a bit on in
 one cycle, so the chain shifts in one cycle fewer than it has flops, 161
-cycles for the 162 flops of run final-1. In run final-1 the chain still
-started on the delay line, which captured ``scan_in[15]`` half a cycle after
-the launch and missed setup by 344.5 ps at SS in shift (run signoff-1). The
-new order has not been simulated on a built database yet. The scan shift
-simulation of the rebuilt database will confirm the cycle count.
+cycles for its 162 flops. In run final-1 the chain still started on the
+delay line, which captured ``scan_in[15]`` half a cycle after the launch and
+missed setup by 344.5 ps at SS in shift (run signoff-1). The scan shift
+simulation of the own checks (``scripts/scan_shift.py``) shifts every chain
+of the final database; its result for run clean-2 is in the README.
 
 11 Estimates from Typical-only SRAM Models
 ==========================================

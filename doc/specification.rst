@@ -537,18 +537,21 @@ a figure is recorded, for the frozen RTL.
    component reference sets (two)                3,336       not recorded
    luma state                                    3,084       not recorded
    resolver and cost compare                     3,222       not recorded
-   sixteen lanes                                 1,936       2,312 (place-3, final-1)
+   sixteen lanes                                 1,936       2,384 (clean-2)
    other units, by difference                    2,742       not recorded
-   all flip-flops                                28,048      25,699 (synth-3)
-   all cells                                     152,390     121,780 (synth-3)
+   all flip-flops                                28,048      26,287 (clean-2)
+   all cells                                     152,390     121,999 (clean-2)
    ============================================  ==========  ==============================
 
 The three copies of the reference data hold 17,064 of the 28,048 flip-flops
 of run synth-1 (61%). The flip-flop count by unit of the frozen netlist, other
 than the lanes, and the combinational cell count by unit of either netlist
-are not recorded by any run. Of the 2,312 lane registers of the frozen
-netlist, 320 are north capture registers, 1,144 prediction registers and 848
-SATD registers (floorplan stage of the build behind run final-1).
+are not recorded by any run. Of the 2,384 lane registers of the frozen
+netlist, 320 are north capture registers, 1,216 prediction registers and 848
+SATD registers (floorplan stage of run clean-2). The frozen column is the
+synthesis of commit 64cf052, which keeps every register of the RTL; the
+synthesis before it (run synth-3, 25,699 flip-flops, 121,780 cells, 2,312 lane
+registers) recoded state machines and merged registers with equal inputs.
 
 The lane count cannot be cut to save area, since sixteen lanes is the
 smallest width that meets the throughput requirement (section 9), and 32
@@ -576,31 +579,34 @@ die adds a core margin of 2.16 um on every side and must not exceed
 45,000 um2. The floorplan check holds the utilization to within 1.0 point of
 54% and the aspect to within 0.01 of 1.3.
 
-The floorplan of the frozen netlist holds 18,950.0 um2 of cells and
-4,261.3 um2 of SRAMs (floorplan stage of the build behind run final-1). The
-next table derives its outline.
+The floorplan of the netlist synthesized from the frozen RTL holds
+19,112.8 um2 of cells and 4,261.3 um2 of SRAMs (floorplan stage of run
+clean-2, synthesis of commit 64cf052). The next table derives its outline.
 
 .. table:: Outline of the frozen netlist
 
    ==========================  ====================  ==================================
    item                        value                 derivation
    ==========================  ====================  ==================================
-   cells and SRAMs             23,211.3 um2          18,950.0 + 4,261.3
-   target core area            42,984 um2            divided by 0.54
-   target sides                236.39 x 181.84 um    at 1.3 : 1
-   core                        235.44 x 181.44 um    109 x 84 steps of 2.16 um
-   utilization                 54.3%                 within 1.0 point of 54%
-   aspect                      1.298                 within 0.01 of 1.3
+   cells and SRAMs             23,374.1 um2          19,112.8 + 4,261.3
+   target core area            43,285 um2            divided by 0.54
+   target sides                237.22 x 182.47 um    at 1.3 : 1
+   core                        237.60 x 181.44 um    110 x 84 steps of 2.16 um
+   utilization                 54.2%                 within 1.0 point of 54%
+   aspect                      1.310                 within 0.01 of 1.3
    rows                        672                   181.44 / 0.27
-   die                         239.76 x 185.76 um    core plus 2 x 2.16 um
-   die area                    44,537.8 um2          at most 45,000 um2
+   die                         241.92 x 185.76 um    core plus 2 x 2.16 um
+   die area                    44,939.1 um2          at most 45,000 um2
    ==========================  ====================  ==================================
 
 Up to run final-1 the floorplan rounded both sides up, which gave a core of
 239.76 x 183.60 um at 52.7% and a die of 244.08 x 187.92 um, 45,867.5 um2
-(run signoff-1), over the limit. Run place-4 built the outline of the table,
-and the floorplan check read 54.3% and 1.298 there. The outline follows from
-the frozen netlist and changes only with it.
+(run signoff-1), over the limit. Runs place-4 to final-2 built a core of
+235.44 x 181.44 um (54.3%, 1.298, die 44,537.8 um2) from the synthesis
+before commit 64cf052, which recoded state machines and merged registers;
+the synthesis that keeps the RTL's registers holds 162.8 um2 more cells,
+and the floorplan takes one step more in width. The outline follows from
+the synthesized netlist and changes only with it.
 
 11.3 SRAM Columns and Channels
 ------------------------------
@@ -658,11 +664,11 @@ outline of section 11.2.
    ==========================  ===============  ==========================================
    item                        value            derivation
    ==========================  ===============  ==========================================
-   lane band                   186.70 um        235.44 - 22.72 - 23.86 - 2 x 1.08
-   lane column                 11.67 um         band / 16
-   slots a row                 6                (11.67 - 2 x 0.216) / 1.728, rounded down
+   lane band                   188.86 um        237.60 - 22.72 - 23.86 - 2 x 1.08
+   lane column                 11.80 um         band / 16
+   slots a row                 6                (11.80 - 2 x 0.216) / 1.728, rounded down
    slot rows                   every 2nd row    from the second row below the core edge
-   largest lane                147 registers    lane 15, 25 slot rows, 13.5 um deep
+   largest lane                149 registers    every lane, 25 slot rows, 13.5 um deep
    capture registers           20 a lane        top 4 slot rows, within 2.16 um of the
                                                 core edge and 4.32 um of the die edge
    ==========================  ===============  ==========================================

@@ -49,9 +49,9 @@ not measured them again.
 | RTL coverage | 90% of lines and branches | 99.53% of lines, 98.76% of branches | coverage | 5cb70fa |
 | four-state reset simulation | no unknown control output | pass | xcheck | 745a2dc |
 | size | at most 1.5 x 96,000 cells, buffers and ties aside | 1.131e5 as printed (113,097 in signoff-2) | signoff-3 | cb8f115 |
-| size against the kickoff estimate | estimate 48,000 placed cells (not a target) | 121,780 synthesized; 136,369 logic cells at global route | synth-3, grt-3 | b501ddb, 5d5f5a3 |
-| outline | 54% at 1.3:1 on the row grid, die at most 45,000 um2 | core 235.44 x 181.44 um, 54.3%, 1.298; die 44,537.8 um2 | place-4 | 5d5f5a3 |
-| lane registers in slots | every register, held through routing | 2,312 in the floorplan's slots, FIRM | place-4 | 5d5f5a3 |
+| size against the kickoff estimate | estimate 48,000 placed cells (not a target) | 121,999 synthesized; 139,112 logic cells at global route | clean-2 | 64cf052 |
+| outline | 54% at 1.3:1 on the row grid, die at most 45,000 um2 | core 237.60 x 181.44 um, 54.2%, 1.310; die 44,939.1 um2 | clean-2 | 64cf052 |
+| lane registers in slots | every register, held through routing | 2,384 in the floorplan's slots, FIRM | clean-2 | 64cf052 |
 | north output registers (DR-11) | beside the pin, one inverter to the port buffer | 21 of 21 within 24.3 um, FIRM | place-4 | 5d5f5a3 |
 | scan shift through every chain | every chain shifts | 16 of 16 (chain 15: 162 flops, 161 cycles) | place-4 | 5d5f5a3 |
 | SLVT share | at most 28% of cells | 0.3% | grt-3 | 5d5f5a3 |
