@@ -82,9 +82,12 @@ routed: antenna
 endif
 export ROUTE_OUT
 
-# Timing ECO on the routed database (flow/eco.tcl). The final database is
-# built from it; make ECO=0 final builds it from the routed database directly.
-ECO ?= 1
+# Timing ECO on the routed database (flow/eco.tcl). make ECO=1 final builds
+# the final database from it; by default final reads the routed database
+# directly. The stage's detailed routing did not converge in run clean-2
+# (2,175,818 violations at 60% of its first pass, record clean-2), so it is
+# off until its reroute is limited to the nets that lost their wires.
+ECO ?= 0
 eco: routed
 	@$(STAGE) eco $(FLOW_DIR) $(FLOW_DIR)/$(ROUTE_OUT).odb $(COMMON) $(FLOW_SDC) constraints/shift.sdc flow/eco.tcl flow/route_layers.tcl -- \
 	    env ROUTE_OUT=$(ROUTE_OUT) $(OPENROAD) flow/eco.tcl
