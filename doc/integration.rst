@@ -18,15 +18,10 @@ given in the interface specification and the rules of the decisions in the
 functional specification.
 
 The design is not signed off. The measured figures in these notes come from
-the final database of run final-1 (RTL b501ddb) and its sign-off runs
-signoff-1 and signoff-2. That database is replaced by the closure rebuild,
-because its netlist fails the gate-level bench, since both luma-map SRAMs were
-clocked from the leaf of a clock gate. Each figure names its run, and a figure
-that the rebuilt database has not given yet is marked as not measured.
-
-The outline derived for the rebuilt database is a die of
-239.76 x 185.76 um (functional specification, section 11.2). The die of run
-final-1 was 244.08 x 187.92 um.
+the final database of run clean-2 (``make signoff`` from a clean clone of
+commit 64cf052, RTL b501ddb, built without the ECO stage) and its sign-off
+run at commit 64a1577, unless a figure names another run. The die is
+241.92 x 185.76 um (functional specification, section 11.2).
 
 2 Views
 =======
@@ -58,10 +53,9 @@ The next table lists what is handed over and where each item comes from.
 The committed LEF and Liberty files are listed under ``[[rebuilt]]`` in the
 sign-off configuration, so every sign-off run holds them equal to the files
 that ``make views`` has just built (Liberty figures within 1% or 0.5 ps). The
-GDS, the netlist and the SPEF are built, never committed. At run signoff-2
-no view was listed yet, and the views that ``make views`` wrote from the
-final database of run final-1 were not committed, because they carry the
-SRAM clock fault. No view of the rebuilt database has been made yet.
+GDS, the netlist and the SPEF are built, never committed. The committed
+files were written by ``make views`` from the final database of run
+clean-2 (commit 64a1577).
 
 2.2 How the Views Are Made
 --------------------------
@@ -110,6 +104,15 @@ They count from the mean clock arrival at the port registers of each clock,
 so the block's insertion delay is not charged to the SoC. Every input is
 timed as driven by a BUFx2_ASAP7_75t_R and every output as loading 4 fF.
 
+The table below is from run signoff-2 (final database of run final-1) and
+has not been redone by interface for run clean-2. In run clean-2 the worst
+setup path of the block starts at a port: ``lmap_valid`` into the unread
+upper bits of ``u_west.load_seq`` (-62.4 ps at SS); every output met setup
+at SS, TT and FF; output hold missed at FF on ``scan_out[15]`` (-4.3 ps),
+and the worst input hold path,
+``scan_in[15]`` into the ring chain, missed by 14.3 ps at FF (sign-off slack
+check, func and shift).
+
 The next table gives the worst port slack by interface in the sign-off
 timing of run signoff-2 (final database of run final-1, func mode), setup at
 SS and hold at FF. The rebuilt database has not been timed yet.
@@ -138,29 +141,27 @@ Their paths into registers are bounded by 1.0 ns with clock latency ignored
 ========================
 
 The next table gives the mean clock arrival at the port registers of each
-clock and the spread of the port registers about it, at every corner, in
-run signoff-1 (final database of run final-1), func mode. The skew limit is
-5% of the period.
+clock and their spread (port-register skew), at every corner, in the
+sign-off run on the final database of run clean-2, func mode. The skew limit
+is 5% of the period.
 
-.. table:: Clock arrival at the port registers, run signoff-1
+.. table:: Clock arrival at the port registers, run clean-2
 
    ==========  ======  ==============  ====================  ==========
    clock       corner  mean arrival    port-register skew    limit
    ==========  ======  ==============  ====================  ==========
-   clk         SS      514.7 ps        66.3 ps               50 ps
-   clk         TT      376.3 ps        50.3 ps               50 ps
-   clk         FF      300.7 ps        41.7 ps               50 ps
-   ring_clk    SS      171.1 ps        65.7 ps               500 ps
-   ring_clk    TT      121.5 ps        45.4 ps               500 ps
-   ring_clk    FF      94.5 ps         34.6 ps               500 ps
+   clk         SS      424.0 ps        26.6 ps               50 ps
+   clk         TT      312.0 ps        19.3 ps               50 ps
+   clk         FF      251.2 ps        15.3 ps               50 ps
+   ring_clk    SS      169.7 ps        64.2 ps               500 ps
+   ring_clk    TT      121.3 ps        46.4 ps               500 ps
+   ring_clk    FF      95.0 ps         36.6 ps               500 ps
    ==========  ======  ==============  ====================  ==========
 
-The clock-pin slew was 80.0 ps at TT, against a limit of 60 ps. The clk skew
-at SS and TT and the slew miss their limits, and the clock tree is rebuilt
-for that reason. The figures of the rebuilt tree are not measured yet. They
-will come from the sign-off run on the rebuilt final database, and the SoC
-must take them from the views of the database that is handed over, never
-from an earlier one.
+The clock-pin slew was 68.0 ps at TT on 3 pins, against a limit of 60 ps
+(run clean-2; 80.0 ps in run signoff-1). The SoC must take these figures
+from the views of the database that is handed over, never from an earlier
+one.
 
 The block does not balance its clocks against the SoC. The SoC must treat
 each clock pin as a sink with the block's insertion delay at the port
@@ -276,11 +277,11 @@ group (internal, switching, leakage, clock, sequential, combinational and
 macro power). The static drop is then computed on each rail, VDD and VSS,
 fed at the M9 supply pins, and is limited to 3% of the supply, 21 mV at TT.
 
-Neither was measured on the final database of run final-1, because its
-netlist fails the workload (in run signoff-1, 4 East words differ from the
-model from the first word). The power by group and the drop by rail are not
-measured yet. They will come from the sign-off run on the rebuilt final
-database.
+In the sign-off run on the final database of run clean-2, power at TT was
+61.72 mW: internal 40.60 mW, switching 12.55 mW and leakage 0.98 mW; by
+group, clock 10.41 mW, sequential 15.44 mW, combinational 11.37 mW and the
+SRAMs 24.52 mW. The static drop was 1.07% of the supply on VDD and 1.28% on
+VSS.
 
 The SRAM views are typical only, so the sign-off run adds a fixed figure for
 each SRAM, given in the next table, to the power and to the static drop.
@@ -298,7 +299,7 @@ SRAM column.
    ================  =====  ===========  ==========
 
 A drop in the SoC's grid adds to the block's own, so the SoC's drop budget
-must leave room for the block's figure once it is measured.
+must leave room for the block's figure.
 
 9 Physical
 ==========

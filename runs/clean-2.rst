@@ -89,3 +89,61 @@ every net's guides, so the router routed every net again over its
 existing wires, instead of only the nets that had lost theirs. The stage
 was stopped at 20:57, and the final database was built from the routed
 database with ``make final reports views own-checks ECO=0``.
+
+Final database, own checks and sign-off
+=======================================
+
+``make final reports views own-checks ECO=0 THREADS=8`` in the same build
+kept every stage up to the antenna stage by its content stamps, and built
+the final stage (209 s, 139,112 logic cells), the report stages and the
+views. The flow's own report on the final database (func, extracted
+parasitics) read setup -62.8 ps at SS and hold -18.6 ps at FF. The own
+checks passed: check_floorplan 22 of 22, scan_shift 16 of 16 (315 s),
+clock_groups 2 of 2, hold_buffers 3 of 3 (14,040 hold buffers: 10,664 on
+scan hops, 687 port inputs, 670 SRAM inputs, 265 ring, 1,716 data, 38 port
+outputs), check_views 22 of 22 and xcheck. Clock arrival at SS by group
+(clock_groups): gated registers 429.7 ps mean, ungated 413.1, lane band
+417.7, port registers 415.6, SRAMs 447.8; worst pair 98.5 ps.
+
+The committed LEF and Liberty were renewed from these views (commit
+64a1577) and the clone fast-forwarded to it. Two sign-off runs then ran side
+by side on the final database, each at ``-j 7``, from the clone: the full
+run with ``--record`` (21:27 to 22:27) and the release run (21:27 to
+22:27). ``--release`` with ``--record`` is refused by the tool ("CI and
+releases compare figures with the record"). The full run's lines that
+failed or were open::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 9 pins over; worst place11067/A 0.3245 ns (at most 0.32), _165562_/A1 0.3236 ns (at most 0.32)
+    OPEN  slack        35 of 42 items passed
+            fail setup/func/SS: -0.062442 ns (at least 0), lmap_valid to u_west.load_seq[15]$_SDFFE_PP0P_/D; 6 of 53115 endpoints miss
+            fail hold/func/TT: -0.001734 ns (at least 0), ... to u_datapath.g_set[0].contents[1311]$_DFF_P_/SI; 2 of 53112 endpoints miss
+            fail hold/func/FF: -0.014268 ns (at least 0), scan_in[15] to u_ring.out_register[7]$_DFF_P_/SI; 335 of 53112 endpoints miss
+            fail output_hold/func/FF: -0.004292 ns (at least 0), u_ring.out_register[4]$_DFF_P_/QN to scan_out[15]; 1 of 82 endpoints miss
+    OPEN  rtl          0 of 1 items passed
+            error run: nothing behind [[retimed]] changed in the random cycles (u_datapath.u_prep.lm_chroma[30], ... and 28 more); check the design's clocks and each reset's level
+    OPEN  clocks       14 of 16 items passed
+            fail slew/func/TT: 68.02 ps (at most 60), u_west.word_index[5]$_SDFFE_PP0P_/CLK; 3 of 26287 pins over
+    figures: bench_ctu_cycles=14912 synth_cells=1.22e+05 die_area_um2=44939 core_area_um2=43110 cell_area_um2=21718 wire_length_um=9.6768e+05 power_mw=61.724 ...
+    SIGNOFF FAIL gerenuk_cpe (not signed off): 25 passed; failed: electrical; open: rtl, slack, clocks; not applicable: lock, frozen, antenna, levels, record
+
+The shift-mode items fail alike. Power is 61.72 mW at TT on the workload
+(SRAMs 24.5 mW, an estimate from their typical views), static IR drop 1.07%
+on VDD and 1.28% on VSS, mutants 30 of 30 and 19 of 20, gatesim 22 of 22,
+equiv 6 of 6. The lock item is not applicable in the clone's folder, which
+has no copy of the locked limits beside it; ``signoff lock`` in the
+project's own folder printed LOCK PASS. The release run::
+
+    SIGNOFF FAIL gerenuk_cpe (not signed off): 25 passed; failed: rtl, slack, clocks, electrical, record; not applicable: lock, frozen, antenna, levels
+
+Its record item failed on the figures that the new synthesis moved (wire
+length 967,680 um against 887,100 recorded from run signoff-3).
+
+Against the README of commit 1e51d38 (run signoff-3): the rtl check no
+longer finds 8,993 differing registers but ends in an error behind three
+[[retimed]] registers; setup is worse (-62.4 ps against -5.6 ps) on the
+unread counter bits that the new synthesis keeps; hold is worse (-14.3 ps
+against -9.1 ps); clock slew is better (68.0 ps on 3 pins against 72.2 ps
+on 7); signal slew now misses (324.5 ps against 317.7 ps); power is 61.7
+mW against 60.6 mW and IR drop 1.07% and 1.28% against 0.92% and 1.07%.
+The layout picture of this final database is ``runs/layout_route.png``.

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. rtl-probe.rst : record of runs rtl-1 to rtl-4 and clean-1
+.. rtl-probe.rst : record of runs rtl-1 to rtl-5 and clean-1
 .. ============================================================================
 
 =====================================================================
-Runs rtl-1 to rtl-4: the rtl check on floorplan databases
+Runs rtl-1 to rtl-5: the rtl check on floorplan databases
 =====================================================================
 
 Sign-off's rtl check compares the final netlist with the RTL. Run
@@ -28,6 +28,8 @@ rtl-3   synthesis with ``-nofsm`` and keep on every          FAIL: 31 of 26,375 
         register (commit 64cf052), its own floorplan          through 3 registers without a partner
 rtl-4   as rtl-3, with the [[retimed]] entry of commit       PASS, 7 of 7 items, 664 s
         64cf052
+rtl-5   as rtl-4, keep dropped before mapping and unread     PASS, 7 of 7 items, 913 s; equiv PASS
+        registers removed
 ======  ===================================================  ==============================================
 
 Run rtl-1 reproduced signoff-3's figures exactly. Its ``points.txt`` listed
@@ -62,8 +64,22 @@ lists them under [[retimed]] with that reason and passes::
     PASS  rtl          7 of 7 items passed, 664 s
             note: not a full proof: 510 of 79135 compare points rest on 20000 random cycles (u_datapath.angle_position[18], u_datapath.angle_position[19], u_datapath.angle_position[46] and 507 more)
 
-The rtl check on the final database of this synthesis is part of the clean
-build started after commit 64cf052 (see the README).
+The synthesis of commit 64cf052 also kept registers that feed nothing, which
+the synthesis before had dropped: the upper 15 bits of ``u_west.load_seq``,
+a counter of which only bit 0 is read, made the worst setup path of run
+clean-2 (-101.7 ps at global route, from ``lmap_valid`` through the counter's
+carry chain). Run rtl-5 drops keep after the last pass that merges
+registers and removes what feeds nothing (``opt_clean -purge``), which keeps
+26,116 flip-flops, bit 0 of ``load_seq`` alone among them, and an outline of
+237.60 x 181.44 um at 54.0%. On its floorplan database::
+
+    PASS  equiv        6 of 6 items passed, 60 s
+    PASS  rtl          7 of 7 items passed, 913 s
+            note: behind [[retimed]], and never changed in the random cycles: u_datapath.u_prep.lm_chroma[34], u_datapath.u_prep.lm_chroma[36], u_datapath.u_prep.lm_chroma[70], u_datapath.u_prep.lm_chroma[71], u_datapath.u_prep.lm_chroma[73] and 2 more
+            note: not a full proof: 514 of 79123 compare points rest on 20000 random cycles (u_datapath.g_lane[0].u_satd_lane.row_term[10], ...)
+
+Run rtl-5 reached only the floorplan: its synthesis has not been placed,
+routed or timed, and no figure of the README comes from it.
 
 Run clean-1: first clean-checkout build, stopped
 ================================================

@@ -33,6 +33,9 @@ reached. Each run has a record of the same name in this folder.
    grt-3    5d5f5a3  global route        +0.1 (note 4)      0         -22.7      none reported    not run  0.3%  136,369, 235.4 x 181.4 um
    route-4  5d5f5a3  detailed routing    \-                 \-        \-         none (grt-3)     0        0.3%  136,369, 235.4 x 181.4 um
    final-2  5d5f5a3  final and GDS       -5.6               -5.6e-3   -13.7      none (grt-3)     0        0.3%  136,369, 235.4 x 181.4 um
+   clean-1  945424e  detailed placement  +2.7               0         not run    not run          not run  0.1%  120,123, stopped (note 5)
+   clean-2  64cf052  global route        -101.7             -0.5      -0.6       none reported    not run  0.3%  139,112, 237.6 x 181.4 um
+   clean-2  64cf052  final and GDS       -62.8              -0.2      -18.6      none (clean-2)   0        0.3%  139,112, 237.6 x 181.4 um
    =======  =======  ==================  =================  ========  =========  ===============  =======  ====  =========================
 
 Note 1: synth-1 and place-1 ran on the RTL of the working tree between
@@ -65,3 +68,9 @@ grt-3). Their figures are the flow's report stage in func mode; the hold of
 final-1 (note 3) was timed without wire parasitics, a fault of the flow's
 extraction found before this rebuild (record tree-probe), so it does not
 compare with the rows from grt-3 on.
+
+Note 5: clean-1 and clean-2 are make signoff from clean clones (records
+rtl-probe and clean-2). clean-1 was stopped in global route for the
+synthesis change of commit 64cf052. The clean-2 rows are the flow's own
+reports; its ECO stage was stopped and the final database was built from
+the routed one.
