@@ -89,6 +89,12 @@ if {$latches > 0} {
 splitnets
 yosys rename -wire t:*DFF*
 opt -purge
+# The keep of the generic synthesis is dropped here, after the last pass that
+# merges registers, so that registers that feed nothing go with their logic:
+# kept, the unused upper bits of u_west.load_seq made the worst setup path
+# (-101.7 ps at global route in run clean-2).
+yosys setattr -unset keep {t:$_*DFF*} {t:$_*SDFF*} {t:$_ALDFF*} {t:$_DLATCH*}
+opt_clean -purge
 
 # ------------------------------------------------------------------------------
 #  Technology mapping
