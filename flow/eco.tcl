@@ -24,31 +24,6 @@ set eco_hold_margin  5
 # end points that the SS and FF repair did not see, so all three are loaded.
 set eco_corners {ss tt ff}
 
-# The extracted parasitics, read for each corner. Read once for all corners
-# (as extract_routed in load.tcl does), the FF hold of run final-2 read
-# -13.7 ps where sign-off, one corner at a time, read -9.1 ps.
-proc extract_routed_corners {} {
-    global platform build eco_corners
-    set handle [open $platform/setRC.tcl]
-    set text [read $handle]
-    close $handle
-    set tech [ord::get_db_tech]
-    foreach {line layer kilohms} [regexp -all -inline -line {^set_layer_rc -via (V[0-9]) -resistance (\S+)} $text] {
-        [$tech findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
-    }
-    if {![info exists ::routed_corner]} {
-        define_process_corner -ext_model_index 0 routed
-        set ::routed_corner 1
-    }
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    set spef $build/extracted_[pid].spef
-    write_spef $spef
-    foreach corner $eco_corners {
-        read_spef -corner $corner $spef
-    }
-    file delete $spef
-}
-
 proc report_eco_slack {} {
     global eco_corners
     foreach corner $eco_corners {
@@ -121,7 +96,7 @@ puts "eco: $upsized clock leaf drivers upsized"
 # The parasitics are extracted after the upsizing: a cell changed outside the
 # repair commands leaves the estimator's parasitics inconsistent (EST-0104,
 # seen when this stage was tried on a placed database).
-extract_routed_corners
+extract_routed $eco_corners
 puts "eco: before repair, func"
 report_eco_slack
 
@@ -190,7 +165,7 @@ global_route -end_incremental -allow_congestion \
 
 route_with_antennas $build/reports/5_3_eco eco
 
-extract_routed_corners
+extract_routed $eco_corners
 puts "eco: after repair, func"
 report_eco_slack
 read_sdc constraints/shift.sdc

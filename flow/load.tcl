@@ -113,7 +113,10 @@ proc set_parasitics_model {} {
 # goes through a SPEF file: extracted in the session alone, it reached no
 # timing corner, and the routed reports of run final-1 were timed without
 # wire parasitics.
-proc extract_routed {} {
+# With a list of corners the SPEF is read for each of them (the ECO stage);
+# read once for all corners, the FF hold of run final-2 read -13.7 ps where
+# sign-off, one corner at a time, read -9.1 ps.
+proc extract_routed {{corners {}}} {
     global platform build
     set handle [open $platform/setRC.tcl]
     set text [read $handle]
@@ -129,7 +132,13 @@ proc extract_routed {} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     set spef $build/extracted_[pid].spef
     write_spef $spef
-    read_spef $spef
+    if {[llength $corners]} {
+        foreach corner $corners {
+            read_spef -corner $corner $spef
+        }
+    } else {
+        read_spef $spef
+    }
     file delete $spef
 }
 
