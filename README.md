@@ -155,7 +155,9 @@ the figures moved with the new synthesis (wire length 967,680 um against
 887,100); the full run that followed it recorded the new figures in
 `runs/signoff.csv`. Commits
 after 64a1577 change the synthesis, which the next rebuild takes; they are
-not part of release 1.0.
+not part of release 1.0: ec3921a changes the synthesis and 30abeb8 the
+ECO stage's extraction (ECO off by default); neither has been through the
+flow.
 
 | item | made by | kept |
 |---|---|---|
@@ -183,7 +185,7 @@ lists what else is known to be open.
 | ECO reroute | The ECO stage's repair ran in run clean-2, but its detailed routing rerouted every net over the existing wires (2,175,818 violations in pass 0) and was stopped; the likely cause is that every net keeps its guides in the routed database. Off by default until the reroute is limited to the nets that lost their wires. |
 | SRAM clock leaves | The ECO stage upsizes the leaf drivers that carry SRAM clock pins, for the clock slew miss of run signoff-3; with the ECO stopped, the final database of run clean-2 does not have it. |
 | repair parasitics in the ECO | The ECO's repair timed the nets it made with wire load models (EST-0027), since the session's parasitics come from the SPEF. |
-| extraction via resistances | `extract_routed` sets the platform's via resistances on the cut layers, which was seen to leave the SPEF unchanged; the lines are kept until the next change to `flow/load.tcl` (record tree-probe) |
+| extraction via resistances | `extract_routed` sets the platform's via resistances on the cut layers, which was seen to leave the SPEF unchanged; the lines are still there after commit 30abeb8 changed `flow/load.tcl` for another reason (record tree-probe) |
 
 ## Repository
 
