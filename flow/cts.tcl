@@ -164,6 +164,27 @@ foreach entry $sram_clocks {
     $pin connect $leaf
     puts "cts: [$inst getName] clk on [$leaf getName] (flop [$best getName])"
 }
+
+# Each SRAM clock pin adds 25 fF to its leaf. In run clean-2 the leaf of the
+# luma-map SRAMs, driven by a BUFx8, gave 3 flops 68.0 ps of clock slew at TT
+# in sign-off (limit 60 ps). Each leaf driver with an SRAM clock pin on its
+# net takes the trunk buffer's size here, before the post-tree repair and the
+# routing, instead of in the ECO stage.
+set upsized 0
+foreach entry $sram_clocks {
+    set inst [lindex $entry 0]
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        set from [[$driver getMaster] getName]
+        if {[string match BUF* $from] && $from ne $clock_trunk_buffer} {
+            replace_cell [$driver getName] $clock_trunk_buffer
+            incr upsized
+            puts "cts: [$driver getName] $from -> $clock_trunk_buffer for [$inst getName]/clk"
+        }
+    }
+}
+puts "cts: $upsized SRAM clock leaf drivers upsized"
 detailed_placement
 
 # ------------------------------------------------------------------------------

@@ -50,10 +50,10 @@ read_sdc constraints/func.sdc
 set block [ord::get_db_block]
 # Each cell's master, place, orientation and the net on each of its pins,
 # before the ECO: a cell that differs in any of them afterwards has its nets
-# routed again. No cell is locked, so that detailed placement may move a
-# neighbour to legalize a new or resized cell (with every placed cell locked,
-# detailed placement failed its overlap check when this stage was tried on a
-# placed database).
+# routed again. Run clean-2 let detailed placement move any cell: 5,370 cells
+# changed, their 15,481 nets lost their wires and the router's first pass
+# reached 2,175,818 violations over the wires left in place. Detailed
+# placement now moves only the new and resized cells (below).
 proc cell_connections {inst} {
     set pins [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     foreach iterm [$inst getITerms] {
@@ -124,7 +124,24 @@ puts "eco: shift mode"
 report_eco_slack
 repair_hold $eco_hold_margin $repair_max_utilization
 read_sdc constraints/func.sdc
+
+# Every cell whose master and place are those of before is locked while the
+# new and resized cells are legalized around it, and gets its status back
+# after, so that the wires of unchanged cells stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    set was [dict get $before $name]
+    if {[lindex $was 0] ne [[$inst getMaster] getName]} continue
+    set status [$inst getPlacementStatus]
+    if {$status ni {PLACED}} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+puts "eco: [llength $locked] unchanged cells locked for detailed placement"
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # ------------------------------------------------------------------------------

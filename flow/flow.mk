@@ -60,7 +60,7 @@ cts: place
 	    $(OPENROAD) flow/cts.tcl
 
 grt: cts
-	@$(STAGE) grt $(FLOW_DIR) $(FLOW_DIR)/4_cts.odb $(COMMON) $(FLOW_SDC) flow/grt.tcl flow/route_layers.tcl -- \
+	@$(STAGE) grt $(FLOW_DIR) $(FLOW_DIR)/4_cts.odb $(COMMON) $(FLOW_SDC) constraints/shift.sdc flow/grt.tcl flow/route_layers.tcl -- \
 	    $(OPENROAD) flow/grt.tcl
 
 route: grt
@@ -85,8 +85,9 @@ export ROUTE_OUT
 # Timing ECO on the routed database (flow/eco.tcl). make ECO=1 final builds
 # the final database from it; by default final reads the routed database
 # directly. The stage's detailed routing did not converge in run clean-2
-# (2,175,818 violations at 60% of its first pass, record clean-2), so it is
-# off until its reroute is limited to the nets that lost their wires.
+# (2,175,818 violations at 60% of its first pass, record clean-2), where
+# detailed placement could move every cell; it now moves only new and
+# resized cells. The stage stays off until a run shows its routing converge.
 ECO ?= 0
 eco: routed
 	@$(STAGE) eco $(FLOW_DIR) $(FLOW_DIR)/$(ROUTE_OUT).odb $(COMMON) $(FLOW_SDC) constraints/shift.sdc flow/eco.tcl flow/route_layers.tcl -- \

@@ -29,12 +29,23 @@ estimate_parasitics -global_routing
 puts "grt: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_design -max_utilization $repair_max_utilization
+repair_design -slew_margin $grt_slew_margin -max_utilization $repair_max_utilization
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization \
     -max_iterations $repair_max_iterations
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-repair_hold $hold_margin $repair_max_utilization
+repair_hold $grt_hold_margin $repair_max_utilization
+# Shift mode holds scan_en at 1 and has the tester's scan port budgets, which
+# the flow SDC does not carry: in run clean-2 the worst sign-off hold path
+# ran from scan_in[15] into the ring chain. Its hold is repaired in the mode
+# itself, then the flow SDC is read again.
+read_sdc constraints/shift.sdc
+estimate_parasitics -global_routing
+puts "grt: shift mode before its hold repair"
+report_worst_slack -min -digits 1
+repair_hold $grt_hold_margin $repair_max_utilization
+read_sdc constraints/flow.sdc
+estimate_parasitics -global_routing
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

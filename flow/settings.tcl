@@ -61,6 +61,11 @@ set repair_max_utilization  80
 set setup_margin            0
 set repair_max_iterations   1500
 set hold_margin             0
+# Global route repairs with margins (ps) for what routing moves. Run clean-2:
+# FF hold went from -0.6 ps at global route to -14.3 ps in sign-off, and
+# 9 pins ended over the 320 ps slew limit by up to 4.5 ps.
+set grt_hold_margin         5
+set grt_slew_margin         10
 
 # ------------------------------------------------------------------------------
 #  Clock tree
