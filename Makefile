@@ -62,16 +62,30 @@ clock-groups: cts
 hold-buffers: final
 	$(PYTHON) scripts/hold_buffers.py $(FLOW_DIR)/6_final.odb --chains $(FLOW_DIR)/scan_chains.tsv
 
+# The rtl comparison with the scan inputs opened: scan_masked.py checks that
+# scan_en masks every SI pin and writes the copy, and sign-off's rtl check
+# compares that copy with the RTL. It stands in for the rtl item while that
+# item ends in an error on a database with stitched chains (signoff/pending).
+RTL_UNSTITCHED := build/own/rtl_unstitched
+.PHONY: rtl-unstitched
+rtl-unstitched: final
+	@mkdir -p $(RTL_UNSTITCHED)
+	$(PYTHON) scripts/scan_masked.py $(FLOW_DIR)/6_final.odb --open-si $(RTL_UNSTITCHED)/6_final_si_open.odb
+	sed -e 's|^odb   = .*|odb   = "$(RTL_UNSTITCHED)/6_final_si_open.odb"|' $(CONFIG) > $(RTL_UNSTITCHED)/gerenuk_cpe.toml
+	grep -q '^odb   = "$(RTL_UNSTITCHED)/6_final_si_open.odb"' $(RTL_UNSTITCHED)/gerenuk_cpe.toml
+	$(SIGNOFF) run $(RTL_UNSTITCHED)/gerenuk_cpe.toml --only rtl -j $(THREADS) --out $(OUT)/rtl_unstitched
+
 .PHONY: check-views
 check-views: views
 	$(PYTHON) scripts/check_views.py $(VIEWS_DIR) --def $(FLOW_DIR)/6_final.def
 
-own-checks: final views xcheck
+own-checks: final views xcheck rtl-unstitched
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR) --placed $(FLOW_DIR)/6_final.odb
 	$(PYTHON) scripts/scan_shift.py $(FLOW_DIR)/6_final.odb --chains $(FLOW_DIR)/scan_chains.tsv
 	$(PYTHON) scripts/clock_groups.py $(FLOW_DIR)/6_final.odb
 	$(PYTHON) scripts/hold_buffers.py $(FLOW_DIR)/6_final.odb --chains $(FLOW_DIR)/scan_chains.tsv
 	$(PYTHON) scripts/check_views.py $(VIEWS_DIR) --def $(FLOW_DIR)/6_final.def
+	$(PYTHON) scripts/scan_masked.py $(FLOW_DIR)/6_final.odb
 
 # ----------------------------------------------------------------------------
 # Test command of the README and CI

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. rtl-probe.rst : record of runs rtl-1 to rtl-5 and clean-1
+.. rtl-probe.rst : record of runs rtl-1 to rtl-10 and clean-1
 .. ============================================================================
 
 =====================================================================
@@ -92,3 +92,53 @@ the closure rebuild: 120,123 logic cells and +2.7 ps setup after detailed
 placement, as run place-4, and 133,626 cells after the tree stage, as in
 run place-4's tree stage. Stage times: synthesis 239 s, floorplan 23 s, global
 placement 1,281 s, stitch 31 s, detailed placement 194 s, tree 508 s.
+
+Runs rtl-6 to rtl-10: where the error behind [[retimed]] starts
+=================================================================
+
+Run clean-2's sign-off ended its rtl check in an error: the random cycles
+moved nothing behind the three [[retimed]] registers. Runs rtl-6 to rtl-10
+ran the same check (signoff 1.6d, ``--only rtl -j 4``, a copy of
+``signoff/gerenuk_cpe.toml`` naming the probe's database, in the
+uncommitted build folder) on the databases of run close-1 (commit 62b4f88,
+synthesis of ec3921a, 26,116 flip-flops) stage by stage, on 2026-12-24.
+
+======  ================================================  =========================================
+run     database                                          rtl result
+======  ================================================  =========================================
+rtl-6   floorplan (``2_floorplan.odb``; SI pins open)     PASS, 7 of 7 items, 722 s
+rtl-7   global placement (``3_1_global.odb``)             PASS, 7 of 7 items, 717 s
+rtl-8   scan stitch (``3_2_stitch.odb``)                  ERROR: nothing behind [[retimed]] changed
+                                                          in the random cycles, 717 s
+rtl-9   detailed placement (``3_place.odb``)              ERROR, as rtl-8, 831 s
+rtl-10  rtl-8's database with all 26,112 SI pins          PASS, 7 of 7 items, 694 s
+        disconnected (probe copy)
+======  ================================================  =========================================
+
+Runs rtl-6, rtl-7 and rtl-10 gave the same note as run rtl-5: seven of the
+registers behind [[retimed]] (``u_datapath.u_prep.lm_chroma[34]``, ``[36]``,
+``[70]``, ``[71]``, ``[73]`` and 2 more) never changed in the random cycles,
+so the other 24 did. The stitch stage (``flow/stitch.tcl``) connects each
+scan flop's SI pin to the chain and the last QN of each chain to its
+``scan_out`` port, whose tie cell it removes; nothing else. The check
+compares with ``scan_en = 0`` ([[inserted]]), where no SI pin reaches a
+register: ``scripts/scan_masked.py`` found every one of the 26,112 SE pins
+driven from ``scan_en`` through buffers alone (in chains over 40 buffers
+deep that repair built). Opening the SI pins again (rtl-10) restored the
+pass. So the check's outcome follows connections that its own mode setting
+masks: the sign-off command cannot judge this design's stitched databases
+with the [[retimed]] entry, which is why the rtl row of
+``signoff/pending`` now starts with 'tool:'. A copy with the SI pins opened
+for the comparison was also tried with the ``scan_out`` ports disconnected
+instead; its netlist could not be written (an unconnected port gave a
+syntax error in the written netlist), so that probe says nothing.
+
+What stands in: ``make rtl-unstitched`` runs ``scripts/scan_masked.py`` on
+the final database (every SE pin from ``scan_en`` by buffers, else it
+fails, as it did on both bad copies of close-1's stitched database made
+by ``tests/bad_inputs/scan_db.py``: an open SE pin and an SE pin on a data
+net; on the database itself it passed 4 of 4), writes the copy with the SI pins opened, and runs sign-off's rtl check
+on that copy. With the equiv check, which holds the final netlist equal to
+the synthesized one at ``scan_en = 0``, it compares the final netlist with the RTL at ``scan_en = 0`` short of the
+SI pins themselves, which no functional mode reads. It is not the rtl item,
+which stays open.
