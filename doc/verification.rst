@@ -347,6 +347,13 @@ once on a bad input, given in the table, and failed there.
    scripts/reset_xcheck.py       four-state simulation in which no control   the RTL with tests/faults/lmap_ready_unreset.patch
                                  output is unknown after reset               applied: XCHECK FAIL, run by the sign-off
                                                                              command's faults check
+   scripts/scan_masked.py        every scan flop's SE pin driven from        two copies of the stitched database of run
+                                 scan_en through buffers alone, so that      close-1 made by tests/bad_inputs/scan_db.py,
+                                 scan_en = 0 masks every SI pin; writes the  with the SE pin of one scan flop left open and
+                                 copy with the SI pins opened on which       put on its own data net: "SE from scan_en by
+                                 make rtl-unstitched runs sign-off's rtl     buffers" failed on both ("an open net", "driven
+                                 check (record rtl-probe)                    by _174063_ (OAI22x1_ASAP7_75t_L)"); the
+                                                                             database itself passed 4 of 4
    ============================  ==========================================  ==============================================
 
 Skew and insertion delay at the port registers are judged by the sign-off
