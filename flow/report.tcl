@@ -22,7 +22,10 @@ proc stage_parasitics {stage} {
         estimate_parasitics -global_routing
     } else {
         # Routed: extracted with the kit's rules, the same at both corners
-        extract_routed
+        # Read for each corner: read once for all, the FF hold of run
+        # final-2 read -13.7 ps where sign-off, one corner at a time, read
+        # -9.1 ps.
+        extract_routed {ss ff}
     }
 }
 stage_parasitics $stage
@@ -58,3 +61,24 @@ foreach {label ports} [list "north input wns (ps)" $north_in "north output wns (
 }
 close $handle
 puts [exec cat $prefix.summary.txt]
+
+# Worst port slack by interface: setup at SS, hold at FF, from the inputs and
+# to the outputs of each edge's ports.
+proc port_slack {ports delay corner direction} {
+    if {![llength $ports]} { return "-" }
+    set side [expr {$direction eq "in" ? "-from" : "-to"}]
+    set path [lindex [find_timing_paths -path_delay $delay -corner $corner $side $ports] 0]
+    if {$path eq ""} { return "-" }
+    return [format "%.1f" [get_property $path slack]]
+}
+set handle [open $prefix.ports.txt w]
+puts $handle [format "%-10s %12s %12s %12s %12s" interface "in setup" "out setup" "in hold" "out hold"]
+foreach {name pattern} {north {src_*} west {lmap_*} east {dec_*} ring {ring_in* ring_out*} scan {scan_*}} {
+    set inputs  [get_ports -quiet $pattern -filter "direction == input"]
+    set outputs [get_ports -quiet $pattern -filter "direction == output"]
+    puts $handle [format "%-10s %12s %12s %12s %12s" $name \
+        [port_slack $inputs max ss in] [port_slack $outputs max ss out] \
+        [port_slack $inputs min ff in] [port_slack $outputs min ff out]]
+}
+close $handle
+puts [exec cat $prefix.ports.txt]
