@@ -3,12 +3,11 @@
 # ==============================================================================
 # Reads the routed database ($ROUTE_OUT.odb), times it with extracted
 # parasitics at SS, TT and FF against each sign-off mode's SDC in turn,
-# upsizes the clock leaves that carry SRAM clock pins, repairs slew and
-# setup, inserts hold delay where setup allows, legalizes the new and
-# resized cells, reroutes the nets of every cell whose master, place or
-# connections changed and writes 5_3_eco.odb. The flow SDC (scan_en free) missed 88 func hold end points at
-# global route in run grt-3 that the func SDC shows, so the ECO repairs in
-# the modes themselves.
+# repairs slew and setup, inserts hold delay where setup allows, legalizes
+# the new and resized cells, reroutes the nets of every cell whose master,
+# place or connections changed and writes 5_3_eco.odb. The flow SDC (scan_en
+# free) missed 88 func hold end points at global route in run grt-3 that the
+# func SDC shows, so the ECO repairs in the modes themselves.
 source [file dirname [info script]]/load.tcl
 
 # Detailed routing repeats at one fixed count, as in route.tcl.
@@ -67,35 +66,8 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_connections $inst]
 }
 
-# ------------------------------------------------------------------------------
-#  Clock leaves with SRAM clock pins
-# ------------------------------------------------------------------------------
-# The tree stage hangs each SRAM clock pin (25 fF) on the leaf of the nearest
-# flop. In run signoff-3 the leaf that carries both luma-map SRAMs was driven
-# by a BUFx8 whose 7 flops saw 69 to 72 ps of clock slew at TT (limit 60 ps)
-# and the SRAM pins about 100 ps. Each leaf driver with an SRAM clock pin on
-# its net takes the trunk buffer's size.
-set upsized 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set clk [$inst findITerm clk]
-    if {$clk eq "NULL" || [$clk getNet] eq "NULL"} continue
-    foreach iterm [[$clk getNet] getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [$iterm getInst]
-        set from [[$driver getMaster] getName]
-        if {[string match BUF* $from] && $from ne $clock_trunk_buffer} {
-            replace_cell [$driver getName] $clock_trunk_buffer
-            incr upsized
-            puts "eco: [$driver getName] $from -> $clock_trunk_buffer for [$inst getName]/clk"
-        }
-    }
-}
-puts "eco: $upsized clock leaf drivers upsized"
-
-# The parasitics are extracted after the upsizing: a cell changed outside the
-# repair commands leaves the estimator's parasitics inconsistent (EST-0104,
-# seen when this stage was tried on a placed database).
+# The SRAM clock leaf drivers are upsized in the tree stage (flow/cts.tcl)
+# since commit 62b4f88, so the ECO no longer changes the clock tree.
 extract_routed $eco_corners
 puts "eco: before repair, func"
 report_eco_slack

@@ -15,8 +15,10 @@ import argparse
 import math
 import os
 import re
-import subprocess
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from checklib import Results, rerun_in_openroad
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SETTINGS = os.path.join(ROOT, "flow", "settings.tcl")
@@ -36,24 +38,6 @@ REPEATER_DEPTH = 1000
 # ------------------------------------------------------------------------------
 #  Results
 # ------------------------------------------------------------------------------
-class Results:
-    def __init__(self):
-        self.rows = []
-
-    def add(self, name, passed, detail):
-        self.rows.append((name, passed, detail))
-        print(f"{'PASS' if passed else 'FAIL'}  {name:<30} {detail}")
-
-    def note(self, name, detail):
-        print(f"NOTE  {name:<30} {detail}")
-
-    def summary(self):
-        failed = [name for name, passed, _ in self.rows if not passed]
-        passed = len(self.rows) - len(failed)
-        print(f"{passed} passed, {len(failed)} failed")
-        return 1 if failed or not self.rows else 0
-
-
 # ------------------------------------------------------------------------------
 #  Settings
 # ------------------------------------------------------------------------------
@@ -782,8 +766,7 @@ def main():
         import odb
     except ImportError:
         # Plain Python has no odb: run again inside OpenROAD.
-        command = ["openroad", "-no_splash", "-python", "-exit", os.path.abspath(__file__)] + sys.argv[1:]
-        return subprocess.call(command)
+        return rerun_in_openroad(__file__, sys.argv[1:], RuntimeError)
 
     results = Results()
     placed_path = args.placed or os.path.join(args.flow_dir, "3_place.odb")

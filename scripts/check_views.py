@@ -13,6 +13,9 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from checklib import Results
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SIDES = ("north", "south", "west", "east")
 CORNERS = ("ss", "ff")
@@ -27,24 +30,6 @@ class ParseError(Exception):
 # ------------------------------------------------------------------------------
 #  Results
 # ------------------------------------------------------------------------------
-class Results:
-    def __init__(self):
-        self.rows = []
-
-    def add(self, name, passed, detail):
-        self.rows.append((name, passed, detail))
-        print(f"{'PASS' if passed else 'FAIL'}  {name:<34} {detail}")
-
-    def note(self, name, detail):
-        print(f"NOTE  {name:<34} {detail}")
-
-    def summary(self):
-        failed = [name for name, passed, _ in self.rows if not passed]
-        passed = len(self.rows) - len(failed)
-        print(f"{passed} passed, {len(failed)} failed")
-        return 1 if failed or not self.rows else 0
-
-
 def listed(items, count=4):
     items = list(items)
     text = "; ".join(str(item) for item in items[:count])
@@ -927,7 +912,7 @@ def main():
     def view(option, suffix):
         return option or os.path.join(args.views_dir, args.design + suffix)
 
-    results = Results()
+    results = Results(34)
     libraries = {"ss": view(args.lib_ss, "_ss.lib"), "ff": view(args.lib_ff, "_ff.lib")}
 
     def attempt(label, function, *inputs):

@@ -7,8 +7,10 @@ import argparse
 import collections
 import os
 import re
-import subprocess
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from checklib import Results, rerun_in_openroad, run_check
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -28,20 +30,6 @@ class HoldError(Exception):
 # ------------------------------------------------------------------------------
 #  Results
 # ------------------------------------------------------------------------------
-class Results:
-    def __init__(self):
-        self.rows = []
-
-    def add(self, name, passed, detail):
-        self.rows.append((name, passed))
-        print(f"{'PASS' if passed else 'FAIL'}  {name:<30} {detail}")
-
-    def summary(self):
-        failed = sum(1 for _, passed in self.rows if not passed)
-        print(f"{len(self.rows) - failed} passed, {failed} failed")
-        return 1 if failed or not self.rows else 0
-
-
 # ------------------------------------------------------------------------------
 #  Netlist
 # ------------------------------------------------------------------------------
@@ -502,15 +490,7 @@ def main():
         import odb
     except ImportError:
         # Plain Python has no odb: run again inside OpenROAD.
-        command = ["openroad", "-no_init", "-no_splash", "-threads", "2", "-python", "-exit",
-                   os.path.abspath(__file__)] + sys.argv[1:]
-        try:
-            code = subprocess.call(command)
-        except FileNotFoundError:
-            raise HoldError("openroad is not installed")
-        if code not in (0, 1):
-            raise HoldError(f"openroad exited with {code}")
-        return code
+        return rerun_in_openroad(__file__, sys.argv[1:], HoldError)
 
     database = os.path.abspath(args.database)
     chains_path = args.chains or os.path.join(os.path.dirname(database), "scan_chains.tsv")
@@ -525,9 +505,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except Exception as error:  # a crash is reported as a failure
-        print(f"FAIL  hold_buffers: {error!r}" if not isinstance(error, HoldError) else f"FAIL  hold_buffers: {error}")
-        print("0 passed, 1 failed")
-        sys.exit(1)
+    run_check(main, "hold_buffers", HoldError)
