@@ -62,10 +62,12 @@ clock-groups: cts
 hold-buffers: final
 	$(PYTHON) scripts/hold_buffers.py $(FLOW_DIR)/6_final.odb --chains $(FLOW_DIR)/scan_chains.tsv
 
-# The rtl comparison with the scan inputs opened: scan_masked.py checks that
-# scan_en masks every SI pin and writes the copy, and sign-off's rtl check
-# compares that copy with the RTL. It stands in for the rtl item while that
-# item ends in an error on a database with stitched chains (signoff/pending).
+# Probe of the rtl item's error (record rtl-probe): scan_masked.py checks that
+# scan_en masks every SI pin and writes a copy of the final database with
+# the SI pins opened, and sign-off's rtl check compares that copy with the
+# RTL. On run close-1's final database it ended in the same error as the rtl
+# item itself (run rtl-11), so it stands in for nothing and is not among the
+# own checks; the rtl item stays open (signoff/pending).
 RTL_UNSTITCHED := build/own/rtl_unstitched
 .PHONY: rtl-unstitched
 rtl-unstitched: final
@@ -79,7 +81,7 @@ rtl-unstitched: final
 check-views: views
 	$(PYTHON) scripts/check_views.py $(VIEWS_DIR) --def $(FLOW_DIR)/6_final.def
 
-own-checks: final views xcheck rtl-unstitched
+own-checks: final views xcheck
 	$(PYTHON) scripts/check_floorplan.py $(FLOW_DIR) --placed $(FLOW_DIR)/6_final.odb
 	$(PYTHON) scripts/scan_shift.py $(FLOW_DIR)/6_final.odb --chains $(FLOW_DIR)/scan_chains.tsv
 	$(PYTHON) scripts/clock_groups.py $(FLOW_DIR)/6_final.odb

@@ -104,36 +104,32 @@ They count from the mean clock arrival at the port registers of each clock,
 so the block's insertion delay is not charged to the SoC. Every input is
 timed as driven by a BUFx2_ASAP7_75t_R and every output as loading 4 fF.
 
-The table below is from run signoff-2 (final database of run final-1) and
-has not been redone by interface for run clean-2. In run clean-2 the worst
-setup path of the block starts at a port: ``lmap_valid`` into the unread
-upper bits of ``u_west.load_seq`` (-62.4 ps at SS); every output met setup
-at SS, TT and FF; output hold missed at FF on ``scan_out[15]`` (-4.3 ps),
-and the worst input hold path,
-``scan_in[15]`` into the ring chain, missed by 14.3 ps at FF (sign-off slack
-check, func and shift).
+The next table gives the worst port slack by interface on the final
+database of run close-1, from the flow's own report stage
+(``flow/report.tcl``: extracted parasitics read for SS and FF each, the
+mode's sign-off SDC with its derates), setup at SS and hold at FF. These are
+the flow's figures, not the sign-off run's; the sign-off slack check of the
+same database is in the README.
 
-The next table gives the worst port slack by interface in the sign-off
-timing of run signoff-2 (final database of run final-1, func mode), setup at
-SS and hold at FF. The rebuilt database has not been timed yet.
+.. table:: Worst port slack by interface, run close-1, flow report
 
-.. table:: Port slack, run signoff-2
+   ==========================  ======  ==========  ==========  ==========  ==========  ==========
+   ports                       mode    budget      in setup    out setup   in hold     out hold
+   ==========================  ======  ==========  ==========  ==========  ==========  ==========
+   North, ``src_*``            func    650 ps      +25.2 ps    +158.4 ps   +11.2 ps    +48.5 ps
+   West, ``lmap_*``            func    450 ps      +55.2 ps    +166.4 ps   +9.8 ps     +115.8 ps
+   East, ``dec_*``             func    400 ps      +44.2 ps    +245.5 ps   +17.1 ps    +48.6 ps
+   ring, ``ring_in/out``       func    5.0 ns      +2,670.8    +3,427.7    -4.9 ps     +18.6 ps
+   scan, ``scan_*``            func    0.5 ns      +171.2 ps   +289.2 ps   +10.6 ps    +30.9 ps
+   scan, ``scan_*``            shift   5.0 ns      +4,686.7    +4,784.3    +8.7 ps     +47.9 ps
+   ==========================  ======  ==========  ==========  ==========  ==========  ==========
 
-   =====================================  =====  ==========  =========================  =========================
-   ports                                  dir    budget      setup at SS                hold at FF
-   =====================================  =====  ==========  =========================  =========================
-   src_c_rdata, src_y_rdata               in     650 ps      +34.0 ps, src_c_rdata[2]   -14.2 ps, src_c_rdata[155]
-   src_c_re, src_c_addr, src_y_re/addr    out    650 ps      +41.6 ps, src_c_addr[8]    +78.4 ps, src_y_addr[1]
-   lmap_valid, lmap_data                  in     450 ps      +66.8 ps, lmap_data[19]    -0.3 ps, lmap_data[20]
-   lmap_ready                             out    450 ps      +182.2 ps                  +140.6 ps
-   dec_ready                              in     400 ps      +58.5 ps                   -3.5 ps
-   dec_valid, dec_data, dec_last          out    400 ps      +279.3 ps, dec_valid       +47.3 ps, dec_data[8]
-   ring_in                                in     5.0 ns      +2,725.3 ps                +0.6 ps
-   ring_out                               out    5.0 ns      +3,577.9 ps                +28.6 ps
-   =====================================  =====  ==========  =========================  =========================
-
-The three negative hold figures are misses of the block and fall under the
-hold row of the sign-off pending list. The reset inputs have no port budget.
+The ring input hold figure (-4.9 ps) is the path from ``ring_in`` into
+``u_ring.ring_index[0]``, and in the same report ``scan_out[15]`` missed
+output hold by 8.2 ps in func and the path from ``scan_in[15]`` into the
+ring chain missed hold by 13.9 ps in shift (counted under the registers it
+ends on, not the port). These are misses of the block and fall under the
+slack row of the sign-off pending list. The reset inputs have no port budget.
 Their paths into registers are bounded by 1.0 ns with clock latency ignored
 (functional specification, section 10.3).
 

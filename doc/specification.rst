@@ -537,10 +537,10 @@ a figure is recorded, for the frozen RTL.
    component reference sets (two)                3,336       not recorded
    luma state                                    3,084       not recorded
    resolver and cost compare                     3,222       not recorded
-   sixteen lanes                                 1,936       2,384 (clean-2)
+   sixteen lanes                                 1,936       2,384 (close-1)
    other units, by difference                    2,742       not recorded
-   all flip-flops                                28,048      26,287 (clean-2)
-   all cells                                     152,390     121,999 (clean-2)
+   all flip-flops                                28,048      26,116 (close-1)
+   all cells                                     152,390     121,628 (close-1)
    ============================================  ==========  ==============================
 
 The three copies of the reference data hold 17,064 of the 28,048 flip-flops
@@ -548,19 +548,19 @@ of run synth-1 (61%). The flip-flop count by unit of the frozen netlist, other
 than the lanes, and the combinational cell count by unit of either netlist
 are not recorded by any run. Of the 2,384 lane registers of the frozen
 netlist, 320 are north capture registers, 1,216 prediction registers and 848
-SATD registers (floorplan stage of run clean-2). The frozen column is the
-synthesis of commit 64cf052, which keeps every register of the RTL; the
-synthesis before it (run synth-3, 25,699 flip-flops, 121,780 cells, 2,312 lane
-registers) recoded state machines and merged registers with equal inputs.
+SATD registers (floorplan stage of run close-1). The frozen column is the
+synthesis of commit ec3921a, which keeps every register of the RTL that
+feeds something; that of commit 64cf052 (run clean-2) also kept unread
+registers (26,287 flip-flops, 121,999 cells), and the one before it (run
+synth-3, 25,699 flip-flops, 121,780 cells, 2,312 lane registers) recoded
+state machines and merged registers with equal inputs.
 
 The lane count cannot be cut to save area, since sixteen lanes is the
 smallest width that meets the throughput requirement (section 9), and 32
 lanes would add roughly 30,000 lane and SATD cells (run synth-1). The planned
 size is therefore that of the frozen design, about 122,000 cells after
-synthesis and about 141,000 logic cells when placed and routed (run
-final-1). The rebuild
-with the new clock tree and hold repair changes the placed count, and that
-count is not measured yet. Holding the reference data once instead of three
+synthesis and about 141,000 logic cells when placed and routed (140,643 in
+run close-1, of which 15,971 are hold buffers). Holding the reference data once instead of three
 times is the largest known area recovery, and the frozen RTL does not take
 it.
 
@@ -580,19 +580,19 @@ die adds a core margin of 2.16 um on every side and must not exceed
 54% and the aspect to within 0.01 of 1.3.
 
 The floorplan of the netlist synthesized from the frozen RTL holds
-19,112.8 um2 of cells and 4,261.3 um2 of SRAMs (floorplan stage of run
-clean-2, synthesis of commit 64cf052). The next table derives its outline.
+19,033.8 um2 of cells and 4,261.3 um2 of SRAMs (floorplan stage of run
+close-1, synthesis of commit ec3921a). The next table derives its outline.
 
 .. table:: Outline of the frozen netlist
 
    ==========================  ====================  ==================================
    item                        value                 derivation
    ==========================  ====================  ==================================
-   cells and SRAMs             23,374.1 um2          19,112.8 + 4,261.3
-   target core area            43,285 um2            divided by 0.54
-   target sides                237.22 x 182.47 um    at 1.3 : 1
+   cells and SRAMs             23,295.1 um2          19,033.8 + 4,261.3
+   target core area            43,139 um2            divided by 0.54
+   target sides                236.81 x 182.16 um    at 1.3 : 1
    core                        237.60 x 181.44 um    110 x 84 steps of 2.16 um
-   utilization                 54.2%                 within 1.0 point of 54%
+   utilization                 54.0%                 within 1.0 point of 54%
    aspect                      1.310                 within 0.01 of 1.3
    rows                        672                   181.44 / 0.27
    die                         241.92 x 185.76 um    core plus 2 x 2.16 um

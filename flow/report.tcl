@@ -48,29 +48,31 @@ set north_out [get_ports {src_c_re src_c_addr* src_y_re src_y_addr*}]
 report_checks -path_delay max -corner ss -from $north_in -group_path_count 3 -digits 1 > $prefix.north_in.rpt
 report_checks -path_delay max -corner ss -to $north_out -group_path_count 3 -digits 1 > $prefix.north_out.rpt
 
+# Worst port slack by interface: setup at SS, hold at FF, from the inputs and
+# to the outputs of each edge's ports.
+proc port_slack {ports delay corner direction} {
+    if {![llength $ports]} { return "-" }
+    set side [expr {$direction eq "in" ? "-from" : "-to"}]
+    # One path per path group comes back, in group order: take the least.
+    set worst ""
+    foreach path [find_timing_paths -path_delay $delay -corner $corner $side $ports] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    if {$worst eq ""} { return "-" }
+    return [format "%.1f" $worst]
+}
 set handle [open $prefix.summary.txt w]
 puts $handle [format "%-24s %10s" item value]
 puts $handle [format "%-24s %10.1f" "setup wns ss (ps)" [sta::worst_slack -max -corner ss]]
 puts $handle [format "%-24s %10.1f" "setup tns ss (ps)" [sta::total_negative_slack -max -corner ss]]
 puts $handle [format "%-24s %10.1f" "hold wns ff (ps)" [sta::worst_slack -min -corner ff]]
 puts $handle [format "%-24s %10.1f" "hold tns ff (ps)" [sta::total_negative_slack -min -corner ff]]
-foreach {label ports} [list "north input wns (ps)" $north_in "north output wns (ps)" $north_out] {
-    set worst [lindex [find_timing_paths -path_delay max -corner ss \
-        {*}[expr {[string match *input* $label] ? [list -from $ports] : [list -to $ports]}]] 0]
-    puts $handle [format "%-24s %10.1f" $label [expr {$worst eq "" ? "nan" : [get_property $worst slack]}]]
-}
+puts $handle [format "%-24s %10s" "north input wns (ps)" [port_slack $north_in max ss in]]
+puts $handle [format "%-24s %10s" "north output wns (ps)" [port_slack $north_out max ss out]]
 close $handle
 puts [exec cat $prefix.summary.txt]
 
-# Worst port slack by interface: setup at SS, hold at FF, from the inputs and
-# to the outputs of each edge's ports.
-proc port_slack {ports delay corner direction} {
-    if {![llength $ports]} { return "-" }
-    set side [expr {$direction eq "in" ? "-from" : "-to"}]
-    set path [lindex [find_timing_paths -path_delay $delay -corner $corner $side $ports] 0]
-    if {$path eq ""} { return "-" }
-    return [format "%.1f" [get_property $path slack]]
-}
 set handle [open $prefix.ports.txt w]
 puts $handle [format "%-10s %12s %12s %12s %12s" interface "in setup" "out setup" "in hold" "out hold"]
 foreach {name pattern} {north {src_*} west {lmap_*} east {dec_*} ring {ring_in* ring_out*} scan {scan_*}} {

@@ -53,3 +53,76 @@ then read -9.8 ps hold on 4 end points (worst ``scan_in[15]`` into
 ``u_ring.out_register[7]`` SI), repaired to +5.0 ps with 4 buffers. After
 repair: setup 0.0 ps, hold +0.3 ps (flow SDC), 15,971 hold buffers against
 14,040 in run clean-2. The global router reported no overflow.
+
+Detailed routing
+================
+
+From ``build/flow/logs/route.log`` (14 threads), 00:48 to 03:54 UTC:
+
+=======  ==========
+pass     violations
+=======  ==========
+0        39,071
+1        4,482
+2        3,123
+3        73
+4        10
+5        10
+6        0
+=======  ==========
+
+Detailed routing took 3 h 6 min (11,141 s for the stage) with 1,515,126
+vias and no violation. The router's peak was 47,827.8 MB (47.8 GB, as in
+runs route-3, route-4 and clean-2), and ``free`` read up to 4 GB of the swap
+file in use during passes 1 to 3. It converged more slowly than run
+clean-2 (3,123 violations after pass 2 against 2,638; 36 more minutes) with
+1,531 more cells, most of them hold buffers. The antenna stage found
+nothing to repair (27 s) and the final stage took 229 s.
+
+Final database
+==============
+
+``make -f flow/flow.mk -j2 views final_reports THREADS=8`` built the views
+(LEF unchanged from the committed one, both Liberty files changed and
+copied into ``views/`` by ``make views-update``) and the flow's own report
+on the final database, whose routed parasitics are now read for SS and FF
+each (commit of the report stage after 373b9dd):
+
+====================  ==========  ==========
+item (ps)             func        shift
+====================  ==========  ==========
+setup WNS, SS         +1.3        +170.1
+hold WNS, FF          -8.2        -13.9
+hold TNS, FF          -21.9       -13.9
+====================  ==========  ==========
+
+Func hold misses 8 end points at FF: ``scan_out[15]`` (-8.2 ps, output
+hold, ring_clk), ``u_ring.ring_index[0]`` D (-4.9 ps), and six SI pins of
+clk scan hops (-3.4 ps down to -0.1 ps). Shift misses one:
+``scan_in[15]`` into ``u_ring.out_register[7]`` SI, -13.9 ps, the path that
+global route's shift repair had brought to +5.0 ps; routing moved it by
+about 19 ps. Worst port slack by interface (``6_final_func.ports.txt``,
+setup at SS, hold at FF, ps):
+
+==========  ==========  ==========  ==========  ==========
+interface   in setup    out setup   in hold     out hold
+==========  ==========  ==========  ==========  ==========
+north       25.2        158.4       11.2        48.5
+west        55.2        166.4       9.8         115.8
+east        44.2        245.5       17.1        48.6
+ring        2,670.8     3,427.7     -4.9        18.6
+scan        171.2       289.2       10.6        30.9
+==========  ==========  ==========  ==========  ==========
+
+Own checks on the final database, run one by one (``make own-checks`` was
+not run as one target, since its views were being built beside it):
+check_floorplan 22 of 22, hold_buffers 3 of 3, scan_masked 4 of 4,
+clock_groups 2 of 2, check_views 22 of 22. Hold buffers by class
+(hold_buffers): 15,971 in all, 12,761 on scan hops (1,415 of them on the
+159 ring_clk hops), 808 on port inputs, 630 on SRAM inputs, 242 in the
+ring domain, 1,492 on data paths and 38 on port outputs. Clock arrival of
+clk at SS by group (clock_groups, means): clock gates 330.0 ps, gated
+registers 433.6, ungated 426.7, lane band 431.6, port registers 430.0,
+SRAMs 448.3 (21.6 ps after the ungated registers, against 34.7 in run
+clean-2); worst pair 120.4 ps. The layout picture is
+``runs/layout_route.png``.

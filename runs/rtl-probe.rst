@@ -1,5 +1,5 @@
 .. ============================================================================
-.. rtl-probe.rst : record of runs rtl-1 to rtl-10 and clean-1
+.. rtl-probe.rst : record of runs rtl-1 to rtl-11 and clean-1
 .. ============================================================================
 
 =====================================================================
@@ -93,11 +93,11 @@ placement, as run place-4, and 133,626 cells after the tree stage, as in
 run place-4's tree stage. Stage times: synthesis 239 s, floorplan 23 s, global
 placement 1,281 s, stitch 31 s, detailed placement 194 s, tree 508 s.
 
-Runs rtl-6 to rtl-10: where the error behind [[retimed]] starts
+Runs rtl-6 to rtl-11: where the error behind [[retimed]] starts
 =================================================================
 
 Run clean-2's sign-off ended its rtl check in an error: the random cycles
-moved nothing behind the three [[retimed]] registers. Runs rtl-6 to rtl-10
+moved nothing behind the three [[retimed]] registers. Runs rtl-6 to rtl-11
 ran the same check (signoff 1.6d, ``--only rtl -j 4``, a copy of
 ``signoff/gerenuk_cpe.toml`` naming the probe's database, in the
 uncommitted build folder) on the databases of run close-1 (commit 62b4f88,
@@ -113,6 +113,8 @@ rtl-8   scan stitch (``3_2_stitch.odb``)                  ERROR: nothing behind 
 rtl-9   detailed placement (``3_place.odb``)              ERROR, as rtl-8, 831 s
 rtl-10  rtl-8's database with all 26,112 SI pins          PASS, 7 of 7 items, 694 s
         disconnected (probe copy)
+rtl-11  close-1's final database with all 26,112 SI       ERROR, as rtl-8, 876 s
+        pins disconnected (``make rtl-unstitched``)
 ======  ================================================  =========================================
 
 Runs rtl-6, rtl-7 and rtl-10 gave the same note as run rtl-5: seven of the
@@ -125,20 +127,23 @@ compares with ``scan_en = 0`` ([[inserted]]), where no SI pin reaches a
 register: ``scripts/scan_masked.py`` found every one of the 26,112 SE pins
 driven from ``scan_en`` through buffers alone (in chains over 40 buffers
 deep that repair built). Opening the SI pins again (rtl-10) restored the
-pass. So the check's outcome follows connections that its own mode setting
-masks: the sign-off command cannot judge this design's stitched databases
-with the [[retimed]] entry, which is why the rtl row of
-``signoff/pending`` now starts with 'tool:'. A copy with the SI pins opened
-for the comparison was also tried with the ``scan_out`` ports disconnected
-instead; its netlist could not be written (an unconnected port gave a
-syntax error in the written netlist), so that probe says nothing.
+pass on the stitched database. That suggested that the check's outcome
+follows connections that its own mode setting masks, and the rtl row of
+``signoff/pending`` briefly started with 'tool:' (commit feeff2f). Run
+rtl-11 took that back: on the final database of run close-1, with every SI
+pin opened in the same way, the check ended in the same error. Between the
+stitch and the final database come port buffers, repair, the clock tree,
+hold buffers (12,761 of them on scan hops, left driving nothing once the SI
+pins are open) and routing; which of these keeps the random cycles from
+moving the registers behind [[retimed]] is not found. The rtl row is a plain
+pending row again, with these runs as its attempts. A copy with the SI pins
+opened for the comparison was also tried with the ``scan_out`` ports
+disconnected instead; its netlist could not be written (an unconnected port
+gave a syntax error in the written netlist), so that probe says nothing.
 
-What stands in: ``make rtl-unstitched`` runs ``scripts/scan_masked.py`` on
-the final database (every SE pin from ``scan_en`` by buffers, else it
-fails, as it did on both bad copies of close-1's stitched database made
-by ``tests/bad_inputs/scan_db.py``: an open SE pin and an SE pin on a data
-net; on the database itself it passed 4 of 4), writes the copy with the SI pins opened, and runs sign-off's rtl check
-on that copy. With the equiv check, which holds the final netlist equal to
-the synthesized one at ``scan_en = 0``, it compares the final netlist with the RTL at ``scan_en = 0`` short of the
-SI pins themselves, which no functional mode reads. It is not the rtl item,
-which stays open.
+What remains of the probe: ``scripts/scan_masked.py`` (every SE pin from
+``scan_en`` by buffers, else it fails, as it did on both bad copies of
+close-1's stitched database made by ``tests/bad_inputs/scan_db.py``: an open
+SE pin and an SE pin on a data net; on that database and on the final one it
+passed 4 of 4) is one of the own checks, and ``make rtl-unstitched`` repeats
+run rtl-11. Nothing stands in for the rtl item, which stays open.
