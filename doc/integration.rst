@@ -18,9 +18,9 @@ given in the interface specification and the rules of the decisions in the
 functional specification.
 
 The design is not signed off. The measured figures in these notes come from
-the final database of run clean-2 (``make signoff`` from a clean clone of
-commit 64cf052, RTL b501ddb, built without the ECO stage) and its sign-off
-run at commit 64a1577, unless a figure names another run. The die is
+the final database of run close-1 (the flow of commit 62b4f88 from an empty
+build folder, RTL b501ddb, built without the ECO stage) and its sign-off
+run, unless a figure names another run. The die is
 241.92 x 185.76 um (functional specification, section 11.2).
 
 2 Views
@@ -55,7 +55,7 @@ sign-off configuration, so every sign-off run holds them equal to the files
 that ``make views`` has just built (Liberty figures within 1% or 0.5 ps). The
 GDS, the netlist and the SPEF are built, never committed. The committed
 files were written by ``make views`` from the final database of run
-clean-2 (commit 64a1577).
+close-1; those of release 1.0 (commit 64a1577) came from run clean-2.
 
 2.2 How the Views Are Made
 --------------------------
@@ -120,15 +120,14 @@ same database is in the README.
    West, ``lmap_*``            func    450 ps      +55.2 ps    +166.4 ps   +9.8 ps     +115.8 ps
    East, ``dec_*``             func    400 ps      +44.2 ps    +245.5 ps   +17.1 ps    +48.6 ps
    ring, ``ring_in/out``       func    5.0 ns      +2,670.8    +3,427.7    -4.9 ps     +18.6 ps
-   scan, ``scan_*``            func    0.5 ns      +171.2 ps   +289.2 ps   +10.6 ps    +30.9 ps
-   scan, ``scan_*``            shift   5.0 ns      +4,686.7    +4,784.3    +8.7 ps     +47.9 ps
+   scan, ``scan_*``            func    0.5 ns      +171.2 ps   +289.2 ps   +10.6 ps    -8.2 ps
+   scan, ``scan_*``            shift   5.0 ns      +3,893.1    +3,885.9    -13.9 ps    +24.3 ps
    ==========================  ======  ==========  ==========  ==========  ==========  ==========
 
-The ring input hold figure (-4.9 ps) is the path from ``ring_in`` into
-``u_ring.ring_index[0]``, and in the same report ``scan_out[15]`` missed
-output hold by 8.2 ps in func and the path from ``scan_in[15]`` into the
-ring chain missed hold by 13.9 ps in shift (counted under the registers it
-ends on, not the port). These are misses of the block and fall under the
+The negative figures are ``ring_in`` into ``u_ring.ring_index[0]`` (-4.9
+ps), ``scan_out[15]`` from the ring chain (-8.2 ps, func) and ``scan_in[15]``
+into the ring chain's first flop, ``u_ring.out_register[7]`` (-13.9 ps,
+shift). These are misses of the block and fall under the
 slack row of the sign-off pending list. The reset inputs have no port budget.
 Their paths into registers are bounded by 1.0 ns with clock latency ignored
 (functional specification, section 10.3).
@@ -334,15 +333,14 @@ shifts out the inverse of its scan input, so a chain with an odd number of
 flops inverts the shifted data. The order of every chain, position 0 next to
 ``scan_in``, with the clock edge of each flop, is in ``scan_chains.tsv``,
 which the stitch stage writes beside the final database. The next table
-gives the chains, as the stitch stage of run clean-2 built them.
+gives the chains, as the stitch stage of run close-1 built them.
 
 .. table:: Scan chains
 
    ========  ==========  ======  =============  ============
    chains    clock       flops   shift cycles   scan_out
    ========  ==========  ======  =============  ============
-   0 to 5    clk         1,742   1,742          equal
-   6 to 14   clk         1,741   1,741          inverted
+   0 to 14   clk         1,730   1,730          equal
    15        ring_clk    162     161            equal
    ========  ==========  ======  =============  ============
 
@@ -362,7 +360,7 @@ cycles for its 162 flops. In run final-1 the chain still started on the
 delay line, which captured ``scan_in[15]`` half a cycle after the launch and
 missed setup by 344.5 ps at SS in shift (run signoff-1). The scan shift
 simulation of the own checks (``scripts/scan_shift.py``) shifts every chain
-of the final database; its result for run clean-2 is in the README.
+of the final database; it passed 16 of 16 on run close-1 (README).
 
 11 Estimates from Typical-only SRAM Models
 ==========================================

@@ -36,6 +36,9 @@ reached. Each run has a record of the same name in this folder.
    clean-1  945424e  detailed placement  +2.7               0         not run    not run          not run  0.1%  120,123, stopped (note 5)
    clean-2  64cf052  global route        -101.7             -0.5      -0.6       none reported    not run  0.3%  139,112, 237.6 x 181.4 um
    clean-2  64cf052  final and GDS       -62.8              -0.2      -18.6      none (clean-2)   0        0.3%  139,112, 237.6 x 181.4 um
+   close-1  62b4f88  detailed placement  +0.2               0         not run    not run          not run  0.0%  121,137, 237.6 x 181.4 um
+   close-1  62b4f88  global route        0.0                0         +0.3       none reported    not run  0.4%  140,643, 237.6 x 181.4 um
+   close-1  62b4f88  final and GDS       +1.3               0         -8.2       none (close-1)   0        0.4%  140,643, 237.6 x 181.4 um
    =======  =======  ==================  =================  ========  =========  ===============  =======  ====  =========================
 
 Note 1: synth-1 and place-1 ran on the RTL of the working tree between
@@ -74,3 +77,9 @@ rtl-probe and clean-2). clean-1 was stopped in global route for the
 synthesis change of commit 64cf052. The clean-2 rows are the flow's own
 reports; its ECO stage was stopped and the final database was built from
 the routed one.
+
+Note 6: close-1 is the flow of commit 62b4f88 from an empty build folder in
+the project's checkout (record close-1). Its global-route row is the stage's
+own report in the repairing session (flow SDC); the final row is the report
+stage's func figures with the parasitics read for SS and FF each. Shift mode
+on the final database read +170.1 ps setup and -13.9 ps hold.
