@@ -135,26 +135,30 @@ Their paths into registers are bounded by 1.0 ns with clock latency ignored
 5 Clock Latency and Skew
 ========================
 
-The next table gives the mean clock arrival at the port registers of each
-clock and their spread (port-register skew), at every corner, in the
-sign-off run on the final database of run clean-2, func mode. The skew limit
-is 5% of the period.
+The next table gives the mean clock arrival at the registers of each clock
+at every corner, in the sign-off run on the final database of run close-1,
+func mode (the figures clock_arrival_CLOCK_func_CORNER_ns of that run). The
+port-register skew limit is 5% of the period. That run's largest
+port-register skew was 62.7 ps (figure port_skew_ns, within the ring_clk
+limit of 500 ps); the port-register skew of each clock and corner was not
+read out of it, and the clocks check passed every skew item.
 
-.. table:: Clock arrival at the port registers, run clean-2
+.. table:: Mean clock arrival, run close-1
 
-   ==========  ======  ==============  ====================  ==========
-   clock       corner  mean arrival    port-register skew    limit
-   ==========  ======  ==============  ====================  ==========
-   clk         SS      424.0 ps        26.6 ps               50 ps
-   clk         TT      312.0 ps        19.3 ps               50 ps
-   clk         FF      251.2 ps        15.3 ps               50 ps
-   ring_clk    SS      169.7 ps        64.2 ps               500 ps
-   ring_clk    TT      121.3 ps        46.4 ps               500 ps
-   ring_clk    FF      95.0 ps         36.6 ps               500 ps
-   ==========  ======  ==============  ====================  ==========
+   ==========  ======  ==============  ==========
+   clock       corner  mean arrival    skew limit
+   ==========  ======  ==============  ==========
+   clk         SS      431.3 ps        50 ps
+   clk         TT      318.3 ps        50 ps
+   clk         FF      256.4 ps        50 ps
+   ring_clk    SS      168.6 ps        500 ps
+   ring_clk    TT      120.2 ps        500 ps
+   ring_clk    FF      93.7 ps         500 ps
+   ==========  ======  ==============  ==========
 
-The clock-pin slew was 68.0 ps at TT on 3 pins, against a limit of 60 ps
-(run clean-2; 80.0 ps in run signoff-1). The SoC must take these figures
+The clock-pin slew was 61.0 ps at TT on 1 pin, against a limit of 60 ps
+(run close-1; 68.0 ps on 3 pins in run clean-2, 80.0 ps in run signoff-1).
+The SoC must take these figures
 from the views of the database that is handed over, never from an earlier
 one.
 
@@ -272,9 +276,9 @@ group (internal, switching, leakage, clock, sequential, combinational and
 macro power). The static drop is then computed on each rail, VDD and VSS,
 fed at the M9 supply pins, and is limited to 3% of the supply, 21 mV at TT.
 
-In the sign-off run on the final database of run clean-2, power at TT was
-61.72 mW: internal 40.60 mW, switching 12.55 mW and leakage 0.98 mW; by
-group, clock 10.41 mW, sequential 15.44 mW, combinational 11.37 mW and the
+In the sign-off run on the final database of run close-1, power at TT was
+61.36 mW: internal 40.24 mW, switching 12.55 mW and leakage 0.98 mW; by
+group, clock 10.11 mW, sequential 15.30 mW, combinational 11.44 mW and the
 SRAMs 24.52 mW. The static drop was 1.07% of the supply on VDD and 1.28% on
 VSS.
 

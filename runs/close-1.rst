@@ -102,7 +102,9 @@ clk scan hops (-3.4 ps down to -0.1 ps). Shift misses one:
 ``scan_in[15]`` into ``u_ring.out_register[7]`` SI, -13.9 ps, the path that
 global route's shift repair had brought to +5.0 ps; routing moved it by
 about 19 ps. Worst port slack by interface (``6_final_func.ports.txt``,
-setup at SS, hold at FF, ps):
+setup at SS, hold at FF, ps; the report stage was run again after its port
+table was made to take the least slack over every path group, which changed
+only the scan rows):
 
 ==========  ==========  ==========  ==========  ==========
 interface   in setup    out setup   in hold     out hold
@@ -111,8 +113,10 @@ north       25.2        158.4       11.2        48.5
 west        55.2        166.4       9.8         115.8
 east        44.2        245.5       17.1        48.6
 ring        2,670.8     3,427.7     -4.9        18.6
-scan        171.2       289.2       10.6        30.9
+scan        171.2       289.2       10.6        -8.2
 ==========  ==========  ==========  ==========  ==========
+
+In shift the scan row reads 3,893.1, 3,885.9, -13.9 and 24.3.
 
 Own checks on the final database, run one by one (``make own-checks`` was
 not run as one target, since its views were being built beside it):
@@ -126,3 +130,46 @@ registers 433.6, ungated 426.7, lane band 431.6, port registers 430.0,
 SRAMs 448.3 (21.6 ps after the ungated registers, against 34.7 in run
 clean-2); worst pair 120.4 ps. The layout picture is
 ``runs/layout_route.png``.
+
+Sign-off
+========
+
+``signoff run signoff/gerenuk_cpe.toml -j 9 --record`` on the final
+database, 04:13 to 05:17 UTC, at commit 4b83445 with the Liberty files just
+renewed by ``make views-update`` in the working tree (committed in 826e9d9).
+It read ``signoff/pending`` as it stood at its start, with the rtl row of
+commit feeff2f and the electrical row of run clean-2. Beside it ran the
+rtl probe rtl-11 (``-j 4``), the scan shift simulation and the report
+stage. The lines that failed or were open::
+
+    FAIL  electrical   13 of 14 items passed, 1269 s
+            fail pending/*: nothing fails under the pending row gerenuk_cpe:electrical: remove the row
+    OPEN  slack        36 of 42 items passed, 1280 s
+            fail hold/func/TT: -0.000288 ns (at least 0), u_control.u_luma_state.state_word[480]$_DFF_P_/QN to u_datapath.u_prep.g_group[7].left_value[58]$_DFF_P_/SI; 1 of 52770 endpoints miss
+            fail hold/func/FF: -0.005673 ns (at least 0), ring_in[0] to u_ring.ring_index[0]$_DFF_P_/D; 7 of 52770 endpoints miss, by 0.01451 ns in all
+            fail output_hold/func/FF: -0.007421 ns (at least 0), u_ring.out_register[6]$_DFF_P_/QN to scan_out[15]; 1 of 82 endpoints miss
+            (shift: the same three lines)
+    OPEN  rtl          0 of 1 items passed, 1585 s
+            error run: nothing behind [[retimed]] changed in the random cycles (u_datapath.u_prep.lm_chroma[30], ... and 28 more); check the design's clocks and each reset's level
+    OPEN  clocks       14 of 16 items passed, 2478 s
+            fail slew/func/TT: 61.036 ps (at most 60), u_datapath.u_store.g_plane[0].g_block[3].interior_bottom[32]$_DFF_P_/CLK; 1 of 26116 pins over
+            (shift: the same)
+    figures: bench_ctu_cycles=14912 synth_cells=1.2163e+05 die_area_um2=44939 core_area_um2=43110 cell_area_um2=21801 wire_length_um=9.6515e+05 power_mw=61.364 ... setup_slack_ns=0.001314 hold_slack_ns=-0.007421
+    SIGNOFF FAIL gerenuk_cpe (not signed off): 26 passed; failed: electrical; open: rtl, slack, clocks; not applicable: frozen, antenna, levels, record
+
+Signal slew passed, so the electrical pending row was removed after the run
+(commit 826e9d9). Setup passed in every mode and corner (+1.3 ps at SS in
+func, the worst). The seven FF hold misses are ``ring_in[0]`` into
+``u_ring.ring_index[0]`` (-5.7 ps) and five clk scan hops into SI pins
+(-3.4 ps at worst); the flow's report also had ``scan_in[15]`` into the ring
+chain at -13.9 ps in shift, which sign-off passes. The clock slew miss is a
+register leaf of the tree; the SRAM leaves of run clean-2 pass. Power was
+61.36 mW at TT (SRAMs 24.52 mW, an estimate from their typical views),
+static IR drop 1.07% on VDD and 1.28% on VSS, 1,515,126 vias and 965,147 um
+of wire, mutants 100% and 95% in control, coverage 99.5% of lines and 98.8%
+of branches. The run wrote its figures to ``runs/signoff.csv``.
+
+Against run clean-2: setup from -62.4 ps to met; FF hold from -14.3 ps on
+335 end points to -5.7 ps on 7; output hold from -4.3 to -7.4 ps; clock
+slew from 68.0 ps on 3 pins to 61.0 ps on 1; signal slew from 324.5 ps on 9
+pins to met; power 61.72 to 61.36 mW. The rtl error is unchanged.
