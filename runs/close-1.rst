@@ -173,3 +173,10 @@ Against run clean-2: setup from -62.4 ps to met; FF hold from -14.3 ps on
 335 end points to -5.7 ps on 7; output hold from -4.3 to -7.4 ps; clock
 slew from 68.0 ps on 3 pins to 61.0 ps on 1; signal slew from 324.5 ps on 9
 pins to met; power 61.72 to 61.36 mW. The rtl error is unchanged.
+
+After the electrical row was removed, ``signoff run signoff/gerenuk_cpe.toml
+--only electrical -j 8 --out build/signoff/electrical`` on the same final
+database at commit 1d762b6 (05:19 to 05:33 UTC) gave::
+
+    PASS  electrical   13 of 13 items passed, 837 s
+    SIGNOFF PARTIAL gerenuk_cpe (not signed off): 1 passed; ...

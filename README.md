@@ -73,7 +73,7 @@ not measured them again.
 | clock arrival by group, final, SS | together | gated 433.6 ps, ungated 426.7, lane band 431.6, port registers 430.0 (means); worst pair 120.4 ps; SRAMs 21.6 ps late | close-1 | 62b4f88 |
 | sign-off slack | not negative in every mode and corner | setup met everywhere; hold -5.7 ps FF (7 end points, `ring_in[0]`), -0.3 ps TT (1); output hold -7.4 ps FF on `scan_out[15]` (not met) | close-1 | 4b83445 |
 | clock pin slew | at most 60 ps at TT | 61.0 ps on 1 pin (not met) | close-1 | 4b83445 |
-| signal slew, capacitance | within limits | pass (13 of 14 items; the 14th failed on the stale pending row, since removed) | close-1 | 4b83445 |
+| signal slew, capacitance | within limits | pass (13 of 14 items in the full run, the 14th failing on the stale pending row; 13 of 13 in `--only electrical` at 1d762b6 after its removal) | close-1 | 1d762b6 |
 | gate-level bench, equivalence | pass | gatesim 22 of 22, equiv 6 of 6 | close-1 | 4b83445 |
 | RTL against the final netlist | no difference | error: the random cycles moved nothing behind the 3 [[retimed]] registers (not met); 7 of 7 on the floorplan and global placement databases (runs rtl-6, rtl-7) | close-1 | 4b83445 |
 | IR drop | at most 3% per rail | 1.07% VDD, 1.28% VSS (static) | close-1 | 4b83445 |
