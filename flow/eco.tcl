@@ -3,21 +3,27 @@
 # ==============================================================================
 # Reads the routed database ($ROUTE_OUT.odb), times it with extracted
 # parasitics at SS, TT and FF against each sign-off mode's SDC in turn,
+# upsizes clock leaf drivers whose sinks' slew nears the limit at TT,
 # repairs slew and setup, inserts hold delay where setup allows, legalizes
-# the new and resized cells, reroutes the nets of every cell whose master,
-# place or connections changed and writes 5_3_eco.odb. The flow SDC (scan_en
-# free) missed 88 func hold end points at global route in run grt-3 that the
-# func SDC shows, so the ECO repairs in the modes themselves.
+# the new and resized cells around the locked unchanged ones, takes the wires
+# off every net of a cell whose master, place or connections changed, and
+# writes 5_3_eco_placed.odb with the new global route of those nets. The
+# detailed routing of the ECO runs in a session of its own (eco_route.tcl),
+# so that the router's memory does not come on top of three timing corners.
+# The flow SDC (scan_en free) missed 88 func hold end points at global route
+# in run grt-3 that the func SDC shows, so the ECO repairs in the modes
+# themselves.
 source [file dirname [info script]]/load.tcl
-
-# Detailed routing repeats at one fixed count, as in route.tcl.
-set_thread_count 14
 
 # Margins of the ECO alone, in ps. The routed nets that the ECO reroutes move
 # a few ps (run signoff-3 against the flow's own report): the margins keep
 # the repaired paths clear of that.
+# Run close-1 read hold -8.2 ps at FF in the flow's report on its final
+# database where sign-off read -5.7 ps, so 3 ps of margin keeps the repaired
+# paths above zero in sign-off with fewer buffers than 5 ps (run clean-2:
+# 2,661 buffers at 5 ps).
 set eco_setup_margin 3
-set eco_hold_margin  5
+set eco_hold_margin  3
 
 # Sign-off judges SS, TT and FF. Run signoff-3 found hold -0.7 ps at TT on 3
 # end points that the SS and FF repair did not see, so all three are loaded.
@@ -66,11 +72,72 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [cell_connections $inst]
 }
 
-# The SRAM clock leaf drivers are upsized in the tree stage (flow/cts.tcl)
-# since commit 62b4f88, so the ECO no longer changes the clock tree.
 extract_routed $eco_corners
 puts "eco: before repair, func"
 report_eco_slack
+
+# ------------------------------------------------------------------------------
+#  Clock slew at TT
+# ------------------------------------------------------------------------------
+# Sign-off limits the slew at each clock pin to 60 ps at TT. Run close-1 read
+# 61.0 ps on one flop's clock pin, on a leaf that the tree builder sized for
+# its estimate of the wire; no later repair touches clock nets (repair_design
+# skips them). Each buffer that drives a register clock pin whose slew at TT,
+# with the routed parasitics, reaches eco_clock_slew is upsized by two steps
+# of the ladder below (at most the trunk's BUFx16f), before the hold repair,
+# so that the hold repair times the new arrivals. The 5 ps below the limit
+# allow for sign-off's own extraction. A clock gate over the mark is listed,
+# not changed.
+set eco_clock_slew 55.0
+set clock_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
+
+proc clock_pin_slew {pin corner} {
+    sta::redirect_string_begin
+    report_slews -corner $corner $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+        error "eco: cannot read the slew of [get_full_name $pin]: $text"
+    }
+    return [expr {max($rise, $fall)}]
+}
+
+proc repair_clock_slew {corner mark ladder} {
+    set worst [dict create]
+    set count 0
+    set top 0.0
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter is_clock] {
+        incr count
+        set slew [clock_pin_slew $pin $corner]
+        set top [expr {max($top, $slew)}]
+        if {$slew < $mark} continue
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        set cell [get_full_name [get_cells -of_objects $driver]]
+        if {![dict exists $worst $cell] || [dict get $worst $cell] < $slew} {
+            dict set worst $cell $slew
+        }
+    }
+    puts [format "eco: %d register clock pins, worst slew %.1f ps at %s, %d drivers at %.1f ps or more" \
+        $count $top $corner [dict size $worst] $mark]
+    set upsized 0
+    dict for {cell slew} $worst {
+        set from [get_property [get_cells $cell] ref_name]
+        set step [lsearch -exact $ladder [string map {_ASAP7_75t_L ""} $from]]
+        if {$step < 0} {
+            puts [format "eco: clock driver %s (%s), %.1f ps, not a buffer of the ladder: left" $cell $from $slew]
+            continue
+        }
+        set to [lindex $ladder [expr {min($step + 2, [llength $ladder] - 1)}]]_ASAP7_75t_L
+        if {$to eq $from} {
+            puts [format "eco: clock driver %s (%s), %.1f ps, already the largest: left" $cell $from $slew]
+            continue
+        }
+        replace_cell $cell $to
+        incr upsized
+        puts [format "eco: clock driver %s %s -> %s (%.1f ps)" $cell $from $to $slew]
+    }
+    puts "eco: $upsized clock drivers upsized"
+}
+repair_clock_slew tt $eco_clock_slew $clock_ladder
 
 # The global router records from here on each net whose pins change, so that
 # the repaired nets get new guides.
@@ -151,16 +218,6 @@ dict for {name net} $touched {
 puts "eco: $added cells added, $changed changed, [dict size $touched] nets touched, $rerouted wires removed"
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $build/reports/5_3_eco_congestion.rpt
-
-route_with_antennas $build/reports/5_3_eco eco
-
-extract_routed $eco_corners
-puts "eco: after repair, func"
-report_eco_slack
-read_sdc constraints/shift.sdc
-puts "eco: after repair, shift"
-report_eco_slack
-read_sdc constraints/func.sdc
 report_cell_classes $build/reports/5_3_eco_cells.txt
 
-write_db $build/5_3_eco.odb
+write_db $build/5_3_eco_placed.odb

@@ -21,7 +21,8 @@ The stages are listed in the next table.
 | grt          | grt.tcl, report.tcl                            | 5_1_grt.odb                  |
 | route        | route.tcl                                      | 5_route.odb                  |
 | antenna      | antenna.tcl (skipped with ANT=0)               | 5_2_antenna.odb              |
-| eco          | eco.tcl (only with ECO=1)                      | 5_3_eco.odb                  |
+| eco          | eco.tcl (only with ECO=1)                      | 5_3_eco_placed.odb           |
+| eco_route    | eco_route.tcl (only with ECO=1)                | 5_3_eco.odb                  |
 | final        | final.tcl, gds.py, report.tcl                  | 6_final.odb, 6_final.def, 6_final.v, 6_final.gds |
 
 A stage is run with `make -f flow/flow.mk TARGET` from the repository root, or
@@ -52,13 +53,17 @@ other pin is the port buffer.
 
 The grt stage holds back part of each routing layer (`route_layers.tcl`) so
 that the detailed router starts from a route it can finish. The route stage
-runs the detailed router for passes 0 to 7 on 12 threads whatever `THREADS`
+runs the detailed router for passes 0 to 7 on 14 threads whatever `THREADS`
 is, reports what violations are left and checks antennas, and saves
 `5_route.odb`. The antenna stage reads it and, while the checker finds
 violations, repairs them and routes again, at most twice. The eco stage
-(`make ECO=1 final`) repairs hold on the routed database with extracted
-parasitics, places only the new cells and reroutes only the nets whose pins
-changed. Detailed routing of this design needs about 48 GB of memory, more
+(`make ECO=1 final`) times the routed database with extracted parasitics at
+SS, TT and FF, upsizes the clock leaf buffers whose register clock pins reach
+55 ps of slew at TT, repairs slew, setup and hold (3 ps margin) in func and
+in shift, legalizes the new and resized cells with every unchanged cell
+locked, takes the wires off the nets whose pins changed and global-routes
+them; the eco_route stage then routes those nets in a session of its own,
+with the antenna rounds of the route stage. Detailed routing of this design needs about 48 GB of memory, more
 than the 47 GB of the build machine, so swap is needed.
 
 ## 2 Settings
