@@ -1,32 +1,41 @@
 # ==============================================================================
-#  eco.tcl : timing repair on the routed database, as a placement-and-metal ECO
+#  eco.tcl : timing repair on the routed database by threshold swaps alone
 # ==============================================================================
 # Reads the routed database ($ROUTE_OUT.odb), times it with extracted
-# parasitics at SS, TT and FF against each sign-off mode's SDC in turn,
-# upsizes clock leaf drivers whose sinks' slew nears the limit at TT,
-# repairs slew and setup, inserts hold delay where setup allows, legalizes
-# the new and resized cells around the locked unchanged ones, takes the wires
-# off every net of a cell whose master, place or connections changed, and
-# writes 5_3_eco_placed.odb with the new global route of those nets. The
-# detailed routing of the ECO runs in a session of its own (eco_route.tcl),
-# so that the router's memory does not come on top of three timing corners.
-# The flow SDC (scan_en free) missed 88 func hold end points at global route
-# in run grt-3 that the func SDC shows, so the ECO repairs in the modes
-# themselves.
+# parasitics at SS, TT and FF against each sign-off mode's SDC in turn and
+# repairs what is left by swapping cells for their twins of another
+# threshold voltage, whose layouts differ only in the implant layer: no cell
+# moves, no pin changes and no wire is touched, so the routing stays as the
+# router left it. It writes 5_3_eco.odb.
+#
+# Why swaps: the ECO that inserted hold buffers, legalized them and rerouted
+# their nets did not converge twice. In run clean-2 detailed placement could
+# move every cell; in run eco-1 only the 169 new and resized cells moved (962
+# nets lost their wires), and still the router's first pass read every
+# net's guide again (1,538,060 guides, 702,540 vertical wires in track
+# assignment) and reached 1,665,674 violations at 30% with the machine's
+# memory full, so it was stopped (records clean-2 and eco-1).
+#
+#  - Clock slew: sign-off limits a clock pin's slew to 60 ps at TT. Each
+#    buffer that drives a register clock pin at eco_clock_slew or more at TT
+#    becomes its SLVT twin, whose stronger drive sharpens the edge.
+#  - Hold: on each path under eco_hold_margin at any corner, in func and in
+#    shift, one LVT cell of the data path a round becomes its RVT twin,
+#    which is slower at every corner: a buffer, delay cell or inverter if
+#    the path has one, else a gate, else the launching flip-flop (many scan
+#    hops run from a QN pin straight into the next SI pin). A swap is taken
+#    back when a pin of the cell falls under eco_setup_guard of setup slack.
 source [file dirname [info script]]/load.tcl
 
-# Margins of the ECO alone, in ps. The routed nets that the ECO reroutes move
-# a few ps (run signoff-3 against the flow's own report): the margins keep
-# the repaired paths clear of that.
-# Run close-1 read hold -8.2 ps at FF in the flow's report on its final
-# database where sign-off read -5.7 ps, so 3 ps of margin keeps the repaired
-# paths above zero in sign-off with fewer buffers than 5 ps (run clean-2:
-# 2,661 buffers at 5 ps).
-set eco_setup_margin 3
-set eco_hold_margin  3
-
-# Sign-off judges SS, TT and FF. Run signoff-3 found hold -0.7 ps at TT on 3
-# end points that the SS and FF repair did not see, so all three are loaded.
+# Sign-off read run close-1's TT clock slew as this stage does (61.0 ps on
+# the same pin); 5 ps under the limit allow for the swap's own estimate.
+set eco_clock_slew 55.0
+# Run close-1: the flow's final report read hold -8.2 ps at FF where sign-off
+# read -5.7 ps on other end points, and -0.3 ps at TT as sign-off did. The
+# margin covers that spread.
+set eco_hold_margin 3.0
+set eco_setup_guard 20.0
+set eco_rounds 8
 set eco_corners {ss tt ff}
 
 proc report_eco_slack {} {
@@ -42,55 +51,51 @@ proc report_eco_slack {} {
 
 read_db $build/$::env(ROUTE_OUT).odb
 load_libs $eco_corners
+# The RVT twins of every kit cell, not only of the buffers that load_libs
+# reads for the port driver
+foreach corner $eco_corners {
+    set dir $platform/lib/NLDM
+    set upper [string toupper $corner]
+    foreach lib [list asap7sc7p5t_AO_RVT_${upper}_nldm_211120.lib.gz asap7sc7p5t_OA_RVT_${upper}_nldm_211120.lib.gz \
+                     asap7sc7p5t_SIMPLE_RVT_${upper}_nldm_211120.lib.gz asap7sc7p5t_SEQ_RVT_${upper}_nldm_220123.lib] {
+        read_liberty -corner $corner $dir/$lib
+    }
+}
 set_parasitics_model
 restrict_cells
 protect_cells
 
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-
-# ------------------------------------------------------------------------------
-#  Cells before the ECO
-# ------------------------------------------------------------------------------
-set block [ord::get_db_block]
-# Each cell's master, place, orientation and the net on each of its pins,
-# before the ECO: a cell that differs in any of them afterwards has its nets
-# routed again. Run clean-2 let detailed placement move any cell: 5,370 cells
-# changed, their 15,481 nets lost their wires and the router's first pass
-# reached 2,175,818 violations over the wires left in place. Detailed
-# placement now moves only the new and resized cells (below).
-proc cell_connections {inst} {
-    set pins [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
-    }
-    return $pins
-}
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [cell_connections $inst]
-}
-
 extract_routed $eco_corners
-puts "eco: before repair, func"
+puts "eco: before the swaps, func"
 report_eco_slack
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# The twin of a kit cell at another threshold: the same name with another
+# suffix, if the loaded views have it.
+proc twin {master vt} {
+    if {![regexp {^(.*)_ASAP7_75t_(L|SL|R)$} $master -> base from]} { return "" }
+    if {$from eq $vt} { return "" }
+    set name ${base}_ASAP7_75t_$vt
+    if {[[ord::get_db] findMaster $name] eq "NULL"} { return "" }
+    if {![llength [get_lib_cells -quiet */$name]]} { return "" }
+    return $name
+}
+
+set swaps {}
+proc swap_cell {inst to why} {
+    global swaps
+    set from [[$inst getMaster] getName]
+    $inst swapMaster [[ord::get_db] findMaster $to]
+    lappend swaps [list [$inst getName] $from $to $why]
+}
 
 # ------------------------------------------------------------------------------
 #  Clock slew at TT
 # ------------------------------------------------------------------------------
-# Sign-off limits the slew at each clock pin to 60 ps at TT. Run close-1 read
-# 61.0 ps on one flop's clock pin, on a leaf that the tree builder sized for
-# its estimate of the wire; no later repair touches clock nets (repair_design
-# skips them). Each buffer that drives a register clock pin whose slew at TT,
-# with the routed parasitics, reaches eco_clock_slew is upsized by two steps
-# of the ladder below (at most the trunk's BUFx16f), before the hold repair,
-# so that the hold repair times the new arrivals. The 5 ps below the limit
-# allow for sign-off's own extraction. A clock gate over the mark is listed,
-# not changed.
-set eco_clock_slew 55.0
-set clock_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
-
 proc clock_pin_slew {pin corner} {
     sta::redirect_string_begin
     report_slews -corner $corner $pin
@@ -101,123 +106,162 @@ proc clock_pin_slew {pin corner} {
     return [expr {max($rise, $fall)}]
 }
 
-proc repair_clock_slew {corner mark ladder} {
+# Worst slew at TT over the register clock pins, by driving cell
+proc clock_drivers_over {corner mark} {
     set worst [dict create]
     set count 0
     set top 0.0
+    set top_pin ""
     foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter is_clock] {
+        # Sign-off judges the flops' clock pins (run close-1: 26,116 pins);
+        # the SRAM clock pins have their own drivers (flow/cts.tcl).
+        if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
         incr count
         set slew [clock_pin_slew $pin $corner]
-        set top [expr {max($top, $slew)}]
+        if {$slew > $top} { set top $slew; set top_pin [get_full_name $pin] }
         if {$slew < $mark} continue
         set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        set cell [get_full_name [get_cells -of_objects $driver]]
-        if {![dict exists $worst $cell] || [dict get $worst $cell] < $slew} {
-            dict set worst $cell $slew
+        set cell [get_cells -of_objects $driver]
+        set name [get_full_name $cell]
+        if {![dict exists $worst $name] || [lindex [dict get $worst $name] 1] < $slew} {
+            dict set worst $name [list $cell $slew]
         }
     }
-    puts [format "eco: %d register clock pins, worst slew %.1f ps at %s, %d drivers at %.1f ps or more" \
-        $count $top $corner [dict size $worst] $mark]
-    set upsized 0
-    dict for {cell slew} $worst {
-        set from [get_property [get_cells $cell] ref_name]
-        set step [lsearch -exact $ladder [string map {_ASAP7_75t_L ""} $from]]
-        if {$step < 0} {
-            puts [format "eco: clock driver %s (%s), %.1f ps, not a buffer of the ladder: left" $cell $from $slew]
-            continue
-        }
-        set to [lindex $ladder [expr {min($step + 2, [llength $ladder] - 1)}]]_ASAP7_75t_L
-        if {$to eq $from} {
-            puts [format "eco: clock driver %s (%s), %.1f ps, already the largest: left" $cell $from $slew]
-            continue
-        }
-        replace_cell $cell $to
-        incr upsized
-        puts [format "eco: clock driver %s %s -> %s (%.1f ps)" $cell $from $to $slew]
-    }
-    puts "eco: $upsized clock drivers upsized"
+    puts [format "eco: %d register clock pins, worst slew %.1f ps at %s (%s), %d drivers at %.1f ps or more" \
+        $count $top $corner $top_pin [dict size $worst] $mark]
+    return $worst
 }
-repair_clock_slew tt $eco_clock_slew $clock_ladder
 
-# The global router records from here on each net whose pins change, so that
-# the repaired nets get new guides.
-set_routing_layers -signal M2-$signal_layer_max -clock M4-$signal_layer_max
-source [file dirname [info script]]/route_layers.tcl
-set_route_adjustments
-global_route -start_incremental
+set over [clock_drivers_over tt $eco_clock_slew]
+dict for {cell entry} $over {
+    lassign $entry object slew
+    set inst [sta::sta_to_db_inst $object]
+    set from [[$inst getMaster] getName]
+    set to [twin $from SL]
+    if {$to eq "" || ![string match BUF* $from]} {
+        puts [format "eco: clock driver %s (%s), %.1f ps: no SLVT buffer twin, left" $cell $from $slew]
+        continue
+    }
+    swap_cell $inst $to clock_slew
+    puts [format "eco: clock driver %s %s -> %s (%.1f ps)" $cell $from $to $slew]
+}
+clock_drivers_over tt $eco_clock_slew
 
-# Slew was repaired at global route only, and routing left pins over 320 ps
-# (run signoff-1): the margin keeps the repaired ones clear of the limit.
-repair_design -slew_margin 10 -max_utilization $repair_max_utilization
-# SLVT is freed for setup repair alone, as in the placement and route stages.
-unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $repair_max_utilization \
-    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-repair_hold $eco_hold_margin $repair_max_utilization
+# ------------------------------------------------------------------------------
+#  Hold by RVT twins
+# ------------------------------------------------------------------------------
+# A candidate drives a data net (no clock-tree cell, clock gate, reset
+# synchronizer, port or clock net), is an LVT cell with an RVT twin, and
+# keeps its setup slack over the guard. Buffers, delay cells and inverters
+# come first on a path, then other gates, then the launching flip-flop, whose
+# other paths the setup guard covers at all of its pins.
+proc hold_candidate {pin} {
+    if {[get_property $pin is_port]} { return "" }
+    if {[get_property $pin direction] ne "output"} { return "" }
+    set cell [get_cells -of_objects $pin]
+    if {![llength $cell]} { return "" }
+    set name [get_full_name $cell]
+    if {[string match clkbuf* $name] || [string match clkload* $name]} { return "" }
+    set master [get_property $cell ref_name]
+    if {[regexp {^(ICG|DFFASRHQN|fakeram)} $master]} { return "" }
+    if {![string match *_ASAP7_75t_L $master]} { return "" }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return "" }
+    set to [twin $master R]
+    if {$to eq ""} { return "" }
+    set rank [expr {[regexp {^(BUF|HB|INV)} $master] ? 0 : ([regexp {^(SDF|DFF)} $master] ? 2 : 1)}]
+    return [list $name $master $to [sta::sta_to_db_inst $cell] $rank]
+}
 
-# Shift mode holds scan_en at 1 and has its own scan port budgets. Its
-# output loads are those of func, so the parasitics are not read again.
-read_sdc constraints/shift.sdc
-puts "eco: shift mode"
-report_eco_slack
-repair_hold $eco_hold_margin $repair_max_utilization
+# The least setup slack over a cell's pins, at the worst corner
+proc setup_slack_ps {pin} {
+    set least 1e9
+    foreach each [get_pins -of_objects [get_cells -of_objects $pin]] {
+        set slack [get_property $each slack_max]
+        if {$slack eq "" || $slack eq "INF"} continue
+        set least [expr {min($least, $slack)}]
+    }
+    return $least
+}
+
+proc hold_round {mode margin guard} {
+    global eco_corners swaps
+    set taken [dict create]
+    set violators 0
+    foreach corner $eco_corners {
+        # The path ends go stale once a cell is swapped: each path's slack,
+        # end point and candidate pins are read first.
+        set paths {}
+        foreach pe [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
+                        -group_path_count 100000 -endpoint_path_count 1] {
+            set ranked {}
+            foreach pin [[$pe path] pins] {
+                set cand [hold_candidate $pin]
+                if {$cand ne ""} { lappend ranked [list [lindex $cand 4] $pin] }
+            }
+            set pins {}
+            foreach entry [lsort -integer -index 0 $ranked] { lappend pins [lindex $entry 1] }
+            lappend paths [list [expr {[$pe slack] * 1e12}] [get_full_name [$pe pin]] $pins]
+        }
+        foreach path $paths {
+            lassign $path slack end pins
+            incr violators
+            set done 0
+            foreach pin $pins {
+                set cand [hold_candidate $pin]
+                if {$cand eq ""} {
+                    # swapped already on another path of this round
+                    set name [get_full_name [get_cells -of_objects $pin]]
+                    if {[dict exists $taken $name]} { set done 1; break }
+                    continue
+                }
+                lassign $cand name from to inst rank
+                if {[setup_slack_ps $pin] < $guard} continue
+                swap_cell $inst $to "hold $mode $corner"
+                # Setup through the slower twin, at the worst corner
+                if {[setup_slack_ps $pin] < $guard} {
+                    $inst swapMaster [[ord::get_db] findMaster $from]
+                    set swaps [lrange $swaps 0 end-1]
+                    continue
+                }
+                dict set taken $name 1
+                set done 1
+                break
+            }
+            if {!$done} {
+                puts [format "eco: %s %s hold %.1f ps at %s: no candidate left" $mode $corner $slack $end]
+            }
+        }
+    }
+    return [list $violators [dict size $taken]]
+}
+
+foreach mode {func shift} {
+    read_sdc constraints/$mode.sdc
+    puts "eco: $mode mode before its hold swaps"
+    report_eco_slack
+    for {set round 1} {$round <= $eco_rounds} {incr round} {
+        lassign [hold_round $mode $eco_hold_margin $eco_setup_guard] violators swapped
+        puts "eco: $mode round $round: $violators paths under $eco_hold_margin ps, $swapped cells swapped"
+        if {$swapped == 0} break
+    }
+}
+
+# ------------------------------------------------------------------------------
+#  Result
+# ------------------------------------------------------------------------------
+foreach mode {func shift} {
+    read_sdc constraints/$mode.sdc
+    puts "eco: after the swaps, $mode"
+    report_eco_slack
+}
 read_sdc constraints/func.sdc
 
-# Every cell whose master and place are those of before is locked while the
-# new and resized cells are legalized around it, and gets its status back
-# after, so that the wires of unchanged cells stay valid.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} continue
-    set was [dict get $before $name]
-    if {[lindex $was 0] ne [[$inst getMaster] getName]} continue
-    set status [$inst getPlacementStatus]
-    if {$status ni {PLACED}} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-puts "eco: [llength $locked] unchanged cells locked for detailed placement"
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-# ------------------------------------------------------------------------------
-#  Nets whose pins changed lose their wires and are routed again
-# ------------------------------------------------------------------------------
-set touched [dict create]
-set added 0
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [cell_connections $inst]
-    if {![dict exists $before $name]} {
-        incr added
-        set was {}
-    } else {
-        set was [dict get $before $name]
-        if {$was eq $now} continue
-        incr changed
-    }
-    foreach {pin net} [concat [lrange $was 3 end] [lrange $now 3 end]] {
-        if {$net eq ""} continue
-        set handle [$block findNet $net]
-        if {$handle eq "NULL" || [$handle isSpecial]} continue
-        dict set touched $net $handle
-    }
-}
-set rerouted 0
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-    }
-}
-puts "eco: $added cells added, $changed changed, [dict size $touched] nets touched, $rerouted wires removed"
-global_route -end_incremental -allow_congestion \
-    -congestion_report_file $build/reports/5_3_eco_congestion.rpt
+set handle [open $build/reports/5_3_eco_swaps.txt w]
+puts $handle "# cell from to reason (flow/eco.tcl)"
+foreach swap $swaps { puts $handle [join $swap "  "] }
+close $handle
+puts "eco: [llength $swaps] cells swapped, listed in reports/5_3_eco_swaps.txt"
 report_cell_classes $build/reports/5_3_eco_cells.txt
 
-write_db $build/5_3_eco_placed.odb
+write_db $build/5_3_eco.odb

@@ -24,7 +24,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 COMMON   := flow/load.tcl flow/settings.tcl
 FLOW_SDC := constraints/func.sdc constraints/flow.sdc
 
-.PHONY: synth floorplan global_place stitch place cts grt route antenna routed eco_place eco final flow-clean \
+.PHONY: synth floorplan global_place stitch place cts grt route antenna routed eco final flow-clean \
         place_reports cts_reports grt_reports final_reports reports views views-update
 
 # ------------------------------------------------------------------------------
@@ -82,21 +82,15 @@ routed: antenna
 endif
 export ROUTE_OUT
 
-# Timing ECO on the routed database: flow/eco.tcl repairs and legalizes
-# (5_3_eco_placed.odb), flow/eco_route.tcl routes the touched nets in a
-# session of its own (5_3_eco.odb). make ECO=1 final builds the final
-# database from it; by default final reads the routed database directly. The
-# stage's detailed routing did not converge in run clean-2 (2,175,818
-# violations at 60% of its first pass, record clean-2), where detailed
-# placement could move every cell; it now moves only new and resized cells.
+# Timing ECO on the routed database (flow/eco.tcl): threshold swaps alone,
+# so that no cell moves and no wire changes. make ECO=1 final builds the
+# final database from it; by default final reads the routed database
+# directly. The ECO that inserted buffers and rerouted their nets did not
+# converge in runs clean-2 and eco-1 (records clean-2 and eco-1).
 ECO ?= 0
-eco_place: routed
-	@$(STAGE) eco $(FLOW_DIR) $(FLOW_DIR)/$(ROUTE_OUT).odb $(COMMON) $(FLOW_SDC) constraints/shift.sdc flow/eco.tcl flow/route_layers.tcl -- \
+eco: routed
+	@$(STAGE) eco $(FLOW_DIR) $(FLOW_DIR)/$(ROUTE_OUT).odb $(COMMON) $(FLOW_SDC) constraints/shift.sdc flow/eco.tcl -- \
 	    env ROUTE_OUT=$(ROUTE_OUT) $(OPENROAD) flow/eco.tcl
-
-eco: eco_place
-	@$(STAGE) eco_route $(FLOW_DIR) $(FLOW_DIR)/5_3_eco_placed.odb $(COMMON) flow/eco_route.tcl -- \
-	    $(OPENROAD) flow/eco_route.tcl
 
 ifeq ($(ECO),1)
 ROUTED := 5_3_eco

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. rtl-probe.rst : record of runs rtl-1 to rtl-11 and clean-1
+.. rtl-probe.rst : record of runs rtl-1 to rtl-12 and clean-1
 .. ============================================================================
 
 =====================================================================
@@ -147,3 +147,31 @@ close-1's stitched database made by ``tests/bad_inputs/scan_db.py``: an open
 SE pin and an SE pin on a data net; on that database and on the final one it
 passed 4 of 4) is one of the own checks, and ``make rtl-unstitched`` repeats
 run rtl-11. Nothing stands in for the rtl item, which stays open.
+
+Run rtl-12: another draw on the stitched database
+==================================================
+
+The check's random cycles move the registers behind [[retimed]] only
+seldom: on the databases where it passes, seven of the 31 never changed
+(note of runs rtl-5 to rtl-7). If the error were only an unlucky draw,
+another draw would clear it. Run rtl-12 repeated run rtl-8 (run close-1's
+stitched database, ``--only rtl -j 4``, the probe copy of the
+configuration) with ``--seed 2``, on 2026-12-24 from 05:53 UTC::
+
+    ERROR rtl          0 of 1 items passed, 897 s
+            error run: nothing behind [[retimed]] changed in the random cycles (u_datapath.u_prep.lm_chroma[30], u_datapath.u_prep.lm_chroma[31], u_datapath.u_prep.lm_chroma[32] and 28 more); check the design's clocks and each reset's level
+
+The same error, so the draw is not the cause either, or ``--seed`` does not
+reach these random cycles (the help names mutants and sampled points). The
+cause stays unknown.
+
+A synthesis probe (``flow/synth.tcl`` cut after the generic synthesis, in
+the uncommitted build folder) showed where the three registers go: when
+the enable is folded in, ``pair_top`` and ``pair_port`` take
+``{offer[2], offer[2], offer[0], offer[0]}`` as their next state, and
+bit 3 of each is gone after the generic synthesis while bits 0 to 2 stay,
+keep notwithstanding; of ``last_step``, bits 1 to 3 stay and bit 0 is
+gone. A synthesis that keeps these three flip-flops under
+their names would leave nothing under [[retimed]]; it needs a new
+synthesis and a full rebuild, and was not tried.
+

@@ -21,8 +21,7 @@ The stages are listed in the next table.
 | grt          | grt.tcl, report.tcl                            | 5_1_grt.odb                  |
 | route        | route.tcl                                      | 5_route.odb                  |
 | antenna      | antenna.tcl (skipped with ANT=0)               | 5_2_antenna.odb              |
-| eco          | eco.tcl (only with ECO=1)                      | 5_3_eco_placed.odb           |
-| eco_route    | eco_route.tcl (only with ECO=1)                | 5_3_eco.odb                  |
+| eco          | eco.tcl (only with ECO=1)                      | 5_3_eco.odb                  |
 | final        | final.tcl, gds.py, report.tcl                  | 6_final.odb, 6_final.def, 6_final.v, 6_final.gds |
 
 A stage is run with `make -f flow/flow.mk TARGET` from the repository root, or
@@ -58,12 +57,15 @@ is, reports what violations are left and checks antennas, and saves
 `5_route.odb`. The antenna stage reads it and, while the checker finds
 violations, repairs them and routes again, at most twice. The eco stage
 (`make ECO=1 final`) times the routed database with extracted parasitics at
-SS, TT and FF, upsizes the clock leaf buffers whose register clock pins reach
-55 ps of slew at TT, repairs slew, setup and hold (3 ps margin) in func and
-in shift, legalizes the new and resized cells with every unchanged cell
-locked, takes the wires off the nets whose pins changed and global-routes
-them; the eco_route stage then routes those nets in a session of its own,
-with the antenna rounds of the route stage. Detailed routing of this design needs about 48 GB of memory, more
+SS, TT and FF in func and in shift, and repairs by threshold swaps alone,
+which change no cell's outline, pin or wire: a clock leaf buffer whose
+register clock pins reach 55 ps of slew at TT becomes its SLVT twin, and on
+each path under 3 ps of hold slack one LVT cell a round becomes its RVT
+twin (a buffer, delay cell or inverter first, else a gate, else the
+launching flip-flop) while every pin of it keeps 20 ps of setup slack. The
+swaps are listed in `build/flow/reports/5_3_eco_swaps.txt`. An ECO that
+inserted buffers and rerouted their nets did not converge (records clean-2
+and eco-1). Detailed routing of this design needs about 48 GB of memory, more
 than the 47 GB of the build machine, so swap is needed.
 
 ## 2 Settings
