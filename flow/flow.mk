@@ -83,11 +83,11 @@ endif
 export ROUTE_OUT
 
 # Timing ECO on the routed database (flow/eco.tcl): threshold swaps alone,
-# so that no cell moves and no wire changes. make ECO=1 final builds the
-# final database from it; by default final reads the routed database
-# directly. The ECO that inserted buffers and rerouted their nets did not
-# converge in runs clean-2 and eco-1 (records clean-2 and eco-1).
-ECO ?= 0
+# so that no cell moves and no wire changes. The final database is built
+# from it; make ECO=0 final builds it from the routed database directly.
+# The ECO that inserted buffers and rerouted their nets did not converge in
+# runs clean-2 and eco-1 (records clean-2 and eco-1).
+ECO ?= 1
 eco: routed
 	@$(STAGE) eco $(FLOW_DIR) $(FLOW_DIR)/$(ROUTE_OUT).odb $(COMMON) $(FLOW_SDC) constraints/shift.sdc flow/eco.tcl -- \
 	    env ROUTE_OUT=$(ROUTE_OUT) $(OPENROAD) flow/eco.tcl

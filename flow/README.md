@@ -21,7 +21,7 @@ The stages are listed in the next table.
 | grt          | grt.tcl, report.tcl                            | 5_1_grt.odb                  |
 | route        | route.tcl                                      | 5_route.odb                  |
 | antenna      | antenna.tcl (skipped with ANT=0)               | 5_2_antenna.odb              |
-| eco          | eco.tcl (only with ECO=1)                      | 5_3_eco.odb                  |
+| eco          | eco.tcl (left out with ECO=0)                  | 5_3_eco.odb                  |
 | final        | final.tcl, gds.py, report.tcl                  | 6_final.odb, 6_final.def, 6_final.v, 6_final.gds |
 
 A stage is run with `make -f flow/flow.mk TARGET` from the repository root, or
@@ -56,7 +56,7 @@ runs the detailed router for passes 0 to 7 on 14 threads whatever `THREADS`
 is, reports what violations are left and checks antennas, and saves
 `5_route.odb`. The antenna stage reads it and, while the checker finds
 violations, repairs them and routes again, at most twice. The eco stage
-(`make ECO=1 final`) times the routed database with extracted parasitics at
+(left out with `ECO=0`) times the routed database with extracted parasitics at
 SS, TT and FF in func and in shift, and repairs by threshold swaps alone,
 which change no cell's outline, pin or wire: a clock leaf buffer whose
 register clock pins reach 55 ps of slew at TT becomes its SLVT twin, and on
@@ -73,7 +73,9 @@ than the 47 GB of the build machine, so swap is needed.
 Floorplan, slot, scan and repair settings are in `settings.tcl`, which
 `scripts/check_floorplan.py` reads too. Kit views, corners and cell use are
 set in `load.tcl`. Setup is repaired and reported at SS and hold at FF. SLVT
-cells are allowed only during setup repair.
+cells are allowed only during setup repair and, in the eco stage, for clock
+leaf buffers; RVT cells only as the ports' driving cell and, in the eco
+stage, as the slower twins that repair hold.
 
 ## 3 Constraints
 
