@@ -6,7 +6,8 @@
 # repairs what is left by swapping cells for their twins of another
 # threshold voltage, whose layouts differ only in the implant layer: no cell
 # moves, no pin changes and no wire is touched, so the routing stays as the
-# router left it. It writes 5_3_eco.odb.
+# router left it. It writes the list of swaps, which flow/eco_apply.tcl
+# applies to the routed database read afresh (5_3_eco.odb).
 #
 # Why swaps: the ECO that inserted hold buffers, legalized them and rerouted
 # their nets did not converge twice. In run clean-2 detailed placement could
@@ -264,4 +265,5 @@ close $handle
 puts "eco: [llength $swaps] cells swapped, listed in reports/5_3_eco_swaps.txt"
 report_cell_classes $build/reports/5_3_eco_cells.txt
 
-write_db $build/5_3_eco.odb
+# This session's database is not written: its extraction has rewritten the
+# wires. flow/eco_apply.tcl applies the list to the routed database.

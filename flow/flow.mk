@@ -89,8 +89,8 @@ export ROUTE_OUT
 # runs clean-2 and eco-1 (records clean-2 and eco-1).
 ECO ?= 1
 eco: routed
-	@$(STAGE) eco $(FLOW_DIR) $(FLOW_DIR)/$(ROUTE_OUT).odb $(COMMON) $(FLOW_SDC) constraints/shift.sdc flow/eco.tcl -- \
-	    env ROUTE_OUT=$(ROUTE_OUT) $(OPENROAD) flow/eco.tcl
+	@$(STAGE) eco $(FLOW_DIR) $(FLOW_DIR)/$(ROUTE_OUT).odb $(COMMON) $(FLOW_SDC) constraints/shift.sdc flow/eco.tcl flow/eco_apply.tcl -- \
+	    sh -c 'env ROUTE_OUT=$(ROUTE_OUT) $(OPENROAD) flow/eco.tcl && env ROUTE_OUT=$(ROUTE_OUT) $(OPENROAD) flow/eco_apply.tcl'
 
 ifeq ($(ECO),1)
 ROUTED := 5_3_eco

@@ -55,14 +55,25 @@ progress    violations  elapsed  memory (MB)
 The machine's memory was full at 30%, and the run was stopped at 06:30.
 This is the failure of run clean-2 again (2,175,818 violations at 60% of
 pass 0), although only the 169 new and resized cells moved this time, so
-the cells that detailed placement moved were not its cause. What the
-router does with the wires that stayed in place was not found; the
-violation report is written only at the end of routing and was not
-reached.
+the cells that detailed placement moved were not its cause. The violation
+report is written only at the end of routing and was not reached.
+
+Likely cause, found later in the day (run eco-2, record eco-2): the ECO
+session extracted parasitics before it wrote ``5_3_eco_placed.odb``, and
+that extraction rewrites the wire of every net. Compared net by net with
+the routed database (an OpenROAD Python script in the uncommitted build
+folder, wire length and shape count of each net), all 141,292 routed nets
+of ``5_3_eco_placed.odb`` differ, the first net going from 294 shapes to 58;
+the final GDS of such a database broke four DRC rules over the whole die
+in run eco-2. So the router of eco-1 started from rewritten wires on every
+net, not only on the 962 touched ones. This is not proved by a rerun: the
+buffer ECO was not run again with the wires kept.
 
 Outcome
 =======
 
-The ECO that inserts buffers and reroutes their nets is dropped. The ECO
-stage of the next commit repairs by threshold swaps alone, which change no
-cell outline, pin or wire (record eco-2).
+The ECO that inserts buffers and reroutes their nets is dropped for now. The
+ECO stage of the next commit repairs by threshold swaps alone, which change
+no cell outline, pin or wire (record eco-2); since commit 34169eb's
+follow-up the swaps are applied to the routed database read afresh, which
+would let a buffer ECO keep the router's wires too (not tried).

@@ -165,13 +165,14 @@ The same error, so the draw is not the cause either, or ``--seed`` does not
 reach these random cycles (the help names mutants and sampled points). The
 cause stays unknown.
 
-A synthesis probe (``flow/synth.tcl`` cut after the generic synthesis, in
-the uncommitted build folder) showed where the three registers go: when
-the enable is folded in, ``pair_top`` and ``pair_port`` take
-``{offer[2], offer[2], offer[0], offer[0]}`` as their next state, and
-bit 3 of each is gone after the generic synthesis while bits 0 to 2 stay,
-keep notwithstanding; of ``last_step``, bits 1 to 3 stay and bit 0 is
-gone. A synthesis that keeps these three flip-flops under
-their names would leave nothing under [[retimed]]; it needs a new
-synthesis and a full rebuild, and was not tried.
-
+A synthesis probe (``flow/synth.tcl`` with the generic synthesis run pass
+by pass and the cells driving ``pair_top`` and ``last_step`` dumped after
+each, in the uncommitted build folder) showed where the registers go. When
+``opt_dff`` folds the enable in, ``pair_top`` and ``pair_port`` take
+``{offer[2], offer[2], offer[0], offer[0]}`` as their next state; the next
+``wreduce`` then cuts each 4-bit cell to 3 bits and joins bit 3 to bit 2,
+though the cell carries keep (bits 1 and 0, equal too, stay). The same
+pass works on ``last_step``, whose bit 0 is gone at the end. A synthesis
+that keeps these flip-flops (``wreduce`` kept off the flip-flops, for
+instance) would leave nothing under [[retimed]]; it needs a full rebuild,
+and was not tried.

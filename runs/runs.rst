@@ -39,6 +39,8 @@ reached. Each run has a record of the same name in this folder.
    close-1  62b4f88  detailed placement  +0.2               0         not run    not run          not run  0.0%  121,137, 237.6 x 181.4 um
    close-1  62b4f88  global route        0.0                0         +0.3       none reported    not run  0.4%  140,643, 237.6 x 181.4 um
    close-1  62b4f88  final and GDS       +1.3               0         -8.2       none (close-1)   0        0.4%  140,643, 237.6 x 181.4 um
+   eco-1    b2f2d74  ECO routing         \-                 \-        \-         none (close-1)   \-       0.4%  140,810, stopped (note 7)
+   eco-2    34169eb  final and GDS       +1.3               0         +2.4       none (close-1)   0        0.4%  140,643, 237.6 x 181.4 um
    =======  =======  ==================  =================  ========  =========  ===============  =======  ====  =========================
 
 Note 1: synth-1 and place-1 ran on the RTL of the working tree between
@@ -83,3 +85,14 @@ the project's checkout (record close-1). Its global-route row is the stage's
 own report in the repairing session (flow SDC); the final row is the report
 stage's func figures with the parasitics read for SS and FF each. Shift mode
 on the final database read +170.1 ps setup and -13.9 ps hold.
+
+Note 7: eco-1 and eco-2 are ECO stages on run close-1's routed database
+(records eco-1 and eco-2). eco-1 inserted 167 buffers and rerouted 962
+nets; its router reached 1,665,674 violations in pass 0 with the memory
+full and was stopped. eco-2 swapped 155 cells for twins of another
+threshold (no cell moved); its row is the report stage's func figures on
+the final database, as close-1's; shift mode read +170.1 ps setup and
++3.3 ps hold. eco-2's database was written from the session that had
+extracted parasitics, which rewrites every wire, and its sign-off failed
+DRC; it is not the database to hand over (record eco-2).
+
