@@ -20,6 +20,9 @@
 #  - Clock slew: sign-off limits a clock pin's slew to 60 ps at TT. Each
 #    buffer that drives a register clock pin at eco_clock_slew or more at TT
 #    becomes its SLVT twin, whose stronger drive sharpens the edge.
+#  - Setup: on each func path under eco_setup_margin, the LVT cells of the
+#    data path become their SLVT twins, unless a pin of the cell then falls
+#    under eco_hold_margin of hold slack.
 #  - Hold: on each path under eco_hold_margin at any corner, in func and in
 #    shift, one LVT cell of the data path a round becomes its RVT twin,
 #    which is slower at every corner: a buffer, delay cell or inverter if
@@ -147,6 +150,77 @@ dict for {cell entry} $over {
     puts [format "eco: clock driver %s %s -> %s (%.1f ps)" $cell $from $to $slew]
 }
 clock_drivers_over tt $eco_clock_slew
+
+# ------------------------------------------------------------------------------
+#  Setup by SLVT twins
+# ------------------------------------------------------------------------------
+# A path under eco_setup_margin of setup slack (worst corner, func) has every
+# LVT cell of its data path that has an SLVT twin swapped for it, a round at
+# a time; a swap is taken back when a pin of the cell falls under
+# eco_hold_margin of hold slack. Run close-1 routed at +1.3 ps, and sign-off
+# read the same +1.3 ps at SS, so the stage does nothing there; it is kept
+# for a draw that ends a few ps short.
+proc setup_candidate {pin} {
+    set cand [hold_candidate $pin]
+    if {$cand eq ""} { return "" }
+    lassign $cand name master
+    set to [twin $master SL]
+    if {$to eq ""} { return "" }
+    return [list $name $master $to [lindex $cand 3]]
+}
+
+# The least hold slack over a cell's pins, at the worst corner
+proc hold_slack_ps {pin} {
+    set least 1e9
+    foreach each [get_pins -of_objects [get_cells -of_objects $pin]] {
+        set slack [get_property $each slack_min]
+        if {$slack eq "" || $slack eq "INF"} continue
+        set least [expr {min($least, $slack)}]
+    }
+    return $least
+}
+
+proc setup_round {margin guard} {
+    global swaps
+    set paths {}
+    foreach pe [find_timing_paths -path_delay max -slack_max $margin \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+        set pins {}
+        foreach pin [[$pe path] pins] {
+            if {[setup_candidate $pin] ne ""} { lappend pins $pin }
+        }
+        lappend paths [list [expr {[$pe slack] * 1e12}] [get_full_name [$pe pin]] $pins]
+    }
+    set swapped 0
+    foreach path $paths {
+        lassign $path slack end pins
+        set here 0
+        foreach pin $pins {
+            set cand [setup_candidate $pin]
+            if {$cand eq ""} continue
+            lassign $cand name from to inst
+            set before [hold_slack_ps $pin]
+            swap_cell $inst $to "setup func"
+            set after [hold_slack_ps $pin]
+            if {$after < $guard && $after < $before} {
+                $inst swapMaster [[ord::get_db] findMaster $from]
+                set swaps [lrange $swaps 0 end-1]
+                continue
+            }
+            incr here
+        }
+        puts [format "eco: setup %.1f ps at %s: %d cells to SLVT" $slack $end $here]
+        incr swapped $here
+    }
+    return [list [llength $paths] $swapped]
+}
+
+set eco_setup_margin 0.5
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    lassign [setup_round $eco_setup_margin $eco_hold_margin] violators swapped
+    puts "eco: setup round $round: $violators paths under $eco_setup_margin ps, $swapped cells swapped"
+    if {$swapped == 0} break
+}
 
 # ------------------------------------------------------------------------------
 #  Hold by RVT twins

@@ -73,8 +73,39 @@ synth -flatten -top $design -run :coarse
 yosys proc
 yosys setattr -set keep 1 {t:$dff} {t:$adff} {t:$sdff} {t:$dffe} {t:$adffe} {t:$sdffe} {t:$sdffce} \
     {t:$dffsr} {t:$dffsre} {t:$aldff} {t:$aldffe}
-synth -flatten -top $design -nofsm -noabc \
-    -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v -run coarse:
+# The coarse part of synth, written out so that wreduce leaves the
+# flip-flops alone: on the cells of pair_top and pair_port of u_prep, whose
+# bits 3 and 2 take equal next states once opt_dff folds the enable in, and on
+# last_step, whose bit 0 always loads 1, it cut the cells and joined or tied
+# the bits despite keep (record rtl-probe, run rtl-12), which left three RTL
+# registers without a partner for sign-off's rtl check.
+set ff_types {t:$dff t:$adff t:$sdff t:$dffe t:$adffe t:$sdffe t:$sdffce t:$dffsr t:$dffsre t:$aldff t:$aldffe}
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+opt
+select -set flip_flops {*}$ff_types
+wreduce @flip_flops %n
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap
+opt_clean
+# The fine part of synth, with -keepdc on every opt: without it opt_dff
+# turned last_step[0], whose next state is always 1 and whose start is not
+# set, into the constant 1 once the cells were split into single bits.
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast -keepdc
+hierarchy -check
+check
 
 chformal -remove
 delete t:\$print
@@ -88,7 +119,7 @@ if {$latches > 0} {
 # equivalence check expect.
 splitnets
 yosys rename -wire t:*DFF*
-opt -purge
+opt -purge -keepdc
 # The keep of the generic synthesis is dropped here, after the last pass that
 # merges registers, so that registers that feed nothing go with their logic:
 # kept, the unused upper bits of u_west.load_seq made the worst setup path

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. rtl-probe.rst : record of runs rtl-1 to rtl-12 and clean-1
+.. rtl-probe.rst : record of runs rtl-1 to rtl-13 and clean-1
 .. ============================================================================
 
 =====================================================================
@@ -176,3 +176,48 @@ pass works on ``last_step``, whose bit 0 is gone at the end. A synthesis
 that keeps these flip-flops (``wreduce`` kept off the flip-flops, for
 instance) would leave nothing under [[retimed]]; it needs a full rebuild,
 and was not tried.
+
+Run rtl-13: synthesis that keeps the three registers
+====================================================
+
+On 2026-12-24 the machine was new and the build folder empty, so the flow
+had to be rebuilt from synthesis in any case. ``flow/synth.tcl`` was
+changed first, in a worktree of commit 3a6a074 with its own build folder:
+
+- the coarse part of ``synth`` is written out pass by pass, with
+  ``wreduce`` run on everything but the flip-flops
+  (``select -set flip_flops``, ``wreduce @flip_flops %n``);
+- the fine part is written out too, with ``-keepdc`` on each ``opt``, and
+  the ``opt -purge`` after the renaming carries ``-keepdc``.
+
+A synthesis of ``cpe_ref_prep`` alone, with the flip-flop cells dumped
+after each pass, showed why both were needed: with ``wreduce`` kept off
+the flip-flops, ``last_step`` stayed a 4-bit cell to the end of the coarse
+part, and its bit 0 went in the fine part, after the cell was split into
+single bits, where ``opt_dff`` turned a flip-flop whose next state is
+always 1 and whose start is not set into the constant 1. With ``-keepdc``
+the bit stays.
+
+The full synthesis (351 s) kept ``pair_top[3]``, ``pair_port[3]`` and
+``last_step[0]``: 26,134 flip-flops against 26,116 (the other 15 that it
+adds were not listed), 122,385 cells against 121,634 for the synthesis
+before (``reports/synth_stat.txt``), and the same outline (core
+237.60 x 181.44 um, 54.2%). The [[retimed]] entry was removed from a copy
+of ``signoff/gerenuk_cpe.toml``, whose ``[files]`` named the new netlist
+and a stitched database: the floorplan database with the scan chains
+stitched by ``flow/stitch.tcl`` straight away (no placement; the chains'
+order does not matter to a comparison with ``scan_en = 0``). Run rtl-8
+had ended in the error on the stitched database of run close-1.
+``signoff run ... --only rtl -j 4``, from 09:21 UTC::
+
+    PASS  rtl          7 of 7 items passed, 862 s
+            note: compared only with scan_en = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+            note: not a full proof: 36 of 79162 compare points rest on 20000 random cycles (u_datapath.planar_row_term[10], u_datapath.planar_row_term[11], u_datapath.planar_row_term[12] and 33 more)
+
+With every register paired, the check needs no [[retimed]] entry, and 36
+compare points rest on random cycles against 510 in run rtl-4. The
+configuration's [[retimed]] entry was removed and the flow rebuilt with
+this synthesis (run close-2). The rtl row of ``signoff/pending`` stays
+until the check has passed on the final database.
+

@@ -111,15 +111,12 @@ reason = "scan flops are swapped in at the floorplan and the chains are stitched
 # ----------------------------------------------------------------------------
 # Registers that synthesis moved
 # ----------------------------------------------------------------------------
-# Synthesis keeps every register of the RTL (flow/synth.tcl) but these three,
-# which no attribute holds: u_prep's offer_top and offer_port are equal for
-# pairs 2 and 3 in every branch, so pair_top[3] and pair_port[3] are merged
-# into pair_top[2] and pair_port[2]; last_step is (2 << n) - 1, odd, so bit 0
-# always loads 1 and becomes that constant. None has a reset.
-
-[[retimed]]
-registers = ["u_datapath.u_prep.pair_top[3]", "u_datapath.u_prep.pair_port[3]", "u_datapath.u_prep.last_step[0]"]
-reason = "synthesis merges pair_top[3] and pair_port[3] into the pair 2 registers, whose inputs are always equal, and replaces last_step[0] by the constant 1 that it always loads"
+# Synthesis keeps every register of the RTL (flow/synth.tcl), so none is
+# listed under [[retimed]]. The three that an earlier synthesis took apart,
+# u_prep's pair_top[3] and pair_port[3] (next states equal to bit 2's) and
+# last_step[0] (always loads 1, no reset), are kept since wreduce leaves the
+# flip-flops alone and every opt runs with -keepdc (record rtl-probe, run
+# rtl-13).
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings
