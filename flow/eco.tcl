@@ -170,15 +170,7 @@ proc setup_candidate {pin} {
 }
 
 # The least hold slack over a cell's pins, at the worst corner
-proc hold_slack_ps {pin} {
-    set least 1e9
-    foreach each [get_pins -of_objects [get_cells -of_objects $pin]] {
-        set slack [get_property $each slack_min]
-        if {$slack eq "" || $slack eq "INF"} continue
-        set least [expr {min($least, $slack)}]
-    }
-    return $least
-}
+proc hold_slack_ps {pin} { return [cell_slack_ps $pin slack_min] }
 
 proc setup_round {margin guard} {
     global swaps
@@ -215,13 +207,6 @@ proc setup_round {margin guard} {
     return [list [llength $paths] $swapped]
 }
 
-set eco_setup_margin 0.5
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-    lassign [setup_round $eco_setup_margin $eco_hold_margin] violators swapped
-    puts "eco: setup round $round: $violators paths under $eco_setup_margin ps, $swapped cells swapped"
-    if {$swapped == 0} break
-}
-
 # ------------------------------------------------------------------------------
 #  Hold by RVT twins
 # ------------------------------------------------------------------------------
@@ -248,16 +233,20 @@ proc hold_candidate {pin} {
     return [list $name $master $to [sta::sta_to_db_inst $cell] $rank]
 }
 
-# The least setup slack over a cell's pins, at the worst corner
-proc setup_slack_ps {pin} {
+# The least slack of a kind (slack_max, slack_min) over a cell's pins, at
+# the worst corner
+proc cell_slack_ps {pin kind} {
     set least 1e9
     foreach each [get_pins -of_objects [get_cells -of_objects $pin]] {
-        set slack [get_property $each slack_max]
+        set slack [get_property $each $kind]
         if {$slack eq "" || $slack eq "INF"} continue
         set least [expr {min($least, $slack)}]
     }
     return $least
 }
+
+# The least setup slack over a cell's pins, at the worst corner
+proc setup_slack_ps {pin} { return [cell_slack_ps $pin slack_max] }
 
 proc hold_round {mode margin guard} {
     global eco_corners swaps
@@ -309,6 +298,14 @@ proc hold_round {mode margin guard} {
         }
     }
     return [list $violators [dict size $taken]]
+}
+
+# Setup first (func SDC), so that the hold swaps see the faster twins
+set eco_setup_margin 0.5
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+    lassign [setup_round $eco_setup_margin $eco_hold_margin] violators swapped
+    puts "eco: setup round $round: $violators paths under $eco_setup_margin ps, $swapped cells swapped"
+    if {$swapped == 0} break
 }
 
 foreach mode {func shift} {

@@ -34,6 +34,13 @@ unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization \
     -max_iterations $repair_max_iterations
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+# The reset synchronizers are released for the hold repair, as in the tree
+# stage: kept, the repair stopped with RSZ-3009 (insert_buffer failed, no
+# loads) on the hold buffer whose only load is the D pin of
+# u_ring_reset_sync.u_stage1 (run close-2, hold13748), instead of passing
+# over that path.
+set synchronizers [get_cells -hierarchical -filter "ref_name =~ DFFASRHQN*"]
+unset_dont_touch $synchronizers
 repair_hold $grt_hold_margin $repair_max_utilization
 # Shift mode holds scan_en at 1 and has the tester's scan port budgets, which
 # the flow SDC does not carry: in run clean-2 the worst sign-off hold path
@@ -44,6 +51,7 @@ estimate_parasitics -global_routing
 puts "grt: shift mode before its hold repair"
 report_worst_slack -min -digits 1
 repair_hold $grt_hold_margin $repair_max_utilization
+set_dont_touch $synchronizers
 read_sdc constraints/flow.sdc
 estimate_parasitics -global_routing
 detailed_placement
