@@ -132,3 +132,16 @@ hand over. ``flow/eco_apply.tcl`` (next commit) applies the ECO's list of
 swaps to the routed database read afresh, so that the router's wires go
 on as they are; run eco-3 is the stage with it.
 
+
+Run eco-3: the swaps applied to the routed database read afresh
+===============================================================
+
+The ECO stage of commit 3a6a074 (``flow/eco.tcl`` writes only the list of
+swaps, ``flow/eco_apply.tcl`` applies it to ``5_2_antenna.odb`` read
+afresh) on run close-1's routed database, 2026-12-24, ended before 08:31 UTC: 455 s,
+the same 155 swaps as run eco-2. Compared net by net with the routed
+database (wire length and shape count), no net of the new ``5_3_eco.odb``
+differed. The final stage, the views and the report stage were started at
+08:31 and ended with the session, before any result; the machine was then
+replaced and its build folder lost. No figure comes from run eco-3; the
+ECO stage of run close-2 is the next one to run on a routed database.

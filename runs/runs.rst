@@ -41,6 +41,7 @@ reached. Each run has a record of the same name in this folder.
    close-1  62b4f88  final and GDS       +1.3               0         -8.2       none (close-1)   0        0.4%  140,643, 237.6 x 181.4 um
    eco-1    b2f2d74  ECO routing         \-                 \-        \-         none (close-1)   \-       0.4%  140,810, stopped (note 7)
    eco-2    34169eb  final and GDS       +1.3               0         +2.4       none (close-1)   0        0.4%  140,643, 237.6 x 181.4 um
+   eco-3    3a6a074  ECO stage           \-                 \-        \-         none (close-1)   \-       0.4%  140,643, stopped (note 7)
    =======  =======  ==================  =================  ========  =========  ===============  =======  ====  =========================
 
 Note 1: synth-1 and place-1 ran on the RTL of the working tree between
@@ -94,5 +95,7 @@ threshold (no cell moved); its row is the report stage's func figures on
 the final database, as close-1's; shift mode read +170.1 ps setup and
 +3.3 ps hold. eco-2's database was written from the session that had
 extracted parasitics, which rewrites every wire, and its sign-off failed
-DRC; it is not the database to hand over (record eco-2).
+DRC; it is not the database to hand over (record eco-2). eco-3 applied the
+same swaps to the routed database read afresh (no net changed); its later
+stages ended with the session before any figure.
 

@@ -1,0 +1,62 @@
+.. ============================================================================
+.. close-2.rst : record of run close-2
+.. ============================================================================
+
+=====================================================================
+Run close-2: rebuild with the synthesis that keeps every register
+=====================================================================
+
+The machine was new on 2026-12-24 (48 GiB, no swap; a 24 GB swap file was
+made by hand at ``/var/cache/swapfile``, not part of the repository) and
+the build folder was empty, so the whole flow had to run again. It ran with
+the synthesis of commit a855268 (run rtl-13 of record rtl-probe:
+``wreduce`` kept off the flip-flops, ``-keepdc`` on every ``opt``), RTL
+b501ddb, ``THREADS=8``:
+
+- synthesis to the stitch stage in a worktree of commit 3a6a074 with the
+  new ``flow/synth.tcl`` and its own build folder, from 09:12 UTC
+  (``make -f flow/flow.mk stitch``);
+- from the project's checkout at commit a855268, with that build folder,
+  ``make -f flow/flow.mk -j2 final reports views`` from 09:53: every stage
+  up to the stitch was kept by its content stamp, as the files were equal.
+
+A first copy of the flow of commit 3a6a074 (the old synthesis), started at
+08:59 beside it as a fallback, was stopped in global placement once run
+rtl-13 had passed; nothing of it is used.
+
+Stages
+======
+
+=====================  ========  ==================================================
+stage                  time      result
+=====================  ========  ==================================================
+synthesis              351 s     122,385 cells, 26,134 flip-flops
+floorplan              32 s      core 237.60 x 181.44 um, 54.2%; die 44,939.1 um2
+global placement       1,882 s   timing-driven (slower than run close-1's 1,190 s:
+                                 the fallback flow and the rtl probe ran beside it)
+stitch                 91 s      15 chains on clk, ring chain 162
+detailed placement     345 s     setup +4.3 ps (flow SDC, SS), 121,680 logic cells
+clock tree             849 s     135,129 logic cells, 3,405 tree cells, 9,945 hold
+                                 buffers; setup -0.5 ps (report stage, func, SS)
+=====================  ========  ==================================================
+
+Global route, first start: stopped by a tool error
+==================================================
+
+The global route stage of commit a855268 ended after 928 s, in its first
+hold repair::
+
+    [INFO RSZ-0046] Found 4984 endpoints with hold violations.
+            0 |       0 |       0 |            0 |    +0.0% | -287.673 | -52923.930 | u_ring.address[3]$_DFF_P_/SI
+    [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+    [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'hold13748/Y'.
+
+``hold13748`` is a delay cell that the tree stage's hold repair had put in
+front of the D pin of ``u_ring_reset_sync.u_stage1``, its only load. The
+tree stage releases the reset synchronizers for its repairs; global route
+keeps them (``protect_cells``), so the repair found no load that it may
+move and stopped instead of passing over the path. Run close-1's draw had
+not met this case. Commit 686548d releases the synchronizers in global
+route for the two hold repairs, as the tree stage does, and keeps them
+again after; the stage was started again at 10:42, with every earlier
+stage kept.

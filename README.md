@@ -139,11 +139,13 @@ the hand-off views, `make views-update` copies the LEF and Liberty files
 into `views/`, `make clock-groups`, `make hold-buffers` and `make check-views`
 run those own checks, and `make signoff` rebuilds everything to GDS, makes
 the views, runs the own checks on the final database and then the full
-sign-off. `make ECO=1 ...` adds the ECO stage, whose reroute did not
-converge in run `clean-2` and has not been run since its fix. `make test THREADS=6`, the command that
-`.ci/run` calls (there with `THREADS=8`), passed in a clean clone of commit
-328d3eb with an empty HOME in 13 min; `.ci/run` itself was not run on this
-machine.
+sign-off. The ECO stage (`flow/eco.tcl`, then `flow/eco_apply.tcl`) runs
+by default between the routed and the final database; `make ECO=0 ...`
+leaves it out. It only swaps cells for their twins of another threshold
+voltage, so no cell moves and no wire changes. `.ci/run`, which calls
+`make test THREADS=8`, passed in a clean clone of commit a855268 with an
+empty HOME in 19 min on 2026-12-24 (the flow of run `close-2` was running
+beside it).
 
 ## Release
 
@@ -184,10 +186,10 @@ lists what else is known to be open.
 | duplicated reference storage | The reference data are held three times: in the reference store, in the staging set of the reference preparation and in the two component reference sets. In run synth-1 these held 17,064 of 28,048 flip-flops (61%). Holding them once is the largest known area recovery; the frozen RTL does not take it. |
 | scan hop hold buffers | 12,761 of the 15,971 hold buffers of run close-1 lie on scan hops between neighbouring flops (1,415 of them on the 159 ring_clk hops). Stitching each chain by clock leaf after the tree would remove most of them; not tried. |
 | flip-flops by unit of the frozen netlist | not recorded by any run; only the lanes are (2,384 registers in run close-1) |
-| ECO reroute | The ECO stage's repair ran in run clean-2, but its detailed routing rerouted every net over the existing wires (2,175,818 violations in pass 0) and was stopped: detailed placement had been free to move every cell, and 5,370 cells changed. Commit 62b4f88 locks every unchanged cell during the ECO's detailed placement; that has not been run on a routed database, and the stage stays off by default. |
+| ECO by inserted buffers | The ECO that inserted hold buffers and rerouted their nets did not converge: in run clean-2 detailed placement moved 5,370 cells and the router reached 2,175,818 violations in pass 0; in run eco-1 only 169 cells moved, yet the router reached 1,665,674 violations at 30% of pass 0 with the memory full (records clean-2, eco-1). The ECO stage now only swaps cells for their twins of another threshold voltage (SLVT for setup and clock slew, RVT for hold), which cannot repair a miss that needs more delay than a slower twin gives. |
 | ring scan hold through routing | The hold path from `scan_in[15]` into the ring chain's first flop, repaired to +5.0 ps at global route in shift mode, read -13.9 ps in the flow's report on the routed database of run close-1 (19 ps moved by routing); `scan_out[15]` and `ring_in` into `u_ring.ring_index[0]` miss hold by 8.2 and 4.9 ps in func there. Global route's 5 ps hold margin does not cover what routing moves on these ring paths. |
-| rtl error, cause | The rtl check's error behind [[retimed]] starts at the scan stitch; opening the SI pins cleared it on the stitched database but not on the final one (record rtl-probe, runs rtl-6 to rtl-11). The cause is not found. |
-| repair parasitics in the ECO | The ECO's repair timed the nets it made with wire load models (EST-0027), since the session's parasitics come from the SPEF. |
+| rtl error, cause | Found in synthesis (record rtl-probe, runs rtl-12 and rtl-13): `wreduce` cut `pair_top[3]` and `pair_port[3]` of u_prep into bit 2 and `opt_dff` tied `last_step[0]` to 1, despite keep, so three RTL registers had no partner and stood under [[retimed]]. The synthesis of commit a855268 keeps them, the [[retimed]] entry is gone, and the check passed 7 of 7 on the stitched database of that synthesis; why the error appeared only from the scan stitch on was not found. |
+| ECO session's database | `extract_parasitics` rewrites every routed net's wire in the session that runs it (run eco-2: all 141,292 nets differed, and the GDS failed DRC). `flow/eco_apply.tcl` therefore applies the ECO's list of swaps to the routed database read afresh; any later script that extracts must not write its database either. |
 | extraction via resistances | `extract_routed` sets the platform's via resistances on the cut layers, which was seen to leave the SPEF unchanged; the lines are still there after commit 30abeb8 changed `flow/load.tcl` for another reason (record tree-probe) |
 
 ## Repository
