@@ -524,34 +524,36 @@ inputs and 650 on SRAM inputs (scripts/hold_buffers.py on that database).
 
 Flat synthesis names most combinational cells anonymously, so the split by
 unit is known only for flip-flops, from their names. The next table gives it
-for the first full synthesis (run synth-1, an RTL before the freeze) and, where
-a figure is recorded, for the frozen RTL.
+for the first full synthesis (run synth-1, an RTL before the freeze) and for
+the frozen RTL in the synthesis of commit a855268, which keeps every register
+of the RTL (run close-2, counted from the flip-flop names of its netlist).
 
 .. table:: Flip-flops by unit
 
    ============================================  ==========  ==============================
    unit                                          synth-1     frozen RTL
    ============================================  ==========  ==============================
-   reference store                               9,957       not recorded
-   reference preparation, with the staging set   3,771       not recorded
-   component reference sets (two)                3,336       not recorded
-   luma state                                    3,084       not recorded
-   resolver and cost compare                     3,222       not recorded
-   sixteen lanes                                 1,936       2,384 (close-1)
-   other units, by difference                    2,742       not recorded
-   all flip-flops                                28,048      26,116 (close-1)
-   all cells                                     152,390     121,628 (close-1)
+   reference store                               9,957       6,607
+   reference preparation, with the staging set   3,771       4,254
+   component reference sets (two)                3,336       3,336
+   luma state                                    3,084       3,084
+   resolver and cost compare                     3,222       3,500
+   sixteen lanes                                 1,936       2,384
+   other units, by difference                    2,742       2,969
+   all flip-flops                                28,048      26,134
+   all cells                                     152,390     122,385
    ============================================  ==========  ==============================
 
 The three copies of the reference data hold 17,064 of the 28,048 flip-flops
-of run synth-1 (61%). The flip-flop count by unit of the frozen netlist, other
-than the lanes, and the combinational cell count by unit of either netlist
-are not recorded by any run. Of the 2,384 lane registers of the frozen
+of run synth-1 (61%) and 14,197 of the 26,134 of the frozen netlist (54%).
+The combinational cell count by unit of either netlist is not recorded by any
+run. Of the 2,384 lane registers of the frozen
 netlist, 320 are north capture registers, 1,216 prediction registers and 848
-SATD registers (floorplan stage of run close-1). The frozen column is the
-synthesis of commit ec3921a, which keeps every register of the RTL that
-feeds something; that of commit 64cf052 (run clean-2) also kept unread
-registers (26,287 flip-flops, 121,999 cells), and the one before it (run
+SATD registers (floorplan stage of run close-1). Earlier syntheses of the
+frozen RTL differ: that of commit ec3921a (run close-1, 26,116 flip-flops,
+121,628 cells) kept 18 flip-flops fewer, among them pair_top[3],
+pair_port[3] and last_step[0] of the reference preparation (record
+rtl-probe); that of commit 64cf052 (run clean-2) also kept unread registers (26,287 flip-flops, 121,999 cells), and the one before it (run
 synth-3, 25,699 flip-flops, 121,780 cells, 2,312 lane registers) recoded
 state machines and merged registers with equal inputs.
 

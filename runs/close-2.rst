@@ -60,3 +60,35 @@ not met this case. Commit 686548d releases the synchronizers in global
 route for the two hold repairs, as the tree stage does, and keeps them
 again after; the stage was started again at 10:42, with every earlier
 stage kept.
+
+Global route
+============
+
+The second start (commit 686548d) took 5,028 s, from 10:42 to 12:06 UTC.
+Before repair the stage read -61.3 ps setup and -287.7 ps hold (flow SDC;
+run close-1: -115.0 and -213.8 ps). Repair fixed 29 slew violations,
+repaired setup, inserted 2,414 hold buffers on 4,984 end points (func, flow
+SDC) and 3 more in shift mode, where hold had read -12.2 ps. After repair:
+setup +0.1 ps, hold +5.0 ps (flow SDC), 140,857 logic cells with 15,627
+hold buffers and 381 SLVT cells (``reports/5_1_grt_cells.txt``). The router
+wrote no congestion report file, and the stage's log holds no overflow
+line; of the router's messages it shows only GRT-0246 (no antenna diode
+cell), so its usage figures were not read.
+
+The report stage on ``5_1_grt.odb`` (global-route parasitics, each mode's
+sign-off SDC):
+
+=====  =================  ==============  ===================
+mode   setup SS (ps)      hold FF (ps)    hold TNS FF (ps)
+=====  =================  ==============  ===================
+func   +0.1, TNS 0        -25.5           -669.6
+shift  +282.1, TNS 0      -25.5           -155.2
+=====  =================  ==============  ===================
+
+The func hold misses are on ring_clk scan hops (``u_ring.remaining[5]`` SI
+-25.5 ps, ``u_ring.data_low[2]`` SI -24.1 ps; 113 ring_clk end points
+under zero in all), which
+carry the 300 ps ring_clk hold uncertainty of the sign-off SDC, and three on
+clk (worst ``u_datapath.u_lm.fit_min_luma[9]`` D, -6.1 ps). Detailed
+routing started at 12:06 on 14 threads; at 50% of pass 0 it held 9,893
+violations and 37.6 GB.

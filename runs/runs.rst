@@ -42,6 +42,8 @@ reached. Each run has a record of the same name in this folder.
    eco-1    b2f2d74  ECO routing         \-                 \-        \-         none (close-1)   \-       0.4%  140,810, stopped (note 7)
    eco-2    34169eb  final and GDS       +1.3               0         +2.4       none (close-1)   0        0.4%  140,643, 237.6 x 181.4 um
    eco-3    3a6a074  ECO stage           \-                 \-        \-         none (close-1)   \-       0.4%  140,643, stopped (note 7)
+   close-2  a855268  detailed placement  +4.3               0         not run    not run          not run  0.0%  121,680, 237.6 x 181.4 um
+   close-2  686548d  global route        +0.1               0         +5.0       none reported    not run  0.3%  140,857, 237.6 x 181.4 um
    =======  =======  ==================  =================  ========  =========  ===============  =======  ====  =========================
 
 Note 1: synth-1 and place-1 ran on the RTL of the working tree between
@@ -98,4 +100,11 @@ extracted parasitics, which rewrites every wire, and its sign-off failed
 DRC; it is not the database to hand over (record eco-2). eco-3 applied the
 same swaps to the routed database read afresh (no net changed); its later
 stages ended with the session before any figure.
+
+Note 8: close-2 is the flow with the synthesis of commit a855268, which
+keeps every RTL register, from an empty build folder on a new machine
+(record close-2). Its global-route row is the stage's own report in the
+repairing session (flow SDC), after the fix of commit 686548d; the report
+stage with the func sign-off SDC read +0.1 ps setup and -25.5 ps hold at FF
+on ring_clk scan hops there.
 

@@ -22,25 +22,36 @@ the datapath (blue), the control group (green), the periphery (magenta),
 cells without a unit name, hold buffers among them (grey), and the six
 SRAMs in their columns (white).
 
-**Status: not signed off.** The figures below come from run `close-1`: the
-flow of commit 62b4f88 (RTL b501ddb) from an empty build folder in the
-project's checkout on a new machine, built without the ECO stage (record
-`runs/close-1.rst`), and a full sign-off run on its final database with
-`--record`, started at commit 4b83445 with the Liberty files that `make
-views-update` had just renewed from this database in the working tree
-(committed after the run, with these figures). Passed in that run: setup in every
-mode and corner, the bench, coverage, mutants, gate-level simulation of the
-final netlist (22 of 22), equivalence, size, DRC, LVS, routing, placement,
-grid, macros, crossings, goals, faults, structure, corners, parasitics, SDC, exceptions, power,
-static IR drop (1.07% VDD, 1.28% VSS), the rebuilt views and signal slew. Open, each in
-`signoff/pending`: hold (-5.7 ps at FF on 7 end points, -0.3 ps at TT on 1,
-output hold -7.4 ps at FF on `scan_out[15]`), clock slew (61.0 ps on 1
-pin), the rtl comparison (its random cycles moved nothing behind the three
-registers under [[retimed]]; cause not found) and the router's memory peak.
-The electrical item failed only because its pending row from run clean-2
-was still listed while nothing failed under it; the row is removed. Verdict:
-SIGNOFF FAIL (26 checks pass; electrical failed on its stale pending
-row; rtl, slack and clocks open).
+**Status: not signed off.** The last full sign-off ran on the final
+database of run `close-1` (the flow of commit 62b4f88, RTL b501ddb, built
+without the ECO stage; record `runs/close-1.rst`), with `--record`, at
+commit 4b83445: SIGNOFF FAIL with 26 checks passing (setup in every mode
+and corner, the bench, coverage, mutants, gate-level simulation 22 of 22,
+equivalence, size, DRC, LVS, routing, placement, grid, macros, crossings,
+goals, faults, structure, corners, parasitics, SDC, exceptions, power,
+static IR drop 1.07% VDD and 1.28% VSS, the rebuilt views, signal slew).
+Its misses were hold (-5.7 ps at FF), clock slew (61.0 ps on 1 pin at TT),
+the rtl comparison (an error behind the three registers under [[retimed]])
+and the router's memory peak.
+
+Since then three changes address them. The ECO stage swaps cells for their
+twins of another threshold voltage on the routed database: on close-1's
+routing (run `eco-2`) the flow's report read hold +2.4 ps at FF in func and
++3.3 ps in shift, setup unchanged at +1.3 ps, clock slew 59.6 ps, and a
+sign-off run on that database, stopped before its end, had passed slack
+(42 of 42), electrical, gatesim and equivalence; it failed DRC, because the
+ECO session had written its database after extracting parasitics, which
+rewrites every wire. `flow/eco_apply.tcl` now applies the swaps to the
+routed database read afresh (run `eco-3`: no net changed; its later stages
+ended with the session). The synthesis of commit a855268 keeps every RTL
+register, so [[retimed]] is empty and the rtl check passed 7 of 7 on the
+stitched database (run `rtl-13`, record `runs/rtl-probe.rst`). Run
+`close-2` rebuilds everything with these changes on a new machine (record
+`runs/close-2.rst`): at this commit it has passed global route (setup
++0.1 ps and hold +5.0 ps against the flow SDC, 140,857 logic cells) and is
+in detailed routing; its ECO stage, final database, views and sign-off have
+not run. The table marks each figure with its run; rows of `close-1` come
+from the synthesis before a855268.
 
 ## Targets and results
 
@@ -56,31 +67,32 @@ not measured them again.
 | mutants caught | 26 of 30, and 14 of 20 in control | pass (2 of 2 items; one control survivor listed by the tool, `state == PREP_FINISH` stuck at 1) | close-1 | 4b83445 |
 | RTL coverage | 90% of lines and branches | pass (3 of 3 items) | close-1 | 4b83445 |
 | four-state reset simulation | no unknown control output | pass | clean-2 | 64cf052 |
-| size | at most 1.5 x 96,000 cells, buffers and ties aside | pass (2 of 2 items); 121,628 synthesized with buffers and ties | close-1 | 4b83445 |
-| size against the kickoff estimate | estimate 48,000 placed cells (not a target) | 121,628 synthesized; 140,643 logic cells at global route and in the final database | close-1 | 62b4f88 |
+| test command (`.ci/run`, `make test`) | passes with an empty HOME | pass in 19 min in a clean clone | CI at a855268 | a855268 |
+| size | at most 1.5 x 96,000 cells, buffers and ties aside | pass (2 of 2 items) in close-1; 122,385 synthesized with buffers and ties in close-2 (121,628 in close-1) | close-1, close-2 | 4b83445, a855268 |
+| size against the kickoff estimate | estimate 48,000 placed cells (not a target) | 122,385 synthesized, 140,857 logic cells at global route (close-2); 140,643 in close-1's final database | close-2, close-1 | 686548d, 62b4f88 |
 | outline | 54% at 1.3:1 on the row grid, die at most 45,000 um2 | core 237.60 x 181.44 um, 54.0%, 1.310; die 44,939.1 um2 | close-1 | 62b4f88 |
 | lane registers in slots | every register, held through routing | 2,384 in the floorplan's slots, FIRM | close-1 | 62b4f88 |
 | north output registers (DR-11) | beside the pin, one inverter to the port buffer | 21 of 21 within 24.3 um, FIRM | close-1 | 62b4f88 |
 | scan shift through every chain | every chain shifts | 16 of 16 on the final database (chains 0 to 14: 1,730 flops; chain 15: 162 flops, 161 cycles) | close-1 | 62b4f88 |
 | SLVT share | at most 28% of cells | 0.4% (530 of 140,643) | close-1 | 62b4f88 |
-| setup at SS, global route | WNS >= 0 | 0.0 ps (flow SDC) | close-1 | 62b4f88 |
-| hold at FF, global route | WNS >= 0 | +0.3 ps (flow SDC); shift +5.0 ps | close-1 | 62b4f88 |
+| setup at SS, global route | WNS >= 0 | +0.1 ps (flow SDC); the report stage with the func sign-off SDC also +0.1 ps | close-2 | 686548d |
+| hold at FF, global route | WNS >= 0 | +5.0 ps (flow SDC); the report stage with the func sign-off SDC and its 300 ps ring_clk hold uncertainty read -25.5 ps on ring_clk scan hops (shift -25.5 ps), left to the ECO stage | close-2 | 686548d |
 | hold buffers | counted by class | 15,971: 12,761 scan hops, 808 port inputs, 630 SRAM inputs, 242 ring, 1,492 data, 38 port outputs (final database) | close-1 | 62b4f88 |
 | detailed routing | no violation | 0 after pass 6, 3 h 6 min, 1,515,126 vias, peak 47.8 GB with 4 GB of swap (not under 48 GiB without swap) | close-1 | 62b4f88 |
-| timing ECO on the routed database | repairs slack and clock slew | not run; in run clean-2 its reroute reached 2,175,818 violations in pass 0 and was stopped | clean-2 | 630f8af |
-| flow's own timing, final database | WNS >= 0 | func: setup +1.3 ps SS, hold -8.2 ps FF; shift: hold -13.9 ps FF (not met) | close-1 | 62b4f88 |
+| timing ECO on the routed database | repairs slack and clock slew | close-1's routing: 155 threshold swaps, hold at FF from -3.4 to +3.0 ps (func, clk), -7.8 to +3.9 ps (ring_clk), shift -13.9 to +4.1 ps, setup +1.3 ps unchanged, clock slew 61.0 to 59.6 ps at TT (eco-2); the same swaps on the routed database read afresh left every wire as routed (eco-3) | eco-2, eco-3 | 34169eb, 3a6a074 |
+| flow's own timing, final database | WNS >= 0 | close-1: func setup +1.3 ps SS, hold -8.2 ps FF; shift hold -13.9 ps FF (not met). eco-2 (close-1 with the swaps): func +1.3 / +2.4 ps, shift +170.1 / +3.3 ps (met; its database failed DRC, see status) | close-1, eco-2 | 62b4f88, 34169eb |
 | own checks on the final database | pass | check_floorplan 22 of 22, scan_shift 16 of 16, clock_groups 2 of 2, hold_buffers 3 of 3, scan_masked 4 of 4, check_views 22 of 22 (each run on its own) | close-1 | 4b83445 |
 | clock arrival by group, final, SS | together | gated 433.6 ps, ungated 426.7, lane band 431.6, port registers 430.0 (means); worst pair 120.4 ps; SRAMs 21.6 ps late | close-1 | 62b4f88 |
-| sign-off slack | not negative in every mode and corner | setup met everywhere; hold -5.7 ps FF (7 end points, `ring_in[0]`), -0.3 ps TT (1); output hold -7.4 ps FF on `scan_out[15]` (not met) | close-1 | 4b83445 |
-| clock pin slew | at most 60 ps at TT | 61.0 ps on 1 pin (not met) | close-1 | 4b83445 |
+| sign-off slack | not negative in every mode and corner | close-1: setup met everywhere; hold -5.7 ps FF (7 end points, `ring_in[0]`), -0.3 ps TT (1); output hold -7.4 ps FF on `scan_out[15]` (not met). eco-2: slack 42 of 42 in a sign-off run stopped before its end | close-1, eco-2 | 4b83445, 2d9f3d6 |
+| clock pin slew | at most 60 ps at TT | 61.0 ps on 1 pin in sign-off (close-1, not met); 59.6 ps in the ECO stage's own reading after the swap (eco-2); sign-off has not read it since | close-1, eco-2 | 4b83445, 34169eb |
 | signal slew, capacitance | within limits | pass (13 of 14 items in the full run, the 14th failing on the stale pending row; 13 of 13 in `--only electrical` at 1d762b6 after its removal) | close-1 | 1d762b6 |
 | gate-level bench, equivalence | pass | gatesim 22 of 22, equiv 6 of 6 | close-1 | 4b83445 |
-| RTL against the final netlist | no difference | error: the random cycles moved nothing behind the 3 [[retimed]] registers (not met); 7 of 7 on the floorplan and global placement databases (runs rtl-6, rtl-7) | close-1 | 4b83445 |
+| RTL against the final netlist | no difference | close-1: error, the random cycles moved nothing behind the 3 [[retimed]] registers (not met). With the synthesis that keeps every register and no [[retimed]] entry: 7 of 7 on the stitched database (rtl-13); not yet run on a final database | close-1, rtl-13 | 4b83445, a855268 |
 | IR drop | at most 3% per rail | 1.07% VDD, 1.28% VSS (static) | close-1 | 4b83445 |
 | power | computed at TT from the workload | 61.4 mW at TT (internal 40.2, switching 12.5, leakage 1.0; clock 10.1, sequential 15.3, combinational 11.4, SRAMs 24.5, estimate) | close-1 | 4b83445 |
 | DRC, LVS, routing, placement, grid, macros, crossings, structure, SDC, exceptions | no violation | pass | close-1 | 4b83445 |
 | hand-off views held equal to a rebuild | rebuilt passes | LEF and both Liberty files equal (3 of 3) | close-1 | 4b83445 |
-| full sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; electrical failed only on its stale pending row (removed after the run); rtl, slack and clocks open (pending); frozen, antenna, levels and record not applicable (the run recorded its figures) | close-1 | 4b83445 |
+| full sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL on close-1: 26 checks pass; electrical failed only on its stale pending row (removed after the run); rtl, slack and clocks open; frozen, antenna, levels and record not applicable. The run on eco-2's database was stopped after DRC failed on the rewritten wires. Run close-2's sign-off has not run at this commit | close-1 | 4b83445 |
 | release run (`--release`), release 1.0 | nothing open | SIGNOFF FAIL: 25 checks pass; rtl, slack, clocks, electrical and record fail | clean-2 | 64a1577 |
 
 ## RTL freeze
@@ -102,7 +114,9 @@ measured counts.
 | figure | cells | run |
 |---|---|---|
 | kickoff estimate, placed | 48,000 | kickoff plan, no run |
-| synthesized | 121,628 | close-1 |
+| synthesized, every RTL register kept (commit a855268) | 122,385 (26,134 flip-flops) | close-2 |
+| after the clock tree and at global route (a855268) | 135,129 and 140,857 | close-2 |
+| synthesized (commit ec3921a) | 121,628 | close-1 |
 | after the clock tree | 135,030 | close-1 |
 | after global route and in the final database | 140,643 | close-1 |
 | synthesis of commit 64cf052 (unread registers kept) | 121,999 synthesized, 139,112 final | clean-2 |
@@ -183,9 +197,9 @@ lists what else is known to be open.
 
 | item | state |
 |---|---|
-| duplicated reference storage | The reference data are held three times: in the reference store, in the staging set of the reference preparation and in the two component reference sets. In run synth-1 these held 17,064 of 28,048 flip-flops (61%). Holding them once is the largest known area recovery; the frozen RTL does not take it. |
+| duplicated reference storage | The reference data are held three times: in the reference store, in the staging set of the reference preparation and in the two component reference sets. In run synth-1 these held 17,064 of 28,048 flip-flops (61%), in the synthesis of run close-2 14,197 of 26,134 (54%). Holding them once is the largest known area recovery; the frozen RTL does not take it. |
 | scan hop hold buffers | 12,761 of the 15,971 hold buffers of run close-1 lie on scan hops between neighbouring flops (1,415 of them on the 159 ring_clk hops). Stitching each chain by clock leaf after the tree would remove most of them; not tried. |
-| flip-flops by unit of the frozen netlist | not recorded by any run; only the lanes are (2,384 registers in run close-1) |
+| combinational cells by unit | not recorded by any run; flat synthesis names most combinational cells anonymously. Flip-flops by unit of the frozen netlist are in the functional specification, section 11.1 (close-2's synthesis) |
 | ECO by inserted buffers | The ECO that inserted hold buffers and rerouted their nets did not converge: in run clean-2 detailed placement moved 5,370 cells and the router reached 2,175,818 violations in pass 0; in run eco-1 only 169 cells moved, yet the router reached 1,665,674 violations at 30% of pass 0 with the memory full (records clean-2, eco-1). The ECO stage now only swaps cells for their twins of another threshold voltage (SLVT for setup and clock slew, RVT for hold), which cannot repair a miss that needs more delay than a slower twin gives. |
 | ring scan hold through routing | The hold path from `scan_in[15]` into the ring chain's first flop, repaired to +5.0 ps at global route in shift mode, read -13.9 ps in the flow's report on the routed database of run close-1 (19 ps moved by routing); `scan_out[15]` and `ring_in` into `u_ring.ring_index[0]` miss hold by 8.2 and 4.9 ps in func there. Global route's 5 ps hold margin does not cover what routing moves on these ring paths. |
 | rtl error, cause | Found in synthesis (record rtl-probe, runs rtl-12 and rtl-13): `wreduce` cut `pair_top[3]` and `pair_port[3]` of u_prep into bit 2 and `opt_dff` tied `last_step[0]` to 1, despite keep, so three RTL registers had no partner and stood under [[retimed]]. The synthesis of commit a855268 keeps them, the [[retimed]] entry is gone, and the check passed 7 of 7 on the stitched database of that synthesis; why the error appeared only from the scan stitch on was not found. |
