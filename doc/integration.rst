@@ -20,7 +20,10 @@ functional specification.
 The design is not signed off. The measured figures in these notes come from
 the final database of run close-1 (the flow of commit 62b4f88 from an empty
 build folder, RTL b501ddb, built without the ECO stage) and its sign-off
-run, unless a figure names another run. The die is
+run, unless a figure names another run. Run close-2, the rebuild with the
+synthesis that keeps every register and with the ECO stage, had not reached
+its final database when these notes were last written; its figures will
+replace these. The die is
 241.92 x 185.76 um (functional specification, section 11.2).
 
 2 Views
@@ -54,8 +57,9 @@ The committed LEF and Liberty files are listed under ``[[rebuilt]]`` in the
 sign-off configuration, so every sign-off run holds them equal to the files
 that ``make views`` has just built (Liberty figures within 1% or 0.5 ps). The
 GDS, the netlist and the SPEF are built, never committed. The committed
-files were written by ``make views`` from the final database of run
-close-1; those of release 1.0 (commit 64a1577) came from run clean-2.
+files were written by ``make views`` from the final database of run eco-2
+(run close-1's routing with the ECO's threshold swaps; commit 2d9f3d6);
+those of release 1.0 (commit 64a1577) came from run clean-2.
 
 2.2 How the Views Are Made
 --------------------------
@@ -127,8 +131,10 @@ same database is in the README.
 The negative figures are ``ring_in`` into ``u_ring.ring_index[0]`` (-4.9
 ps), ``scan_out[15]`` from the ring chain (-8.2 ps, func) and ``scan_in[15]``
 into the ring chain's first flop, ``u_ring.out_register[7]`` (-13.9 ps,
-shift). These are misses of the block and fall under the
-slack row of the sign-off pending list. The reset inputs have no port budget.
+shift). These were misses of run close-1's database. With the ECO's
+threshold swaps on the same routing (run eco-2, the same report stage) the
+ring input hold read +3.9 ps, the scan output hold +5.8 ps in func and the
+scan input hold +4.1 ps in shift. The reset inputs have no port budget.
 Their paths into registers are bounded by 1.0 ns with clock latency ignored
 (functional specification, section 10.3).
 
@@ -158,6 +164,9 @@ read out of it, and the clocks check passed every skew item.
 
 The clock-pin slew was 61.0 ps at TT on 1 pin, against a limit of 60 ps
 (run close-1; 68.0 ps on 3 pins in run clean-2, 80.0 ps in run signoff-1).
+The ECO stage swaps the leaf buffer of any flip-flop clock pin at 55 ps or
+more at TT for its SLVT twin; on run close-1's routing that pin read 59.6 ps
+in the stage's own timing (run eco-2), which no sign-off run has read.
 The SoC must take these figures
 from the views of the database that is handed over, never from an earlier
 one.
