@@ -67,7 +67,8 @@ hold-buffers: final
 # the SI pins opened, and sign-off's rtl check compares that copy with the
 # RTL. On run close-1's final database it ended in the same error as the rtl
 # item itself (run rtl-11), so it stands in for nothing and is not among the
-# own checks; the rtl item stays open (signoff/pending).
+# own checks. The synthesis of commit a855268 keeps every register, so the
+# rtl check needs no [[retimed]] entry (run rtl-13).
 RTL_UNSTITCHED := build/own/rtl_unstitched
 .PHONY: rtl-unstitched
 rtl-unstitched: final
