@@ -92,3 +92,27 @@ carry the 300 ps ring_clk hold uncertainty of the sign-off SDC, and three on
 clk (worst ``u_datapath.u_lm.fit_min_luma[9]`` D, -6.1 ps). Detailed
 routing started at 12:06 on 14 threads; at 50% of pass 0 it held 9,893
 violations and 37.6 GB.
+
+Detailed routing, not finished in the session
+==============================================
+
+From ``build/flow/logs/route.log`` (14 threads):
+
+=======  ==========  ========================================================
+pass     violations  time and memory
+=======  ==========  ========================================================
+0        40,951      1 h 18 min, peak 46,873.5 MB (run close-1: 39,071)
+1        \-          50% at 1 h 0 min with 29,826, 47,188.7 MB, 14:30 UTC
+=======  ==========  ========================================================
+
+In pass 1 the machine's memory was full and 3 GB of the swap file were in
+use; ``vmstat`` read 48% user time and 52% idle with pages coming in from
+swap, so the router ran at about half its CPU. At that rate the remaining
+passes would end after the session's last hour, with the ECO stage, the
+final database, the views and the sign-off (about 1.5 h together) still to
+come, so no final figure of run close-2 could be had in this session. The
+run ends with the session. Its build folder (up to the global-route
+database) is not part of the repository; a next session repeats the run
+from synthesis with the committed files, or from global route if the folder
+survives.
+

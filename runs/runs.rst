@@ -44,6 +44,7 @@ reached. Each run has a record of the same name in this folder.
    eco-3    3a6a074  ECO stage           \-                 \-        \-         none (close-1)   \-       0.4%  140,643, stopped (note 7)
    close-2  a855268  detailed placement  +4.3               0         not run    not run          not run  0.0%  121,680, 237.6 x 181.4 um
    close-2  686548d  global route        +0.1               0         +5.0       none reported    not run  0.3%  140,857, 237.6 x 181.4 um
+   close-2  686548d  detailed routing    \-                 \-        \-         none (close-2)   40,951   0.3%  140,857, ended with the session
    =======  =======  ==================  =================  ========  =========  ===============  =======  ====  =========================
 
 Note 1: synth-1 and place-1 ran on the RTL of the working tree between
@@ -106,5 +107,6 @@ keeps every RTL register, from an empty build folder on a new machine
 (record close-2). Its global-route row is the stage's own report in the
 repairing session (flow SDC), after the fix of commit 686548d; the report
 stage with the func sign-off SDC read +0.1 ps setup and -25.5 ps hold at FF
-on ring_clk scan hops there.
+on ring_clk scan hops there. Its DRC column is the router's count after
+pass 0; the session ended in pass 1.
 
