@@ -63,9 +63,18 @@ grt: cts
 	@$(STAGE) grt $(FLOW_DIR) $(FLOW_DIR)/4_cts.odb $(COMMON) $(FLOW_SDC) constraints/shift.sdc flow/grt.tcl flow/route_layers.tcl -- \
 	    $(OPENROAD) flow/grt.tcl
 
+# The detailed router runs with jemalloc in place of the C library's malloc.
+# With the C library's malloc the router's resident size only grew, to the
+# machine's 48 GiB in run close-1; with jemalloc it falls again as the
+# workers free their memory. Run mem-probe (record mem-probe): both peaked
+# near 30 GB in the first 30% of the first pass (30.2 GB against 33.4 GB);
+# at 30%, with the same violation count, the router held 7.9 GB with
+# jemalloc against 32.4 GB without. Debian package libjemalloc2.
+ROUTE_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 route: grt
+	@test -r $(ROUTE_MALLOC) || { echo "route: $(ROUTE_MALLOC) is missing (Debian package libjemalloc2)" >&2; exit 2; }
 	@$(STAGE) route $(FLOW_DIR) $(FLOW_DIR)/5_1_grt.odb $(COMMON) flow/route.tcl -- \
-	    $(OPENROAD) flow/route.tcl
+	    env LD_PRELOAD=$(ROUTE_MALLOC) $(OPENROAD) flow/route.tcl
 
 antenna: route
 	@$(STAGE) antenna $(FLOW_DIR) $(FLOW_DIR)/5_route.odb $(COMMON) flow/antenna.tcl -- \

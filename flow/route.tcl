@@ -7,8 +7,10 @@ source [file dirname [info script]]/load.tcl
 
 # Detailed routing runs on 14 threads whatever THREADS is, so that its result
 # repeats at one fixed count while the rest of the flow keeps THREADS. Its
-# memory follows the design, not the count: pass 0 of run route-3's global
-# route held 31.6 GB at 30% on 8 threads and 33.0 GB on 12.
+# memory does not follow the count (run tree-probe: 31.6 GB at 30% of the
+# first pass on 8 threads, 33.0 GB on 12); with the C library's malloc it
+# is not given back as the workers free it, and flow/flow.mk runs this
+# stage with jemalloc preloaded (record mem-probe).
 set_thread_count 14
 
 read_db $build/5_1_grt.odb
