@@ -52,8 +52,13 @@ stitched database (run `rtl-13`, record `runs/rtl-probe.rst`). Run
 routing ended with the session in pass 1 (40,951 violations after pass 0;
 memory full and swapping, so the pass ran at half speed). Its ECO stage,
 final database, views and sign-off have not run, so no final figure comes
-from the new synthesis yet. The table marks each figure with its run; rows of `close-1` come
-from the synthesis before a855268.
+from the new synthesis yet. Run `close-3` (record `runs/close-3.rst`)
+repeats close-2 from an empty build folder on the next new machine, with
+the same figures up to global route, and routes with jemalloc preloaded
+(run `mem-probe`): its router ran without swap, peak 43.2 GB, and passed
+close-2's pass 0 to the violation in 33 min instead of 1 h 18 min. The
+table marks each figure with its run; rows of `close-1` come from the
+synthesis before a855268.
 
 ## Targets and results
 
@@ -81,7 +86,8 @@ not measured them again.
 | hold at FF, global route | WNS >= 0 | +5.0 ps (flow SDC); the report stage with the func sign-off SDC and its 300 ps ring_clk hold uncertainty read -25.5 ps on ring_clk scan hops (shift -25.5 ps), left to the ECO stage | close-2 | 686548d |
 | hold buffers | counted by class | 15,971: 12,761 scan hops, 808 port inputs, 630 SRAM inputs, 242 ring, 1,492 data, 38 port outputs (final database) | close-1 | 62b4f88 |
 | detailed routing | no violation | 0 after pass 6, 3 h 6 min, 1,515,126 vias, peak 47.8 GB with 4 GB of swap (not under 48 GiB without swap) | close-1 | 62b4f88 |
-| detailed routing, new synthesis | no violation | not finished: 40,951 violations after pass 0 (1 h 18 min, peak 46.9 GB), pass 1 at 50% after 1 h with 47.2 GB and 3 GB of swap in use when the session ended | close-2 | 686548d |
+| detailed routing, new synthesis | no violation | close-2 not finished (40,951 violations after pass 0 in 1 h 18 min, peak 46.9 GB, swapping in pass 1). close-3 with jemalloc: 11 after pass 5 (2 h 36 min), pass 6 running at this commit | close-2, close-3 | 686548d, 0e74386 |
+| router memory on the machine as it comes | under 48 GiB without swap | 43.2 GB peak through pass 5 with the swap file off (jemalloc); 47.8 GB with 4 GB of swap in close-1 (C library malloc) | close-3, close-1 | 0e74386, 62b4f88 |
 | timing ECO on the routed database | repairs slack and clock slew | close-1's routing: 155 threshold swaps, hold at FF from -3.4 to +3.0 ps (func, clk), -7.8 to +3.9 ps (ring_clk), shift -13.9 to +4.1 ps, setup +1.3 ps unchanged, clock slew 61.0 to 59.6 ps at TT (eco-2); the same swaps on the routed database read afresh left every wire as routed (eco-3) | eco-2, eco-3 | 34169eb, 3a6a074 |
 | flow's own timing, final database | WNS >= 0 | close-1: func setup +1.3 ps SS, hold -8.2 ps FF; shift hold -13.9 ps FF (not met). eco-2 (close-1 with the swaps): func +1.3 / +2.4 ps, shift +170.1 / +3.3 ps (met; its database failed DRC, see status) | close-1, eco-2 | 62b4f88, 34169eb |
 | own checks on the final database | pass | check_floorplan 22 of 22, scan_shift 16 of 16, clock_groups 2 of 2, hold_buffers 3 of 3, scan_masked 4 of 4, check_views 22 of 22 (each run on its own) | close-1 | 4b83445 |
@@ -133,9 +139,13 @@ Icarus Verilog, KLayout, Python 3.11 and the ASAP7 platform under
 `$FLOW_HOME/platforms/asap7`. Only `SIGNOFF PASS` from `signoff` counts as
 signed off.
 
-Detailed routing at this size needs about 48 GB: runs `route-3`, `route-4`,
-`clean-2` and `close-1` peaked at 47.8 GB and used up to 4 GB of a 24 GB
-swap file made by hand on a machine of 48 GiB. `make signoff` from a clean
+Detailed routing runs with jemalloc preloaded (Debian package
+libjemalloc2, `ROUTE_MALLOC` in `flow/flow.mk`; the route stage stops when
+the library is missing). With the C library's malloc, runs `route-3`,
+`route-4`, `clean-2` and `close-1` peaked at 47.8 GB and used up to 4 GB
+of a 24 GB swap file made by hand on a machine of 48 GiB; run `mem-probe`
+found most of that to be freed memory that malloc kept (record
+`runs/mem-probe.rst`). `make signoff` from a clean
 clone took about 5 h 50 min in run `clean-2`, leaving out the stopped ECO
 stage's 39 minutes. In run `close-1` (an empty build folder in the
 project's checkout) the stages took: synthesis 4 min, placement 23 min, the
