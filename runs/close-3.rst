@@ -69,13 +69,23 @@ pass     violations  time      peak (GB)   run close-2 (malloc)
 3        74          24.0 min  43.2        \-
 4        22          9.6 min   43.2        \-
 5        11          1.9 min   43.2        \-
+6        0           27.1 min  43.2        \-
 =======  ==========  ========  ==========  =====================
+
+Detailed routing took 3 h 2.5 min (the stage 11,222 s with loading and pin
+access) and ended with no violation after pass 6; the router's DRC report
+is empty and ``check_antennas`` found 0 net and 0 pin violations. Wire
+973,913 um (M2 143,575, M3 270,639, M4 264,520, M5 140,206, M6 142,246,
+M7 12,725 um; nothing above M7) and 1,560,597 vias.
 
 Pass 0 ended with close-2's count to the violation, so the allocator left
 the routing as it was. The swap file stayed off throughout: the watch
 never turned it on, and the least available memory that it read was
 4.85 GB (17:43 UTC, in pass 1, with nothing else running). The router ran
 on the machine's memory as it comes, which no run with the C library's
-malloc had done. Its peak of 43.2 GB is memory in use at once (the
-workers of a pass, as run mem-probe found), under the machine's 48 GiB
-by about 5 GB, so the margin is small.
+malloc had done. Its peak of 43,172 MB in the router's count (MiB, so
+42.2 GiB) is memory in use at once (the workers of a pass, as run
+mem-probe found). The machine has 48 GiB, of which the kernel reported
+47.2 GiB as total memory; the least available memory that the watch read
+was 4.85 GB, so the margin is small. The item route_memory is removed from the
+pending list with this run.

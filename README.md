@@ -55,8 +55,9 @@ final database, views and sign-off have not run, so no final figure comes
 from the new synthesis yet. Run `close-3` (record `runs/close-3.rst`)
 repeats close-2 from an empty build folder on the next new machine, with
 the same figures up to global route, and routes with jemalloc preloaded
-(run `mem-probe`): its router ran without swap, peak 43.2 GB, and passed
-close-2's pass 0 to the violation in 33 min instead of 1 h 18 min. The
+(run `mem-probe`): its router ran without swap, peak 42.2 GiB, matched
+close-2's pass 0 to the violation in 33 min instead of 1 h 18 min, and
+ended with no violation after pass 6 (3 h 2.5 min). The
 table marks each figure with its run; rows of `close-1` come from the
 synthesis before a855268.
 
@@ -86,8 +87,8 @@ not measured them again.
 | hold at FF, global route | WNS >= 0 | +5.0 ps (flow SDC); the report stage with the func sign-off SDC and its 300 ps ring_clk hold uncertainty read -25.5 ps on ring_clk scan hops (shift -25.5 ps), left to the ECO stage | close-2 | 686548d |
 | hold buffers | counted by class | 15,971: 12,761 scan hops, 808 port inputs, 630 SRAM inputs, 242 ring, 1,492 data, 38 port outputs (final database) | close-1 | 62b4f88 |
 | detailed routing | no violation | 0 after pass 6, 3 h 6 min, 1,515,126 vias, peak 47.8 GB with 4 GB of swap (not under 48 GiB without swap) | close-1 | 62b4f88 |
-| detailed routing, new synthesis | no violation | close-2 not finished (40,951 violations after pass 0 in 1 h 18 min, peak 46.9 GB, swapping in pass 1). close-3 with jemalloc: 11 after pass 5 (2 h 36 min), pass 6 running at this commit | close-2, close-3 | 686548d, 0e74386 |
-| router memory on the machine as it comes | under 48 GiB without swap | 43.2 GB peak through pass 5 with the swap file off (jemalloc); 47.8 GB with 4 GB of swap in close-1 (C library malloc) | close-3, close-1 | 0e74386, 62b4f88 |
+| detailed routing, new synthesis | no violation | close-2 not finished (40,951 violations after pass 0 in 1 h 18 min, peak 46.9 GB, swapping in pass 1). close-3 with jemalloc: 0 after pass 6, 3 h 2.5 min, 973,913 um, 1,560,597 vias | close-2, close-3 | 686548d, 0e74386 |
+| router memory on the machine as it comes | under 48 GiB without swap | 43,172 MB (42.2 GiB) peak through the whole detailed route with the swap file off, least available memory 4.85 GB (jemalloc); 47.8 GB with 4 GB of swap in close-1 (C library malloc) | close-3, close-1 | 0e74386, 62b4f88 |
 | timing ECO on the routed database | repairs slack and clock slew | close-1's routing: 155 threshold swaps, hold at FF from -3.4 to +3.0 ps (func, clk), -7.8 to +3.9 ps (ring_clk), shift -13.9 to +4.1 ps, setup +1.3 ps unchanged, clock slew 61.0 to 59.6 ps at TT (eco-2); the same swaps on the routed database read afresh left every wire as routed (eco-3) | eco-2, eco-3 | 34169eb, 3a6a074 |
 | flow's own timing, final database | WNS >= 0 | close-1: func setup +1.3 ps SS, hold -8.2 ps FF; shift hold -13.9 ps FF (not met). eco-2 (close-1 with the swaps): func +1.3 / +2.4 ps, shift +170.1 / +3.3 ps (met; its database failed DRC, see status) | close-1, eco-2 | 62b4f88, 34169eb |
 | own checks on the final database | pass | check_floorplan 22 of 22, scan_shift 16 of 16, clock_groups 2 of 2, hold_buffers 3 of 3, scan_masked 4 of 4, check_views 22 of 22 (each run on its own) | close-1 | 4b83445 |
@@ -217,6 +218,8 @@ lists what else is known to be open.
 | ring scan hold through routing | The hold path from `scan_in[15]` into the ring chain's first flop, repaired to +5.0 ps at global route in shift mode, read -13.9 ps in the flow's report on the routed database of run close-1 (19 ps moved by routing); `scan_out[15]` and `ring_in` into `u_ring.ring_index[0]` miss hold by 8.2 and 4.9 ps in func there. Global route's 5 ps hold margin does not cover what routing moves on these ring paths. |
 | rtl error, cause | Found in synthesis (record rtl-probe, runs rtl-12 and rtl-13): `wreduce` cut `pair_top[3]` and `pair_port[3]` of u_prep into bit 2 and `opt_dff` tied `last_step[0]` to 1, despite keep, so three RTL registers had no partner and stood under [[retimed]]. The synthesis of commit a855268 keeps them, the [[retimed]] entry is gone, and the check passed 7 of 7 on the stitched database of that synthesis; why the error appeared only from the scan stitch on was not found. |
 | ECO session's database | `extract_parasitics` rewrites every routed net's wire in the session that runs it (run eco-2: all 141,292 nets differed, and the GDS failed DRC). `flow/eco_apply.tcl` therefore applies the ECO's list of swaps to the routed database read afresh; any later script that extracts must not write its database either. |
+| global route's hold estimate | The global route stage repairs hold and reports +5.0 ps with an estimate that puts wire on the nets between neighbouring hold buffers; a fresh read of its saved database gives those nets their load pin alone and reads -25.5 ps on ring_clk scan hops (run hold-probe, record hold-probe). The repair at the cause needs a new global route; the ECO stage's RVT swaps take what is left after routing. |
+| router memory margin | With jemalloc the router's peak was 42.2 GiB of the 47.2 GiB that the kernel reports (run close-3), so a larger design or more threads would leave the machine's memory again. |
 | extraction via resistances | `extract_routed` sets the platform's via resistances on the cut layers, which was seen to leave the SPEF unchanged; the lines are still there after commit 30abeb8 changed `flow/load.tcl` for another reason (record tree-probe) |
 
 ## Repository
