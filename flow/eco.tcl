@@ -211,7 +211,7 @@ proc setup_round {margin guard} {
 #  Hold by RVT twins
 # ------------------------------------------------------------------------------
 # A candidate drives a data net (no clock-tree cell, clock gate, reset
-# synchronizer, port or clock net), is an LVT cell with an RVT twin, and
+# synchronizer, kept cell, port or clock net), is an LVT cell with an RVT twin, and
 # keeps its setup slack over the guard. Buffers, delay cells and inverters
 # come first on a path, then other gates, then the launching flip-flop, whose
 # other paths the setup guard covers at all of its pins.
@@ -224,6 +224,9 @@ proc hold_candidate {pin} {
     if {[string match clkbuf* $name] || [string match clkload* $name]} { return "" }
     set master [get_property $cell ref_name]
     if {[regexp {^(ICG|DFFASRHQN|fakeram)} $master]} { return "" }
+    # Kept cells (the port buffers of flow/place.tcl) stay as they are: the
+    # database refuses their swap (ODB-0368, run close-3 on input13078).
+    if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} { return "" }
     if {![string match *_ASAP7_75t_L $master]} { return "" }
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return "" }
