@@ -20,10 +20,11 @@ functional specification.
 The design is not signed off. The measured figures in these notes come from
 the final database of run close-1 (the flow of commit 62b4f88 from an empty
 build folder, RTL b501ddb, built without the ECO stage) and its sign-off
-run, unless a figure names another run. Run close-2, the rebuild with the
-synthesis that keeps every register and with the ECO stage, had not reached
-its final database when these notes were last written; its figures will
-replace these. The die is
+run, unless a figure names another run. Run close-3, the rebuild with the
+synthesis that keeps every register and with the ECO stage, reached its
+final database on 2026-12-24 and the committed Liberty files come from it
+(section 2.1); its sign-off figures have not yet replaced close-1's here.
+The die is
 241.92 x 185.76 um (functional specification, section 11.2).
 
 2 Views
@@ -57,9 +58,12 @@ The committed LEF and Liberty files are listed under ``[[rebuilt]]`` in the
 sign-off configuration, so every sign-off run holds them equal to the files
 that ``make views`` has just built (Liberty figures within 1% or 0.5 ps). The
 GDS, the netlist and the SPEF are built, never committed. The committed
-files were written by ``make views`` from the final database of run eco-2
-(run close-1's routing with the ECO's threshold swaps; commit 2d9f3d6);
-those of release 1.0 (commit 64a1577) came from run clean-2.
+Liberty files were written by ``make views`` from the final database of
+run close-3 (the synthesis that keeps every register, routed with the
+ECO's threshold swaps; flow of commit 7cc18b0), whose LEF equalled the
+one committed before; those of release 1.0 (commit 64a1577) came from run
+clean-2. The figures in the sections below come from run close-1 unless
+they name another run.
 
 2.2 How the Views Are Made
 --------------------------

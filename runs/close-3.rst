@@ -89,3 +89,71 @@ mem-probe found). The machine has 48 GiB, of which the kernel reported
 47.2 GiB as total memory; the least available memory that the watch read
 was 4.85 GB, so the margin is small. The item route_memory is removed from the
 pending list with this run.
+
+ECO stage
+=========
+
+Before its swaps the stage read, on the routed database with extracted
+parasitics and the func SDC: setup +4.6 ps at SS (clk), hold at FF -9.2 ps
+on clk and -14.3 ps on ring_clk (TNS -63.8 ps), -1.8 ps at SS and -1.7 ps
+at TT on clk. Global route's -25.5 ps on ring_clk scan hops (report
+stage) had become -14.3 ps with the routed wires. The worst register clock
+pin slew at TT was 67.0 ps (``u_west.map_write_en`` CLK); the SLVT twin of
+its leaf buffer ``clkbuf_leaf_885_clk_trunk_net_regs`` (``BUFx16f``) brought
+it to 64.5 ps, still over the 60 ps limit, and no other driver was at
+55 ps or more. No setup path was under the 0.5 ps margin.
+
+The first start (commit bd701da) stopped after 389 s in its first func
+hold round::
+
+    [ERROR ODB-0368] Attempt to change master of dont_touch instance input13078
+
+``input13078`` is a port buffer, which ``flow/place.tcl`` keeps
+(``set_dont_touch``); the hold rounds did not pass over kept cells. Commit
+7cc18b0 makes a kept cell no candidate, and the stage was started again at
+20:22 with every earlier stage kept.
+
+The second start took 634 s (``flow/eco.tcl`` and ``flow/eco_apply.tcl``)
+and swapped 159 cells: the clock leaf buffer to SLVT, and 158 cells to RVT
+for hold (131 ``SDFHx1`` launching flops of scan hops, 13 ``HB4xp67``, 12
+``AOI21x1``, one ``OR2x2``, one ``AND2x2``). Func hold took four rounds
+(143, 11, 1 and 0 swaps; 144, 12, 2 and 1 paths under 3 ps), shift two (2
+and 1). One path, into ``u_datapath.u_prep.dc_top_group[79]`` SI at
++2.7 ps, had no candidate left. The stage's closing timing, with SS, TT
+and FF loaded in one session, read hold +3.0 ps (clk) and +3.2 ps
+(ring_clk) at FF in func and +3.0 ps in shift, but setup -9.3 ps at SS in
+func on one end point (TNS -9.3 ps), against +4.6 ps before the swaps.
+The report stage on the final database, with SS and FF extracted,
+read setup +4.6 ps (next table); the setup figure that counts is
+sign-off's.
+
+Final database
+==============
+
+The final stage placed 582,179 fillers and wrote ``6_final.odb``, the DEF
+and the GDS. Logic cells 140,857: 140,317 LVT, 382 SLVT and 158 RVT
+(``reports/5_3_eco_cells.txt``). The flow's own report
+(``reports/6_final_func.summary.txt`` and ``6_final_func.ports.txt``):
+
+=============================  ==========
+item (ps)                      func
+=============================  ==========
+setup WNS, SS                  +4.6
+setup TNS, SS                  0
+hold WNS, FF                   +2.7
+hold TNS, FF                   0
+north input setup, SS          +20.0
+north output setup, SS         +169.3
+=============================  ==========
+
+Worst port slack by interface (setup at SS, hold at FF, ps):
+
+==========  ==========  ==========  ==========  ==========
+interface   in setup    out setup   in hold     out hold
+==========  ==========  ==========  ==========  ==========
+north       20.0        169.3       12.3        47.6
+west        46.1        87.5        7.5         133.4
+east        54.5        277.5       21.9        53.1
+ring        1,875.0     3,459.5     6.5         13.6
+scan        178.0       283.1       4.0         3.2
+==========  ==========  ==========  ==========  ==========

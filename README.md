@@ -188,9 +188,8 @@ the figures moved with the new synthesis (wire length 967,680 um against
 887,100). Commits after 64a1577 are not part of release 1.0: they change
 the synthesis (ec3921a), the tree and global route stages (62b4f88), the
 ECO stage, the report stage and the own checks, and renew both Liberty
-files in `views/` from the final database of run `close-1`, whose figures
-the table above gives. No release run was made on run `close-1`'s
-database, and no later release is declared.
+files in `views/` from the final database of run `close-3`. No release run
+was made on a later database, and no later release is declared.
 
 | item | made by | kept |
 |---|---|---|
