@@ -15,7 +15,7 @@ flat level, `gerenuk_cpe`, hardened on ASAP7 at 1.0 GHz with six SRAM macros.
 
 ![Final database, coloured by unit](runs/layout_route.png)
 
-The picture shows the final database of run `close-1`, drawn from its
+The picture shows the final database of run `close-3`, drawn from its
 cells by `scripts/layout_picture.py` (wires, fillers and taps are not
 drawn): the lane registers in their slots along the north edge (yellow),
 the datapath (blue), the control group (green), the periphery (magenta),
