@@ -125,12 +125,12 @@ export VIEWS_DIR
 # views just built, and make views-update renews them after a change.
 views: final
 	@mkdir -p $(VIEWS_DIR)
-	@$(STAGE) views_ss $(FLOW_DIR) $(FLOW_DIR)/6_final.odb $(COMMON) constraints/func.sdc flow/views.tcl -- \
+	@$(STAGE) views_ss $(FLOW_DIR) $(FLOW_DIR)/6_final.odb $(COMMON) constraints/func.sdc flow/views.tcl flow/rvt_libs.tcl -- \
 	    env CORNER=ss VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl
-	@$(STAGE) views_ff $(FLOW_DIR) $(FLOW_DIR)/6_final.odb $(COMMON) constraints/func.sdc flow/views.tcl -- \
+	@$(STAGE) views_ff $(FLOW_DIR) $(FLOW_DIR)/6_final.odb $(COMMON) constraints/func.sdc flow/views.tcl flow/rvt_libs.tcl -- \
 	    env CORNER=ff VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl
 	@$(STAGE) views_shift $(FLOW_DIR) $(FLOW_DIR)/6_final.odb $(VIEWS_DIR)/$(DESIGN)_ss.spef $(COMMON) \
-	    constraints/shift.sdc flow/views.tcl -- \
+	    constraints/shift.sdc flow/views.tcl flow/rvt_libs.tcl -- \
 	    env CORNER=ss MODE=shift VIEWS_DIR=$(VIEWS_DIR) $(OPENROAD) flow/views.tcl
 	cp $(FLOW_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
 
@@ -143,9 +143,9 @@ views-update: views
 # ------------------------------------------------------------------------------
 # $(call stage_reports,STAGE,CHECKPOINT): setup, hold and north ports in both modes
 define stage_reports
-	@$(STAGE) $(1)_func $(FLOW_DIR) $(FLOW_DIR)/$(2).odb $(COMMON) constraints/func.sdc flow/report.tcl -- \
+	@$(STAGE) $(1)_func $(FLOW_DIR) $(FLOW_DIR)/$(2).odb $(COMMON) constraints/func.sdc flow/report.tcl flow/rvt_libs.tcl -- \
 	    env STAGE=$(2) MODE=func $(OPENROAD) flow/report.tcl
-	@$(STAGE) $(1)_shift $(FLOW_DIR) $(FLOW_DIR)/$(2).odb $(COMMON) constraints/shift.sdc flow/report.tcl -- \
+	@$(STAGE) $(1)_shift $(FLOW_DIR) $(FLOW_DIR)/$(2).odb $(COMMON) constraints/shift.sdc flow/report.tcl flow/rvt_libs.tcl -- \
 	    env STAGE=$(2) MODE=shift $(OPENROAD) flow/report.tcl
 endef
 

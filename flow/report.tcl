@@ -9,6 +9,8 @@ set mode  $::env(MODE)
 
 read_db $build/$stage.odb
 load_libs
+source [file dirname [info script]]/rvt_libs.tcl
+load_rvt_libs {ss ff}
 set_parasitics_model
 # After the tree, the port budgets count from the built tree's mean arrival,
 # so the SDC is read once parasitics are in; they are made again after it,

@@ -23,6 +23,8 @@ proc add_header {path line} {
 # corner's clock-to-output and hide hold misses at the top.
 read_db $build/6_final.odb
 load_libs [list $corner]
+source [file dirname [info script]]/rvt_libs.tcl
+load_rvt_libs [list $corner]
 set_parasitics_model
 set ::clock_tree_built 1
 

@@ -157,3 +157,61 @@ east        54.5        277.5       21.9        53.1
 ring        1,875.0     3,459.5     6.5         13.6
 scan        178.0       283.1       4.0         3.2
 ==========  ==========  ==========  ==========  ==========
+
+The report stage did not read the RVT views (``load_libs`` reads RVT only
+for the port driver), so the ECO's 158 RVT cells had no timing in it, and
+``make views`` wrote both Liberty models the same way. See the sign-off
+and the views below.
+
+Sign-off (signoff run, close-3)
+===============================
+
+``signoff run signoff/gerenuk_cpe.toml -j 14 --record`` on the final
+database, at commit 134434a with an empty pending list (the rtl row taken
+out in the working tree), from 20:48 to 21:46 UTC. Its status lines are in
+``runs/signoff-close-3.txt``; ``runs/signoff.csv`` holds its figures.
+
+::
+
+    SIGNOFF FAIL gerenuk_cpe (not signed off): 28 passed; failed: slack, clocks; not applicable: frozen, antenna, levels, record
+    fail setup/func/SS: -0.009321 ns (at least 0), u_datapath.u_prep.top_sum[2]$_SDFFE_PP0P_/QN to u_datapath.u_prep.staged_dc[9]$_DFFE_PP_/D; 1 of 52803 endpoints miss
+    fail slew/func/TT: 64.449 ps (at most 60), u_west.map_write_en$_SDFF_PP0_/CLK; 1 of 26134 pins over
+    fail slew/shift/TT: 64.449 ps (at most 60), u_west.map_write_en$_SDFF_PP0_/CLK; 1 of 26134 pins over
+
+Passed among others: rtl 7 of 7 (the first pass of that check on a final
+database; [[retimed]] empty), gatesim 22 of 22, equiv 6 of 6, DRC 3 of 3,
+LVS 7 of 7, routing, electrical 13 of 13, hold in every mode and corner
+(worst +2.6 ps), power 61.53 mW at TT (internal 40.41, switching 12.54,
+leakage 0.98; clock 10.31, sequential 15.30, combinational 11.40, SRAMs
+24.52, an estimate on the typical-only SRAM views), static IR drop 1.07%
+on VDD and 1.28% on VSS, the rebuilt views 3 of 3, wire 969,219 um. The
+two misses are in the pending list with these figures.
+
+Own checks (``make own-checks``, then each script on its own)
+=============================================================
+
+- check_floorplan 22 of 22, scan_shift 16 of 16 (chains 0 to 14 of 1,731
+  to 1,732 flops, chain 15 of 162), hold_buffers 3 of 3 (15,627 hold
+  buffers classified), scan_masked 3 of 3, reset_xcheck passed.
+- clock_groups failed at both corners: "cannot parse 'clock_groups:
+  missing lane register u_datapath.g_lane\[12\].u_pred_lane.luma_sample\[4\]$_DFF_P_'".
+  That lane register is one of the ECO's RVT flops, which the script's
+  session could not time (no RVT view), and the script's parser expected
+  that line with four words where its Tcl prints five. Both are fixed in
+  the commit after this record's first version; the script has not been
+  run again since.
+- check_views on the views of the final database: 20 passed, 2 failed,
+  "lmap_data[29]: 0 setup and 0 hold arcs; src_y_rdata[124]: 0 setup and
+  0 hold arcs" at SS and FF, as their input paths run through RVT cells.
+
+Views and report stage with the RVT views
+=========================================
+
+``flow/rvt_libs.tcl`` now reads the RVT views of every cell class after
+``load_libs`` in ``flow/views.tcl``, ``flow/report.tcl`` and
+``scripts/clock_groups.py``. From 21:36 ``make views final_reports`` ran
+again on the same final database: the report stage read func setup
+-9.3 ps at SS (TNS -9.3 ps), as sign-off did, and hold +2.6 ps at FF;
+check_views then passed 22 of 22; ``make views-update`` renewed both
+Liberty models and ``signoff run --only rebuilt`` passed 3 of 3 on them.
+The full sign-off above ran with the Liberty models of before this change.

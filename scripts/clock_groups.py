@@ -61,6 +61,8 @@ puts "clock_groups: lanes [dict size $lanes]"
 # Database, corner and parasitics
 read_db $database
 load_libs $corner
+source flow/rvt_libs.tcl
+load_rvt_libs $corner
 set_parasitics_model
 set ::clock_tree_built 1
 proc make_parasitics {kind} {
@@ -286,8 +288,8 @@ def read_summary(text, log):
         words = line.split()
         if len(words) == 3 and words[1] in ("lanes", "sinks") and words[2].isdigit():
             summary[words[1]] = int(words[2])
-        elif len(words) == 4 and words[1:3] == ["missing", "lane"]:
-            summary["missing"].append(words[3])
+        elif len(words) == 5 and words[1:4] == ["missing", "lane", "register"]:
+            summary["missing"].append(words[4])
         elif re.fullmatch(r"clock_groups: port paths from \d+ inputs and to \d+ outputs", line):
             summary["ports"] = line.split(": ", 1)[1]
         elif match := re.fullmatch(r"clock_groups: unannotated (\d+) of (\d+) clock drivers ?(.*)", line):

@@ -23,43 +23,21 @@ cells without a unit name, hold buffers among them (grey), and the six
 SRAMs in their columns (white).
 
 **Status: not signed off.** The last full sign-off ran on the final
-database of run `close-1` (the flow of commit 62b4f88, RTL b501ddb, built
-without the ECO stage; record `runs/close-1.rst`), with `--record`, at
-commit 4b83445: SIGNOFF FAIL with 26 checks passing (setup in every mode
-and corner, the bench, coverage, mutants, gate-level simulation 22 of 22,
-equivalence, size, DRC, LVS, routing, placement, grid, macros, crossings,
-goals, faults, structure, corners, parasitics, SDC, exceptions, power,
-static IR drop 1.07% VDD and 1.28% VSS, the rebuilt views, signal slew).
-Its misses were hold (-5.7 ps at FF), clock slew (61.0 ps on 1 pin at TT),
-the rtl comparison (an error behind the three registers under [[retimed]])
-and the router's memory peak.
-
-Since then three changes address them. The ECO stage swaps cells for their
-twins of another threshold voltage on the routed database: on close-1's
-routing (run `eco-2`) the flow's report read hold +2.4 ps at FF in func and
-+3.3 ps in shift, setup unchanged at +1.3 ps, clock slew 59.6 ps, and a
-sign-off run on that database, stopped before its end, had passed slack
-(42 of 42), electrical, gatesim and equivalence; it failed DRC, because the
-ECO session had written its database after extracting parasitics, which
-rewrites every wire. `flow/eco_apply.tcl` now applies the swaps to the
-routed database read afresh (run `eco-3`: no net changed; its later stages
-ended with the session). The synthesis of commit a855268 keeps every RTL
-register, so [[retimed]] is empty and the rtl check passed 7 of 7 on the
-stitched database (run `rtl-13`, record `runs/rtl-probe.rst`). Run
-`close-2` rebuilds everything with these changes on a new machine (record
-`runs/close-2.rst`): it passed global route (setup +0.1 ps and hold
-+5.0 ps against the flow SDC, 140,857 logic cells), and its detailed
-routing ended with the session in pass 1 (40,951 violations after pass 0;
-memory full and swapping, so the pass ran at half speed). Its ECO stage,
-final database, views and sign-off have not run, so no final figure comes
-from the new synthesis yet. Run `close-3` (record `runs/close-3.rst`)
-repeats close-2 from an empty build folder on the next new machine, with
-the same figures up to global route, and routes with jemalloc preloaded
-(run `mem-probe`): its router ran without swap, peak 42.2 GiB, matched
-close-2's pass 0 to the violation in 33 min instead of 1 h 18 min, and
-ended with no violation after pass 6 (3 h 2.5 min). The
-table marks each figure with its run; rows of `close-1` come from the
-synthesis before a855268.
+database of run `close-3` (record `runs/close-3.rst`): the synthesis that
+keeps every RTL register (commit a855268), RTL b501ddb, built from an empty
+build folder on 2026-12-24 with the flow of commit 7cc18b0 (detailed
+routing with jemalloc, the ECO's threshold swaps), signed off at commit
+134434a with `--record`. It ended SIGNOFF FAIL with 28 checks passing,
+among them rtl (7 of 7, its first pass on a final database), gatesim,
+equivalence, DRC, LVS, hold in every mode and corner, electrical, power and
+static IR drop. Two checks fail, both listed in `signoff/pending`: setup
+-9.3 ps at SS on one end point, made by the ECO stage's hold swaps, and
+the clock pin slew of one register, 64.4 ps at TT against 60 ps. The
+router ran without swap (peak 42.2 GiB) since it preloads jemalloc (run
+`mem-probe`), so the route memory item is closed. Run `close-2`, the same
+flow on the previous machine, ended with that session in detailed
+routing. The table marks each figure with its run; rows of `close-1` come
+from the synthesis before a855268.
 
 ## Targets and results
 
@@ -89,19 +67,23 @@ not measured them again.
 | detailed routing | no violation | 0 after pass 6, 3 h 6 min, 1,515,126 vias, peak 47.8 GB with 4 GB of swap (not under 48 GiB without swap) | close-1 | 62b4f88 |
 | detailed routing, new synthesis | no violation | close-2 not finished (40,951 violations after pass 0 in 1 h 18 min, peak 46.9 GB, swapping in pass 1). close-3 with jemalloc: 0 after pass 6, 3 h 2.5 min, 973,913 um, 1,560,597 vias | close-2, close-3 | 686548d, 0e74386 |
 | router memory on the machine as it comes | under 48 GiB without swap | 43,172 MB (42.2 GiB) peak through the whole detailed route with the swap file off, least available memory 4.85 GB (jemalloc); 47.8 GB with 4 GB of swap in close-1 (C library malloc) | close-3, close-1 | 0e74386, 62b4f88 |
+| timing ECO on the routed database, new synthesis | repairs slack and clock slew | close-3: 159 swaps (1 clock leaf to SLVT, 158 cells to RVT); hold at FF from -9.2 (clk) and -14.3 ps (ring_clk) to +2.6 ps in sign-off; clock slew 67.0 to 64.4 ps at TT (not met); setup +4.6 to -9.3 ps at SS on one path (not met) | close-3 | 7cc18b0 |
 | timing ECO on the routed database | repairs slack and clock slew | close-1's routing: 155 threshold swaps, hold at FF from -3.4 to +3.0 ps (func, clk), -7.8 to +3.9 ps (ring_clk), shift -13.9 to +4.1 ps, setup +1.3 ps unchanged, clock slew 61.0 to 59.6 ps at TT (eco-2); the same swaps on the routed database read afresh left every wire as routed (eco-3) | eco-2, eco-3 | 34169eb, 3a6a074 |
+| flow's own timing, final database, new synthesis | WNS >= 0 | func setup -9.3 ps SS, hold +2.6 ps FF (with the RVT views; +4.6 ps setup without them, as first run); shift +120.2 / +3.7 ps (without the RVT views) | close-3 | 134434a and the next commit |
 | flow's own timing, final database | WNS >= 0 | close-1: func setup +1.3 ps SS, hold -8.2 ps FF; shift hold -13.9 ps FF (not met). eco-2 (close-1 with the swaps): func +1.3 / +2.4 ps, shift +170.1 / +3.3 ps (met; its database failed DRC, see status) | close-1, eco-2 | 62b4f88, 34169eb |
+| own checks on the final database, new synthesis | pass | check_floorplan 22 of 22, scan_shift 16 of 16, hold_buffers 3 of 3, scan_masked 3 of 3, xcheck pass; clock_groups failed at SS and FF (parse error on its own line for an RVT lane register; fixed, not run again); check_views 20 of 22 on the first views (no arcs at lmap_data[29], src_y_rdata[124]), 22 of 22 after the views read the RVT models | close-3 | 134434a and the next commit |
 | own checks on the final database | pass | check_floorplan 22 of 22, scan_shift 16 of 16, clock_groups 2 of 2, hold_buffers 3 of 3, scan_masked 4 of 4, check_views 22 of 22 (each run on its own) | close-1 | 4b83445 |
 | clock arrival by group, final, SS | together | gated 433.6 ps, ungated 426.7, lane band 431.6, port registers 430.0 (means); worst pair 120.4 ps; SRAMs 21.6 ps late | close-1 | 62b4f88 |
 | sign-off slack | not negative in every mode and corner | close-1: setup met everywhere; hold -5.7 ps FF (7 end points, `ring_in[0]`), -0.3 ps TT (1); output hold -7.4 ps FF on `scan_out[15]` (not met). eco-2: slack 42 of 42 in a sign-off run stopped before its end | close-1, eco-2 | 4b83445, 2d9f3d6 |
 | clock pin slew | at most 60 ps at TT | 61.0 ps on 1 pin in sign-off (close-1, not met); 59.6 ps in the ECO stage's own reading after the swap (eco-2); sign-off has not read it since | close-1, eco-2 | 4b83445, 34169eb |
 | signal slew, capacitance | within limits | pass (13 of 14 items in the full run, the 14th failing on the stale pending row; 13 of 13 in `--only electrical` at 1d762b6 after its removal) | close-1 | 1d762b6 |
 | gate-level bench, equivalence | pass | gatesim 22 of 22, equiv 6 of 6 | close-1 | 4b83445 |
-| RTL against the final netlist | no difference | close-1: error, the random cycles moved nothing behind the 3 [[retimed]] registers (not met). With the synthesis that keeps every register and no [[retimed]] entry: 7 of 7 on the stitched database (rtl-13); not yet run on a final database | close-1, rtl-13 | 4b83445, a855268 |
+| RTL against the final netlist | no difference | close-3: pass, 7 of 7 in sign-off on the final database of the synthesis that keeps every register. close-1: error, the random cycles moved nothing behind the 3 [[retimed]] registers (not met). With the synthesis that keeps every register and no [[retimed]] entry: 7 of 7 on the stitched database (rtl-13); not yet run on a final database | close-3, close-1, rtl-13 | 134434a, 4b83445, a855268 |
 | IR drop | at most 3% per rail | 1.07% VDD, 1.28% VSS (static) | close-1 | 4b83445 |
 | power | computed at TT from the workload | 61.4 mW at TT (internal 40.2, switching 12.5, leakage 1.0; clock 10.1, sequential 15.3, combinational 11.4, SRAMs 24.5, estimate) | close-1 | 4b83445 |
 | DRC, LVS, routing, placement, grid, macros, crossings, structure, SDC, exceptions | no violation | pass | close-1 | 4b83445 |
 | hand-off views held equal to a rebuild | rebuilt passes | LEF and both Liberty files equal (3 of 3) | close-1 | 4b83445 |
+| full sign-off run, both modes, new synthesis | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass (rtl 7 of 7, gatesim 22 of 22, equiv 6 of 6, DRC, LVS, routing, electrical, power 61.53 mW at TT, IR drop 1.07% VDD and 1.28% VSS, rebuilt 3 of 3, hold met everywhere, worst +2.6 ps); failed: slack (setup -9.3 ps SS, 1 end point), clocks (slew 64.4 ps TT, 1 pin); 57 min at -j 14 (`runs/signoff-close-3.txt`) | close-3 | 134434a |
 | full sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL on close-1: 26 checks pass; electrical failed only on its stale pending row (removed after the run); rtl, slack and clocks open; frozen, antenna, levels and record not applicable. The run on eco-2's database was stopped after DRC failed on the rewritten wires. Run close-2's sign-off has not run at this commit | close-1 | 4b83445 |
 | release run (`--release`), release 1.0 | nothing open | SIGNOFF FAIL: 25 checks pass; rtl, slack, clocks, electrical and record fail | clean-2 | 64a1577 |
 
@@ -216,6 +198,8 @@ lists what else is known to be open.
 | ECO by inserted buffers | The ECO that inserted hold buffers and rerouted their nets did not converge: in run clean-2 detailed placement moved 5,370 cells and the router reached 2,175,818 violations in pass 0; in run eco-1 only 169 cells moved, yet the router reached 1,665,674 violations at 30% of pass 0 with the memory full (records clean-2, eco-1). The ECO stage now only swaps cells for their twins of another threshold voltage (SLVT for setup and clock slew, RVT for hold), which cannot repair a miss that needs more delay than a slower twin gives. |
 | ring scan hold through routing | The hold path from `scan_in[15]` into the ring chain's first flop, repaired to +5.0 ps at global route in shift mode, read -13.9 ps in the flow's report on the routed database of run close-1 (19 ps moved by routing); `scan_out[15]` and `ring_in` into `u_ring.ring_index[0]` miss hold by 8.2 and 4.9 ps in func there. Global route's 5 ps hold margin does not cover what routing moves on these ring paths. |
 | rtl error, cause | Found in synthesis (record rtl-probe, runs rtl-12 and rtl-13): `wreduce` cut `pair_top[3]` and `pair_port[3]` of u_prep into bit 2 and `opt_dff` tied `last_step[0]` to 1, despite keep, so three RTL registers had no partner and stood under [[retimed]]. The synthesis of commit a855268 keeps them, the [[retimed]] entry is gone, and the check passed 7 of 7 on the stitched database of that synthesis; why the error appeared only from the scan stitch on was not found. |
+| ECO setup guard | In run close-3 the ECO stage's hold swaps to RVT took one setup path from +4.6 to -9.3 ps at SS (u_prep.top_sum[2] to staged_dc[9]), though every swap is taken back when a pin of the cell falls under 20 ps of setup slack; why the guard let it through was not found in this session. |
+| views and reports without RVT models | Until the commit after run close-3's sign-off, `flow/views.tcl`, `flow/report.tcl` and `scripts/clock_groups.py` read no RVT views, so the ECO's RVT cells had no timing there: the first Liberty models of close-3 had no arcs at two ports (check_views) and the report stage missed the -9.3 ps path. `flow/rvt_libs.tcl` fixes it; the full sign-off of close-3 ran with the earlier models, and only `--only rebuilt` has run on the renewed ones. `flow/eco.tcl` keeps its own copy of the same reads until its next change. |
 | ECO session's database | `extract_parasitics` rewrites every routed net's wire in the session that runs it (run eco-2: all 141,292 nets differed, and the GDS failed DRC). `flow/eco_apply.tcl` therefore applies the ECO's list of swaps to the routed database read afresh; any later script that extracts must not write its database either. |
 | global route's hold estimate | The global route stage repairs hold and reports +5.0 ps with an estimate that puts wire on the nets between neighbouring hold buffers; a fresh read of its saved database gives those nets their load pin alone and reads -25.5 ps on ring_clk scan hops (run hold-probe, record hold-probe). The repair at the cause needs a new global route; the ECO stage's RVT swaps take what is left after routing. |
 | router memory margin | With jemalloc the router's peak was 42.2 GiB of the 47.2 GiB that the kernel reports (run close-3), so a larger design or more threads would leave the machine's memory again. |
