@@ -47,6 +47,7 @@ reached. Each run has a record of the same name in this folder.
    close-2  686548d  detailed routing    \-                 \-        \-         none (close-2)   40,951   0.3%  140,857, ended with the session
    close-3  74f6f5b  global route        +0.1               0         +5.0       none reported    not run  0.3%  140,857, 237.6 x 181.4 um
    close-3  0e74386  detailed routing    \-                 \-        \-         none (close-3)   0        0.3%  140,857, 237.6 x 181.4 um
+   close-3  7cc18b0  final and GDS       -9.3               -9.3e-3   +2.6       none (close-3)   0        0.3%  140,857, 237.6 x 181.4 um
    =======  =======  ==================  =================  ========  =========  ===============  =======  ====  =========================
 
 Note 1: synth-1 and place-1 ran on the RTL of the working tree between
@@ -114,5 +115,8 @@ pass 0; the session ended in pass 1.
 
 Note 9: close-3 is close-2 again from an empty build folder on a new
 machine, with the route stage on jemalloc (commit 0e74386; record
-close-3). Every figure up to global route equals close-2's. Runs mem-probe and hold-probe (records of those names)
+close-3). Every figure up to global route equals close-2's. Its final row is the
+report stage with the RVT views (flow/rvt_libs.tcl), which sign-off's
+setup figure matched; the ECO swapped 158 cells to RVT and one buffer to
+SLVT. Runs mem-probe and hold-probe (records of those names)
 are probes on close-3's databases and have no row.
