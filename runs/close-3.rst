@@ -198,8 +198,12 @@ Own checks (``make own-checks``, then each script on its own)
   That lane register is one of the ECO's RVT flops, which the script's
   session could not time (no RVT view), and the script's parser expected
   that line with four words where its Tcl prints five. Both are fixed in
-  the commit after this record's first version; the script has not been
-  run again since.
+  commit 0c9b8e6. Run again at 21:49 on the same final database, the
+  script passed 2 of 2: at SS the means were gated registers 453.9 ps,
+  ungated 451.7, lane band 454.5, port registers 452.4, SRAMs 472.9
+  (21.2 ps after the ungated registers), worst pair 52.6 ps; at FF 269.2,
+  268.2, 271.1, 270.0 and 287.4 ps, worst pair 42.5 ps. The missing-lane
+  branch of its parser was not seen to fail on a bad input after the fix.
 - check_views on the views of the final database: 20 passed, 2 failed,
   "lmap_data[29]: 0 setup and 0 hold arcs; src_y_rdata[124]: 0 setup and
   0 hold arcs" at SS and FF, as their input paths run through RVT cells.

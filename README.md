@@ -71,7 +71,7 @@ not measured them again.
 | timing ECO on the routed database | repairs slack and clock slew | close-1's routing: 155 threshold swaps, hold at FF from -3.4 to +3.0 ps (func, clk), -7.8 to +3.9 ps (ring_clk), shift -13.9 to +4.1 ps, setup +1.3 ps unchanged, clock slew 61.0 to 59.6 ps at TT (eco-2); the same swaps on the routed database read afresh left every wire as routed (eco-3) | eco-2, eco-3 | 34169eb, 3a6a074 |
 | flow's own timing, final database, new synthesis | WNS >= 0 | func setup -9.3 ps SS, hold +2.6 ps FF (with the RVT views; +4.6 ps setup without them, as first run); shift +120.2 / +3.7 ps (without the RVT views) | close-3 | 134434a and the next commit |
 | flow's own timing, final database | WNS >= 0 | close-1: func setup +1.3 ps SS, hold -8.2 ps FF; shift hold -13.9 ps FF (not met). eco-2 (close-1 with the swaps): func +1.3 / +2.4 ps, shift +170.1 / +3.3 ps (met; its database failed DRC, see status) | close-1, eco-2 | 62b4f88, 34169eb |
-| own checks on the final database, new synthesis | pass | check_floorplan 22 of 22, scan_shift 16 of 16, hold_buffers 3 of 3, scan_masked 3 of 3, xcheck pass; clock_groups failed at SS and FF (parse error on its own line for an RVT lane register; fixed, not run again); check_views 20 of 22 on the first views (no arcs at lmap_data[29], src_y_rdata[124]), 22 of 22 after the views read the RVT models | close-3 | 134434a and the next commit |
+| own checks on the final database, new synthesis | pass | check_floorplan 22 of 22, scan_shift 16 of 16, hold_buffers 3 of 3, scan_masked 3 of 3, xcheck pass; clock_groups failed at SS and FF (parse error on its own line for an RVT lane register), then passed 2 of 2 after the fix (SS means 451.7 to 454.5 ps over the register groups, SRAMs 21.2 ps after the ungated registers, worst pair 52.6 ps); check_views 20 of 22 on the first views (no arcs at lmap_data[29], src_y_rdata[124]), 22 of 22 after the views read the RVT models | close-3 | 134434a and the next commit |
 | own checks on the final database | pass | check_floorplan 22 of 22, scan_shift 16 of 16, clock_groups 2 of 2, hold_buffers 3 of 3, scan_masked 4 of 4, check_views 22 of 22 (each run on its own) | close-1 | 4b83445 |
 | clock arrival by group, final, SS | together | gated 433.6 ps, ungated 426.7, lane band 431.6, port registers 430.0 (means); worst pair 120.4 ps; SRAMs 21.6 ps late | close-1 | 62b4f88 |
 | sign-off slack | not negative in every mode and corner | close-1: setup met everywhere; hold -5.7 ps FF (7 end points, `ring_in[0]`), -0.3 ps TT (1); output hold -7.4 ps FF on `scan_out[15]` (not met). eco-2: slack 42 of 42 in a sign-off run stopped before its end | close-1, eco-2 | 4b83445, 2d9f3d6 |
