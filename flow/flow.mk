@@ -24,7 +24,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 COMMON   := flow/load.tcl flow/settings.tcl
 FLOW_SDC := constraints/func.sdc constraints/flow.sdc
 
-.PHONY: synth floorplan global_place stitch place cts grt route antenna routed eco final flow-clean \
+.PHONY: synth floorplan global_place stitch place cts grt sram_clock route antenna routed eco final flow-clean \
         place_reports cts_reports grt_reports final_reports reports views views-update
 
 # ------------------------------------------------------------------------------
@@ -71,9 +71,15 @@ grt: cts
 # at 30%, with the same violation count, the router held 7.9 GB with
 # jemalloc against 32.4 GB without. Debian package libjemalloc2.
 ROUTE_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
-route: grt
+# The SRAM clock pins leave the flops' leaf nets for leaf buffers of their
+# own, on the global route (flow/sram_clock.tcl).
+sram_clock: grt
+	@$(STAGE) sram_clock $(FLOW_DIR) $(FLOW_DIR)/5_1_grt.odb $(COMMON) flow/sram_clock.tcl flow/route_layers.tcl -- \
+	    $(OPENROAD) flow/sram_clock.tcl
+
+route: sram_clock
 	@test -r $(ROUTE_MALLOC) || { echo "route: $(ROUTE_MALLOC) is missing (Debian package libjemalloc2)" >&2; exit 2; }
-	@$(STAGE) route $(FLOW_DIR) $(FLOW_DIR)/5_1_grt.odb $(COMMON) flow/route.tcl -- \
+	@$(STAGE) route $(FLOW_DIR) $(FLOW_DIR)/5_1_sram_clock.odb $(COMMON) flow/route.tcl -- \
 	    env LD_PRELOAD=$(ROUTE_MALLOC) $(OPENROAD) flow/route.tcl
 
 antenna: route
@@ -98,7 +104,7 @@ export ROUTE_OUT
 # runs clean-2 and eco-1 (records clean-2 and eco-1).
 ECO ?= 1
 eco: routed
-	@$(STAGE) eco $(FLOW_DIR) $(FLOW_DIR)/$(ROUTE_OUT).odb $(COMMON) $(FLOW_SDC) constraints/shift.sdc flow/eco.tcl flow/eco_apply.tcl -- \
+	@$(STAGE) eco $(FLOW_DIR) $(FLOW_DIR)/$(ROUTE_OUT).odb $(COMMON) $(FLOW_SDC) constraints/shift.sdc flow/eco.tcl flow/eco_apply.tcl flow/rvt_libs.tcl -- \
 	    sh -c 'env ROUTE_OUT=$(ROUTE_OUT) $(OPENROAD) flow/eco.tcl && env ROUTE_OUT=$(ROUTE_OUT) $(OPENROAD) flow/eco_apply.tcl'
 
 ifeq ($(ECO),1)

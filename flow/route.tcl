@@ -13,9 +13,9 @@ source [file dirname [info script]]/load.tcl
 # stage with jemalloc preloaded (record mem-probe).
 set_thread_count 14
 
-read_db $build/5_1_grt.odb
+read_db $build/5_1_sram_clock.odb
 if {![grt::have_routes]} {
-    error "route: 5_1_grt.odb holds no global route"
+    error "route: 5_1_sram_clock.odb holds no global route"
 }
 
 # Passes 0 to 7. In run route-2 (same global route, 12 threads) the count fell
