@@ -757,8 +757,13 @@ core centre, with a BUFx12f_ASAP7_75t_L root and BUFx4, BUFx8 and BUFx12f
 buffers below it. The SRAM clock pins are taken off the clock net before the
 tree is built and joined afterwards to the leaf of the nearest flop that no
 clock gate drives, so that the macros are clocked with their registers and
-hold repair at the macro inputs stays small. The ring_clk tree is local to
-the ring node at the south edge.
+hold repair at the macro inputs stays small. After global route, each leaf
+that clocks SRAMs and registers both gives its SRAM clock pins to a sibling
+leaf buffer (BUFx16f_ASAP7_75t_L) on the same parent net, placed at the
+middle of those pins: each SRAM clock pin is 25 fF, and on the registers'
+own leaf the wire out to the two luma-map SRAMs gave the flops on its way
+64.4 ps of clock-pin slew at TT against the 60 ps limit (run close-3). The
+ring_clk tree is local to the ring node at the south edge.
 
 The tree of run final-1 missed its margins. Its latency balancing put 137
 delay buffers at the root of the register tree, so the ungated registers

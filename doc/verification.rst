@@ -336,14 +336,20 @@ once on a bad input, given in the table, and failed there.
                                  chain order                                 classified" failed on both ("hold15825
                                                                              output drives nothing", "hold15825 has no
                                                                              driver behind its input")
-   scripts/clock_groups.py       insertion delay and skew of clk by group    two copies made by tests/bad_inputs/cts_db.py:
+   scripts/clock_groups.py       insertion delay and skew of clk by group    three copies made by tests/bad_inputs/cts_db.py:
                                  of sinks (clock gates, gated and ungated    the tree database of run grt-2 with the CLK
                                  registers, lane band, port registers,       pins of an ungated, a gated and a lane band
                                  SRAMs) and of the ring_clk registers, at    register cut from the tree ("3 sinks without
-                                 SS and FF. Every sink must have an arrival  an arrival of their clock"), and the final
+                                 SS and FF. Every sink must have an arrival  an arrival of their clock"), the final
                                  of its clock, and every clock net driver    database of run final-1 without the wire of
-                                 parasitics.                                 that ungated register's leaf net ("1 of 4066
-                                                                             clock net drivers without parasitics")
+                                 parasitics; every lane slot of the          that ungated register's leaf net ("1 of 4066
+                                 floorplan must hold its register.           clock net drivers without parasitics"), and
+                                                                             the tree database of run close-3 with that
+                                                                             lane band register renamed (kind renamed,
+                                                                             SS, placement parasitics: "1 lane band
+                                                                             registers of the floorplan are missing",
+                                                                             0 passed, 1 failed; run on 2026-12-24 after
+                                                                             the parser fix of commit 0c9b8e6)
    scripts/reset_xcheck.py       four-state simulation in which no control   the RTL with tests/faults/lmap_ready_unreset.patch
                                  output is unknown after reset               applied: XCHECK FAIL, run by the sign-off
                                                                              command's faults check

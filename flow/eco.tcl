@@ -28,7 +28,9 @@
 #    which is slower at every corner: a buffer, delay cell or inverter if
 #    the path has one, else a gate, else the launching flip-flop (many scan
 #    hops run from a QN pin straight into the next SI pin). A swap is taken
-#    back when a pin of the cell falls under eco_setup_guard of setup slack.
+#    back when a pin of the cell falls under eco_setup_guard of setup slack
+#    in func, whichever mode's hold chose it, and after the rounds when it
+#    lies on a path of either mode that misses setup.
 source [file dirname [info script]]/load.tcl
 
 # Sign-off read run close-1's TT clock slew as this stage does (61.0 ps on
@@ -57,20 +59,28 @@ read_db $build/$::env(ROUTE_OUT).odb
 load_libs $eco_corners
 # The RVT twins of every kit cell, not only of the buffers that load_libs
 # reads for the port driver
-foreach corner $eco_corners {
-    set dir $platform/lib/NLDM
-    set upper [string toupper $corner]
-    foreach lib [list asap7sc7p5t_AO_RVT_${upper}_nldm_211120.lib.gz asap7sc7p5t_OA_RVT_${upper}_nldm_211120.lib.gz \
-                     asap7sc7p5t_SIMPLE_RVT_${upper}_nldm_211120.lib.gz asap7sc7p5t_SEQ_RVT_${upper}_nldm_220123.lib] {
-        read_liberty -corner $corner $dir/$lib
-    }
-}
+source [file dirname [info script]]/rvt_libs.tcl
+load_rvt_libs $eco_corners
 set_parasitics_model
 restrict_cells
 protect_cells
 
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+# Each read of an SDC times the whole design again, so a mode's SDC is read
+# only when another one is loaded, or with force set. The port budgets count
+# from the mean clock arrival at the time of the read, so the SDC is read
+# again (forced) once the clock swaps are in, before each mode's hold
+# rounds and for the closing report, as sign-off reads it on the final
+# database. Without that read the func hold rounds on run close-3's routing
+# kept the budgets of before the clock leaf's swap and read hold at FF
+# 2.0 ps better before the rounds (-7.2 against -9.2 ps), and their list of
+# swaps differed (run eco-4, record eco-4).
+proc use_sdc {mode {force 0}} {
+    if {!$force && [info exists ::eco_sdc] && $::eco_sdc eq $mode} return
+    read_sdc constraints/$mode.sdc
+    set ::eco_sdc $mode
+}
+use_sdc func
 extract_routed $eco_corners
 puts "eco: before the swaps, func"
 report_eco_slack
@@ -251,6 +261,12 @@ proc cell_slack_ps {pin kind} {
 # The least setup slack over a cell's pins, at the worst corner
 proc setup_slack_ps {pin} { return [cell_slack_ps $pin slack_max] }
 
+# The paths of a round are read with the SDC of the mode whose hold is
+# repaired; the setup guard is always read with the func SDC. Shift runs
+# both clocks at 10 ns, so its own setup slack guards nothing: in run
+# close-3 a shift hold round swapped the launching flop of
+# u_prep.top_sum[2] to RVT on shift's setup slack, and func setup on its
+# path to u_prep.staged_dc[9] fell from +4.6 ps to -9.3 ps at SS.
 proc hold_round {mode margin guard} {
     global eco_corners swaps
     set taken [dict create]
@@ -258,6 +274,7 @@ proc hold_round {mode margin guard} {
     foreach corner $eco_corners {
         # The path ends go stale once a cell is swapped: each path's slack,
         # end point and candidate pins are read first.
+        use_sdc $mode
         set paths {}
         foreach pe [find_timing_paths -path_delay min -corner $corner -slack_max $margin \
                         -group_path_count 100000 -endpoint_path_count 1] {
@@ -269,6 +286,9 @@ proc hold_round {mode margin guard} {
             set pins {}
             foreach entry [lsort -integer -index 0 $ranked] { lappend pins [lindex $entry 1] }
             lappend paths [list [expr {[$pe slack] * 1e12}] [get_full_name [$pe pin]] $pins]
+        }
+        if {[llength $paths]} {
+            use_sdc func
         }
         foreach path $paths {
             lassign $path slack end pins
@@ -285,7 +305,7 @@ proc hold_round {mode margin guard} {
                 lassign $cand name from to inst rank
                 if {[setup_slack_ps $pin] < $guard} continue
                 swap_cell $inst $to "hold $mode $corner"
-                # Setup through the slower twin, at the worst corner
+                # Setup through the slower twin, at the worst corner, in func
                 if {[setup_slack_ps $pin] < $guard} {
                     $inst swapMaster [[ord::get_db] findMaster $from]
                     set swaps [lrange $swaps 0 end-1]
@@ -303,6 +323,41 @@ proc hold_round {mode margin guard} {
     return [list $violators [dict size $taken]]
 }
 
+# After the rounds: a hold swap on a path of either mode that misses setup
+# goes back to its LVT master; the stage reports each such undo.
+proc undo_setup_misses {} {
+    global swaps
+    set undone 0
+    foreach mode {func shift} {
+        use_sdc $mode
+        set cells [dict create]
+        foreach pe [find_timing_paths -path_delay max -slack_max 0.0 \
+                        -group_path_count 100000 -endpoint_path_count 1] {
+            foreach pin [[$pe path] pins] {
+                set cell [get_cells -quiet -of_objects $pin]
+                if {[llength $cell]} {
+                    dict set cells [[sta::sta_to_db_inst $cell] getName] 1
+                }
+            }
+        }
+        set kept {}
+        foreach swap $swaps {
+            lassign $swap name from to why
+            if {[string match "hold *" $why] && [dict exists $cells $name]} {
+                set inst [[ord::get_db_block] findInst $name]
+                $inst swapMaster [[ord::get_db] findMaster $from]
+                puts "eco: $mode setup miss through $name: $to back to $from"
+                incr undone
+                continue
+            }
+            lappend kept $swap
+        }
+        set swaps $kept
+    }
+    puts "eco: $undone hold swaps taken back for setup"
+    return $undone
+}
+
 # Setup first (func SDC), so that the hold swaps see the faster twins
 set eco_setup_margin 0.5
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -312,7 +367,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 
 foreach mode {func shift} {
-    read_sdc constraints/$mode.sdc
+    use_sdc $mode 1
     puts "eco: $mode mode before its hold swaps"
     report_eco_slack
     for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -321,16 +376,17 @@ foreach mode {func shift} {
         if {$swapped == 0} break
     }
 }
+undo_setup_misses
 
 # ------------------------------------------------------------------------------
 #  Result
 # ------------------------------------------------------------------------------
 foreach mode {func shift} {
-    read_sdc constraints/$mode.sdc
+    use_sdc $mode 1
     puts "eco: after the swaps, $mode"
     report_eco_slack
 }
-read_sdc constraints/func.sdc
+use_sdc func
 
 set handle [open $build/reports/5_3_eco_swaps.txt w]
 puts $handle "# cell from to reason (flow/eco.tcl)"

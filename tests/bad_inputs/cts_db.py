@@ -6,8 +6,10 @@
 #                    register are cut from the tree
 #   KIND unrouted  : on a routed database, the leaf clock net of the ungated
 #                    register loses its wire
-# The check must fail on each copy: three sinks without an arrival, and a
-# clock net driver without parasitics.
+#   KIND renamed   : the lane band register takes another name, so that a
+#                    lane slot of the floorplan has no register of its name
+# The check must fail on each copy: three sinks without an arrival, a clock
+# net driver without parasitics, and a missing lane band register.
 import sys
 
 import odb
@@ -32,6 +34,12 @@ elif kind == "unrouted":
         sys.exit(f"cts_db.py: {net.getName()} has no wire in {source}")
     odb.dbWire_destroy(net.getWire())
     print(f"removed the wire of {net.getName()}")
+elif kind == "renamed":
+    inst = by_name[LANE]
+    old = inst.getName()
+    if not inst.rename(old + "_renamed"):
+        sys.exit(f"cts_db.py: cannot rename {old}")
+    print(f"renamed {old} to {inst.getName()}")
 else:
     sys.exit(f"cts_db.py: unknown kind {kind}")
 odb.write_db(db, target)

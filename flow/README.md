@@ -51,7 +51,13 @@ other pin is the port buffer.
 ## 1.2 Routing
 
 The grt stage holds back part of each routing layer (`route_layers.tcl`) so
-that the detailed router starts from a route it can finish. The route stage
+that the detailed router starts from a route it can finish. The sram_clock
+stage (`sram_clock.tcl`) then reads `5_1_grt.odb`, gives the SRAM clock pins
+of each leaf that also clocks registers a sibling leaf buffer of the trunk
+buffer's size on the leaf buffer's parent net, legalizes only the new
+buffers, routes the changed nets globally again (`global_route
+-start_incremental` and `-end_incremental`) and writes
+`5_1_sram_clock.odb`, which the route stage reads. The route stage
 runs the detailed router for passes 0 to 7 on 14 threads whatever `THREADS`
 is, reports what violations are left and checks antennas, and saves
 `5_route.odb`. The antenna stage reads it and, while the checker finds
