@@ -1,7 +1,7 @@
 # ==============================================================================
 #  flow.mk : implementation flow from RTL to GDS
 # ==============================================================================
-# make -f flow/flow.mk synth | floorplan | global_place | stitch | place | cts | grt | route | antenna | final
+# make -f flow/flow.mk synth | floorplan | global_place | stitch | place | cts | grt | sram_clock | route | antenna | final
 # Each stage reruns only when the content of its inputs changes (flow/stage.sh).
 
 THREADS         ?= 8
