@@ -18,13 +18,12 @@ given in the interface specification and the rules of the decisions in the
 functional specification.
 
 The design is not signed off. The measured figures in these notes come from
-the final database of run close-1 (the flow of commit 62b4f88 from an empty
-build folder, RTL b501ddb, built without the ECO stage) and its sign-off
-run, unless a figure names another run. Run close-3, the rebuild with the
-synthesis that keeps every register and with the ECO stage, reached its
-final database on 2026-12-24 and the committed Liberty files come from it
-(section 2.1); its sign-off figures have not yet replaced close-1's here.
-The die is
+the final database of run close-4 (record close-4: the synthesis that keeps
+every register, commit a855268, RTL b501ddb; run close-3's placement, tree
+and global route; the sram_clock stage of commit dce47bd, which gives the
+SRAM clock pins leaf buffers of their own; detailed routing and the ECO
+stage of commit 08c8134) and its sign-off run at commit 6dbe775, unless a
+figure names another run. The die is
 241.92 x 185.76 um (functional specification, section 11.2).
 
 2 Views
@@ -59,11 +58,8 @@ sign-off configuration, so every sign-off run holds them equal to the files
 that ``make views`` has just built (Liberty figures within 1% or 0.5 ps). The
 GDS, the netlist and the SPEF are built, never committed. The committed
 Liberty files were written by ``make views`` from the final database of
-run close-3 (the synthesis that keeps every register, routed with the
-ECO's threshold swaps; flow of commit 7cc18b0), whose LEF equalled the
-one committed before; those of release 1.0 (commit 64a1577) came from run
-clean-2. The figures in the sections below come from run close-1 unless
-they name another run.
+run close-4, whose LEF equalled the one committed before; those of release
+1.0 (commit 64a1577) came from run clean-2.
 
 2.2 How the Views Are Made
 --------------------------
@@ -113,32 +109,29 @@ so the block's insertion delay is not charged to the SoC. Every input is
 timed as driven by a BUFx2_ASAP7_75t_R and every output as loading 4 fF.
 
 The next table gives the worst port slack by interface on the final
-database of run close-1, from the flow's own report stage
-(``flow/report.tcl``: extracted parasitics read for SS and FF each, the
-mode's sign-off SDC with its derates), setup at SS and hold at FF. These are
-the flow's figures, not the sign-off run's; the sign-off slack check of the
-same database is in the README.
+database of run close-4, from the flow's own report stage
+(``flow/report.tcl``: extracted parasitics read for SS and FF each, the RVT
+views of the ECO's swaps, the mode's sign-off SDC with its derates), setup
+at SS and hold at FF. These are the flow's figures, not the sign-off run's;
+the sign-off slack check of the same database is in the README.
 
-.. table:: Worst port slack by interface, run close-1, flow report
+.. table:: Worst port slack by interface, run close-4, flow report
 
    ==========================  ======  ==========  ==========  ==========  ==========  ==========
    ports                       mode    budget      in setup    out setup   in hold     out hold
    ==========================  ======  ==========  ==========  ==========  ==========  ==========
-   North, ``src_*``            func    650 ps      +25.2 ps    +158.4 ps   +11.2 ps    +48.5 ps
-   West, ``lmap_*``            func    450 ps      +55.2 ps    +166.4 ps   +9.8 ps     +115.8 ps
-   East, ``dec_*``             func    400 ps      +44.2 ps    +245.5 ps   +17.1 ps    +48.6 ps
-   ring, ``ring_in/out``       func    5.0 ns      +2,670.8    +3,427.7    -4.9 ps     +18.6 ps
-   scan, ``scan_*``            func    0.5 ns      +171.2 ps   +289.2 ps   +10.6 ps    -8.2 ps
-   scan, ``scan_*``            shift   5.0 ns      +3,893.1    +3,885.9    -13.9 ps    +24.3 ps
+   North, ``src_*``            func    650 ps      +20.3 ps    +177.4 ps   +11.2 ps    +40.7 ps
+   West, ``lmap_*``            func    450 ps      +46.9 ps    +87.1 ps    +6.2 ps     +132.2 ps
+   East, ``dec_*``             func    400 ps      +56.2 ps    +276.6 ps   +23.0 ps    +52.1 ps
+   ring, ``ring_in/out``       func    5.0 ns      +1,877.3    +3,462.7    +9.1 ps     +14.5 ps
+   scan, ``scan_*``            func    0.5 ns      +179.8 ps   +283.7 ps   +4.4 ps     +3.3 ps
+   scan, ``scan_*``            shift   5.0 ns      +3,806.2    +3,839.3    +8.8 ps     +36.2 ps
    ==========================  ======  ==========  ==========  ==========  ==========  ==========
 
-The negative figures are ``ring_in`` into ``u_ring.ring_index[0]`` (-4.9
-ps), ``scan_out[15]`` from the ring chain (-8.2 ps, func) and ``scan_in[15]``
-into the ring chain's first flop, ``u_ring.out_register[7]`` (-13.9 ps,
-shift). These were misses of run close-1's database. With the ECO's
-threshold swaps on the same routing (run eco-2, the same report stage) the
-ring input hold read +3.9 ps, the scan output hold +5.8 ps in func and the
-scan input hold +4.1 ps in shift. The reset inputs have no port budget.
+Every port meets its budget in this report. On run close-1's database,
+built without the ECO stage, ``ring_in`` hold (-4.9 ps), ``scan_out[15]``
+hold in func (-8.2 ps) and ``scan_in[15]`` hold in shift (-13.9 ps) missed.
+The reset inputs have no port budget.
 Their paths into registers are bounded by 1.0 ns with clock latency ignored
 (functional specification, section 10.3).
 
@@ -146,31 +139,33 @@ Their paths into registers are bounded by 1.0 ns with clock latency ignored
 ========================
 
 The next table gives the mean clock arrival at the registers of each clock
-at every corner, in the sign-off run on the final database of run close-1,
-func mode (the figures clock_arrival_CLOCK_func_CORNER_ns of that run). The
-port-register skew limit is 5% of the period. That run's largest
-port-register skew was 62.7 ps (figure port_skew_ns, within the ring_clk
-limit of 500 ps); the port-register skew of each clock and corner was not
-read out of it, and the clocks check passed every skew item.
+at every corner, in the sign-off run on the final database of run close-4,
+func mode (the figures clock_arrival_CLOCK_func_CORNER_ns of that run; shift
+mode read the same). The port-register skew limit is 5% of the period. That
+run's largest port-register skew was 62.7 ps (figure port_skew_ns, within
+the ring_clk limit of 500 ps), and the clocks check passed all 16 of its
+items.
 
-.. table:: Mean clock arrival, run close-1
+.. table:: Mean clock arrival, run close-4
 
    ==========  ======  ==============  ==========
    clock       corner  mean arrival    skew limit
    ==========  ======  ==============  ==========
-   clk         SS      431.3 ps        50 ps
-   clk         TT      318.3 ps        50 ps
-   clk         FF      256.4 ps        50 ps
-   ring_clk    SS      168.6 ps        500 ps
-   ring_clk    TT      120.2 ps        500 ps
-   ring_clk    FF      93.7 ps         500 ps
+   clk         SS      454.1 ps        50 ps
+   clk         TT      334.6 ps        50 ps
+   clk         FF      269.5 ps        50 ps
+   ring_clk    SS      172.8 ps        500 ps
+   ring_clk    TT      123.1 ps        500 ps
+   ring_clk    FF      96.0 ps         500 ps
    ==========  ======  ==============  ==========
 
-The clock-pin slew was 61.0 ps at TT on 1 pin, against a limit of 60 ps
-(run close-1; 68.0 ps on 3 pins in run clean-2, 80.0 ps in run signoff-1).
-The ECO stage swaps the leaf buffer of any flip-flop clock pin at 55 ps or
-more at TT for its SLVT twin; on run close-1's routing that pin read 59.6 ps
-in the stage's own timing (run eco-2), which no sign-off run has read.
+The worst register clock-pin slew was 50.9 ps at TT (limit 60 ps). Runs
+close-1 and close-3 missed that limit (61.0 and 64.4 ps) on the flops that
+shared a leaf with the two luma-map SRAMs' clock pins; since run close-4
+the SRAM clock pins have leaf buffers of their own (functional
+specification, section 11.7). The SRAMs' clock arrives 18.9 ps after the
+mean of the ungated registers at SS and 14.3 ps at FF
+(``scripts/clock_groups.py`` on the same database).
 The SoC must take these figures
 from the views of the database that is handed over, never from an earlier
 one.
@@ -289,11 +284,11 @@ group (internal, switching, leakage, clock, sequential, combinational and
 macro power). The static drop is then computed on each rail, VDD and VSS,
 fed at the M9 supply pins, and is limited to 3% of the supply, 21 mV at TT.
 
-In the sign-off run on the final database of run close-1, power at TT was
-61.36 mW: internal 40.24 mW, switching 12.55 mW and leakage 0.98 mW; by
-group, clock 10.11 mW, sequential 15.30 mW, combinational 11.44 mW and the
-SRAMs 24.52 mW. The static drop was 1.07% of the supply on VDD and 1.28% on
-VSS.
+In the sign-off run on the final database of run close-4, power at TT was
+61.57 mW: internal 40.44 mW, switching 12.55 mW and leakage 0.98 mW; by
+group, clock 10.35 mW, sequential 15.30 mW, combinational 11.40 mW and the
+SRAMs 24.52 mW. The static drop was 1.08% of the supply on VDD and 1.28% on
+VSS, both worst at ``u_leaf_mem1``.
 
 The SRAM views are typical only, so the sign-off run adds a fixed figure for
 each SRAM, given in the next table, to the power and to the static drop.
@@ -350,14 +345,16 @@ shifts out the inverse of its scan input, so a chain with an odd number of
 flops inverts the shifted data. The order of every chain, position 0 next to
 ``scan_in``, with the clock edge of each flop, is in ``scan_chains.tsv``,
 which the stitch stage writes beside the final database. The next table
-gives the chains, as the stitch stage of run close-1 built them.
+gives the chains, as the stitch stage of run close-3 built them for runs
+close-3 and close-4 (26,130 scan flops).
 
 .. table:: Scan chains
 
    ========  ==========  ======  =============  ============
    chains    clock       flops   shift cycles   scan_out
    ========  ==========  ======  =============  ============
-   0 to 14   clk         1,730   1,730          equal
+   0 to 2    clk         1,732   1,732          equal
+   3 to 14   clk         1,731   1,731          equal
    15        ring_clk    162     161            equal
    ========  ==========  ======  =============  ============
 
@@ -377,7 +374,7 @@ cycles for its 162 flops. In run final-1 the chain still started on the
 delay line, which captured ``scan_in[15]`` half a cycle after the launch and
 missed setup by 344.5 ps at SS in shift (run signoff-1). The scan shift
 simulation of the own checks (``scripts/scan_shift.py``) shifts every chain
-of the final database; it passed 16 of 16 on run close-1 (README).
+of the final database; it passed 16 of 16 on run close-4 (README).
 
 11 Estimates from Typical-only SRAM Models
 ==========================================

@@ -17,9 +17,11 @@
 # Here each such leaf gets a sibling: a buffer of the trunk's size on the
 # same parent net as the leaf buffer, placed at the middle of its SRAM clock
 # pins, drives them alone. The SRAMs keep their clock depth, and the flops'
-# leaf keeps its short wires. Only the new buffer is legalized (every other
-# cell is locked meanwhile), and global route gives the changed nets their
-# guides incrementally, so the router starts from the same global route.
+# leaf keeps its short wires. Only the new buffers are legalized (every
+# other cell is locked meanwhile), and global route gives the changed nets
+# their guides incrementally. That incremental route also gave new guides to
+# other nets: in run close-4, to 14,126 of the 141,630 nets, which moved the
+# global-route setup estimate from +0.1 to -4.1 ps (record close-4).
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/route_layers.tcl
 

@@ -129,3 +129,75 @@ The -0.3 ps is one scan hop into
 ``u_datapath.g_lane[14].u_pred_lane.tap_operand[1]`` SI, for which the
 stage found no cell to swap (it swaps only LVT cells for RVT, and only
 while func setup through the cell keeps 20 ps).
+
+The path (``reports/6_final_func.hold.rpt``): ``tap_operand[0]`` (SDFHx1,
+LVT) QN goes straight into ``tap_operand[1]`` SI (SDFHx2, SLVT from the
+flow's setup repair); its clock arrives at 251.5 ps and the capture clock at
+302.1 ps at FF (26.5 ps of reconvergence pessimism back), so the hop misses
+by 0.3 ps. The launching flop is the only LVT cell on it, and its RVT twin
+would leave under 20 ps of func setup on its other paths.
+
+Final database and report stage
+===============================
+
+The final stage took 229 s. Logic cells 140,861 (close-3's 140,857 and the
+four SRAM clock leaf buffers): 140,296 LVT, 394 SLVT, 171 RVT. The report
+stage (``make final_reports``, RVT views read) gave func setup +7.7 ps at SS
+and hold -0.3 ps at FF (TNS -0.3 ps), shift setup +122.5 ps and hold
+-0.3 ps, north input setup +20.3 ps and north output setup +177.4 ps. Worst
+port slack by interface in func (setup at SS, hold at FF, ps): north 20.3,
+177.4, 11.2, 40.7; west 46.9, 87.1, 6.2, 132.2; east 56.2, 276.6, 23.0,
+52.1; ring 1,877.3, 3,462.7, 9.1, 14.5; scan 179.8, 283.7, 4.4, 3.3. Every
+port meets its budget.
+
+``make views`` wrote the views (SS 286 s, FF, shift 96 s); the LEF equalled
+the committed one, and ``make views-update`` renewed both Liberty models,
+committed in 6dbe775.
+
+Sign-off (signoff run, close-4)
+===============================
+
+``signoff run signoff/gerenuk_cpe.toml -j 12 --record`` on the final
+database at commit 6dbe775, with the pending list holding only the slack
+row, from 02:27 to 03:27 UTC (own checks and the report stage ran beside
+it). Status lines in ``runs/signoff-close-4.txt``; ``runs/signoff.csv``
+holds its figures.
+
+::
+
+    SIGNOFF OPEN gerenuk_cpe (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, levels, record
+    fail hold/func/FF: -0.000315 ns (at least 0), u_datapath.g_lane[14].u_pred_lane.tap_operand[0]$_DFF_P_/QN to u_datapath.g_lane[14].u_pred_lane.tap_operand[1]$_DFF_P_/SI; 1 of 52800 endpoints miss
+    fail hold/shift/FF: -0.000315 ns (at least 0), the same path; 1 of 52647 endpoints miss
+
+Passed among others: clocks 16 of 16 (worst register clock pin slew
+50.9 ps at TT, port skew 62.7 ps, mean clk arrival 454.1 ps at SS, 334.6
+at TT, 269.5 at FF), rtl 7 of 7, gatesim 22 of 22, equiv 6 of 6, DRC 3 of
+3, LVS 7 of 7, routing 5 of 5, electrical 13 of 13, rebuilt 3 of 3, setup
+in every mode and corner (worst +7.65 ps, SS func), hold at TT +6.5 ps and
+at SS +12.0 ps, power 61.57 mW at TT (internal 40.44, switching 12.55,
+leakage 0.98; clock 10.35, sequential 15.30, combinational 11.40, SRAMs
+24.52, an estimate on the typical-only SRAM views), static IR drop 1.08% on
+VDD and 1.28% on VSS (at ``u_leaf_mem1``), wire 969,117 um. The pending
+row of slack was rewritten with sign-off's figure while the run went on (the run read the earlier wording).
+
+Own checks
+==========
+
+Each script of ``make own-checks`` was run on its own on the final
+database (not through make, beside the views and the sign-off run):
+check_floorplan 22 of 22, scan_shift 16 of 16 (chains 0 to 2 of 1,732
+flops, 3 to 14 of 1,731, chain 15 of 162 in 161 cycles), clock_groups 2 of
+2 (at SS means: gated registers 455.0 ps, ungated 452.4, lane band 455.6,
+port registers 453.5, SRAMs 471.2, 18.9 ps after the ungated registers;
+worst pair 54.3 ps; at FF worst pair 41.5 ps, SRAMs 14.3 ps late),
+hold_buffers 3 of 3 (15,627 classified), scan_masked 3 of 3, check_views
+22 of 22 on the views of this database, reset_xcheck passed.
+
+Not done
+========
+
+- The shift-mode report stage and every figure above come from separate
+  make calls and scripts, not from one ``make signoff`` from a clean
+  checkout (README, open items).
+- The lane 14 scan hop's hold miss is open; the ECO stage has no move for
+  it (README, open items).

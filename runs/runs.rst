@@ -48,6 +48,9 @@ reached. Each run has a record of the same name in this folder.
    close-3  74f6f5b  global route        +0.1               0         +5.0       none reported    not run  0.3%  140,857, 237.6 x 181.4 um
    close-3  0e74386  detailed routing    \-                 \-        \-         none (close-3)   0        0.3%  140,857, 237.6 x 181.4 um
    close-3  7cc18b0  final and GDS       -9.3               -9.3e-3   +2.6       none (close-3)   0        0.3%  140,857, 237.6 x 181.4 um
+   eco-4    08c8134  ECO stage           +4.6 (note 10)     0         +2.7       none (close-3)   0        0.3%  140,857, 237.6 x 181.4 um
+   close-4  dce47bd  detailed routing    \-                 \-        \-         none (close-4)   0        0.3%  140,861, 237.6 x 181.4 um
+   close-4  08c8134  final and GDS       +7.7               0         -0.3       none (close-4)   0        0.3%  140,861, 237.6 x 181.4 um
    =======  =======  ==================  =================  ========  =========  ===============  =======  ====  =========================
 
 Note 1: synth-1 and place-1 ran on the RTL of the working tree between
@@ -120,3 +123,13 @@ report stage with the RVT views (flow/rvt_libs.tcl), which sign-off's
 setup figure matched; the ECO swapped 158 cells to RVT and one buffer to
 SLVT. Runs mem-probe and hold-probe (records of those names)
 are probes on close-3's databases and have no row.
+
+Note 10: eco-4 is the ECO stage with the func setup guard on close-3's
+routed database (record eco-4); its row is the stage's own closing timing
+(SS, TT and FF in one session), not the report stage's. close-4 is
+close-3's global route with the sram_clock stage, which adds four SRAM
+clock leaf buffers, then detailed routing, the ECO stage of commit 08c8134
+and the final stage (record close-4); its final row is the report stage
+with the RVT views, and shift mode read +122.5 ps setup and -0.3 ps hold
+there. Its global route was not repeated, so its global-route row is
+close-3's.
