@@ -30,7 +30,9 @@
 #    hops run from a QN pin straight into the next SI pin). A swap is taken
 #    back when a pin of the cell falls under eco_setup_guard of setup slack
 #    in func, whichever mode's hold chose it, and after the rounds when it
-#    lies on a path of either mode that misses setup.
+#    lies on a path of either mode that misses setup. A path whose every
+#    candidate fails the guard takes the first one that keeps
+#    eco_setup_floor instead.
 source [file dirname [info script]]/load.tcl
 
 # Sign-off read run close-1's TT clock slew as this stage does (61.0 ps on
@@ -41,6 +43,15 @@ set eco_clock_slew 55.0
 # margin covers that spread.
 set eco_hold_margin 3.0
 set eco_setup_guard 20.0
+# A hold path with no candidate under the guard takes the first candidate
+# that leaves every pin of its cell this much func setup slack. In run
+# close-4 the scan hop from lane 14's tap_operand[0] QN into tap_operand[1]
+# SI missed hold by 0.3 ps at FF; its one candidate, the launching flop, as
+# RVT reads hold +9.2 ps there and setup +10.7 ps at SS on its path to
+# first_sum[17] (record close-5). The stage's setup after the swaps read
+# +7.7 ps at SS where sign-off read +7.65 ps (run close-4), and each later
+# swap and the undo after the rounds guard that path again.
+set eco_setup_floor 5.0
 set eco_rounds 8
 set eco_corners {ss tt ff}
 
@@ -261,6 +272,36 @@ proc cell_slack_ps {pin kind} {
 # The least setup slack over a cell's pins, at the worst corner
 proc setup_slack_ps {pin} { return [cell_slack_ps $pin slack_max] }
 
+# The first candidate of a path's pins that keeps every pin of its cell
+# over guard of func setup slack (worst corner) as RVT becomes RVT. Returns
+# 1 when it swapped one, or when a cell of the path was swapped already on
+# another path of this round (taken, a dict in the caller).
+proc hold_swap {pins guard why taken_var} {
+    global swaps
+    upvar $taken_var taken
+    foreach pin $pins {
+        set cand [hold_candidate $pin]
+        if {$cand eq ""} {
+            # swapped already on another path of this round
+            set name [get_full_name [get_cells -of_objects $pin]]
+            if {[dict exists $taken $name]} { return 1 }
+            continue
+        }
+        lassign $cand name from to inst rank
+        if {[setup_slack_ps $pin] < $guard} continue
+        swap_cell $inst $to $why
+        # Setup through the slower twin, at the worst corner, in func
+        if {[setup_slack_ps $pin] < $guard} {
+            $inst swapMaster [[ord::get_db] findMaster $from]
+            set swaps [lrange $swaps 0 end-1]
+            continue
+        }
+        dict set taken $name 1
+        return 1
+    }
+    return 0
+}
+
 # The paths of a round are read with the SDC of the mode whose hold is
 # repaired; the setup guard is always read with the func SDC. Shift runs
 # both clocks at 10 ns, so its own setup slack guards nothing: in run
@@ -293,27 +334,13 @@ proc hold_round {mode margin guard} {
         foreach path $paths {
             lassign $path slack end pins
             incr violators
-            set done 0
-            foreach pin $pins {
-                set cand [hold_candidate $pin]
-                if {$cand eq ""} {
-                    # swapped already on another path of this round
-                    set name [get_full_name [get_cells -of_objects $pin]]
-                    if {[dict exists $taken $name]} { set done 1; break }
-                    continue
+            set done [hold_swap $pins $guard "hold $mode $corner" taken]
+            if {!$done} {
+                set done [hold_swap $pins $::eco_setup_floor "hold $mode $corner floor" taken]
+                if {$done} {
+                    puts [format "eco: %s %s hold %.1f ps at %s: swapped under the guard, over the floor" \
+                        $mode $corner $slack $end]
                 }
-                lassign $cand name from to inst rank
-                if {[setup_slack_ps $pin] < $guard} continue
-                swap_cell $inst $to "hold $mode $corner"
-                # Setup through the slower twin, at the worst corner, in func
-                if {[setup_slack_ps $pin] < $guard} {
-                    $inst swapMaster [[ord::get_db] findMaster $from]
-                    set swaps [lrange $swaps 0 end-1]
-                    continue
-                }
-                dict set taken $name 1
-                set done 1
-                break
             }
             if {!$done} {
                 puts [format "eco: %s %s hold %.1f ps at %s: no candidate left" $mode $corner $slack $end]

@@ -68,8 +68,9 @@ which change no cell's outline, pin or wire: a clock leaf buffer whose
 register clock pins reach 55 ps of slew at TT becomes its SLVT twin, and on
 each path under 3 ps of hold slack one LVT cell a round becomes its RVT
 twin (a buffer, delay cell or inverter first, else a gate, else the
-launching flip-flop) while every pin of it keeps 20 ps of setup slack. The
-swaps are listed in `build/flow/reports/5_3_eco_swaps.txt`. An ECO that
+launching flip-flop) while every pin of it keeps 20 ps of setup slack; a
+path with no such candidate takes the first one that keeps 5 ps (record
+close-5). The swaps are listed in `build/flow/reports/5_3_eco_swaps.txt`. An ECO that
 inserted buffers and rerouted their nets did not converge (records clean-2
 and eco-1). Detailed routing of this design needs about 48 GB of memory, more
 than the 47 GB of the build machine, so swap is needed.
