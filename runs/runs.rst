@@ -51,6 +51,7 @@ reached. Each run has a record of the same name in this folder.
    eco-4    08c8134  ECO stage           +4.6 (note 10)     0         +2.7       none (close-3)   0        0.3%  140,857, 237.6 x 181.4 um
    close-4  dce47bd  detailed routing    \-                 \-        \-         none (close-4)   0        0.3%  140,861, 237.6 x 181.4 um
    close-4  08c8134  final and GDS       +7.7               0         -0.3       none (close-4)   0        0.3%  140,861, 237.6 x 181.4 um
+   close-5  f519e69  final and GDS       +7.7               0         +2.8       none (close-4)   0        0.3%  140,861, 237.6 x 181.4 um
    =======  =======  ==================  =================  ========  =========  ===============  =======  ====  =========================
 
 Note 1: synth-1 and place-1 ran on the RTL of the working tree between
@@ -133,3 +134,10 @@ and the final stage (record close-4); its final row is the report stage
 with the RVT views, and shift mode read +122.5 ps setup and -0.3 ps hold
 there. Its global route was not repeated, so its global-route row is
 close-3's.
+
+Note 11: close-5 is close-4's routed database again, through the ECO
+stage of commit f519e69 (a hold path whose candidates all fail the 20 ps
+setup guard takes the first that keeps 5 ps) and the final stage (record
+close-5); every stage up to the antenna stage was kept by its content
+stamp, so its routing figures are close-4's. Its final row is the report
+stage with the RVT views; shift read +122.5 ps setup and +2.8 ps hold.
