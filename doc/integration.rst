@@ -17,13 +17,14 @@ register ring on its South edge. The ports, words, frames and registers are
 given in the interface specification and the rules of the decisions in the
 functional specification.
 
-The design is not signed off. The measured figures in these notes come from
-the final database of run close-4 (record close-4: the synthesis that keeps
-every register, commit a855268, RTL b501ddb; run close-3's placement, tree
-and global route; the sram_clock stage of commit dce47bd, which gives the
-SRAM clock pins leaf buffers of their own; detailed routing and the ECO
-stage of commit 08c8134) and its sign-off run at commit 6dbe775, unless a
-figure names another run. The die is
+The design is signed off: the full sign-off run on the final database of
+run close-5 at commit f519e69 ended SIGNOFF PASS (README). The measured
+figures in these notes come from that database (record close-5: the
+synthesis that keeps every register, commit a855268, RTL b501ddb; run
+close-3's placement, tree and global route; the sram_clock stage of commit
+dce47bd, which gives the SRAM clock pins leaf buffers of their own; run
+close-4's detailed routing; the ECO stage of commit f519e69) and its
+sign-off run, unless a figure names another run. The die is
 241.92 x 185.76 um (functional specification, section 11.2).
 
 2 Views
@@ -58,7 +59,9 @@ sign-off configuration, so every sign-off run holds them equal to the files
 that ``make views`` has just built (Liberty figures within 1% or 0.5 ps). The
 GDS, the netlist and the SPEF are built, never committed. The committed
 Liberty files were written by ``make views`` from the final database of
-run close-4, whose LEF equalled the one committed before; those of release
+run close-4, whose LEF equalled the one committed before; the views that
+``make views`` built from run close-5's database equalled all three
+committed files, and the sign-off run's rebuilt check passed 3 of 3; those of release
 1.0 (commit 64a1577) came from run clean-2.
 
 2.2 How the Views Are Made
@@ -109,13 +112,13 @@ so the block's insertion delay is not charged to the SoC. Every input is
 timed as driven by a BUFx2_ASAP7_75t_R and every output as loading 4 fF.
 
 The next table gives the worst port slack by interface on the final
-database of run close-4, from the flow's own report stage
+database of run close-5, from the flow's own report stage
 (``flow/report.tcl``: extracted parasitics read for SS and FF each, the RVT
 views of the ECO's swaps, the mode's sign-off SDC with its derates), setup
 at SS and hold at FF. These are the flow's figures, not the sign-off run's;
 the sign-off slack check of the same database is in the README.
 
-.. table:: Worst port slack by interface, run close-4, flow report
+.. table:: Worst port slack by interface, run close-5, flow report
 
    ==========================  ======  ==========  ==========  ==========  ==========  ==========
    ports                       mode    budget      in setup    out setup   in hold     out hold
@@ -139,14 +142,14 @@ Their paths into registers are bounded by 1.0 ns with clock latency ignored
 ========================
 
 The next table gives the mean clock arrival at the registers of each clock
-at every corner, in the sign-off run on the final database of run close-4,
+at every corner, in the sign-off run on the final database of run close-5,
 func mode (the figures clock_arrival_CLOCK_func_CORNER_ns of that run; shift
 mode read the same). The port-register skew limit is 5% of the period. That
 run's largest port-register skew was 62.7 ps (figure port_skew_ns, within
 the ring_clk limit of 500 ps), and the clocks check passed all 16 of its
 items.
 
-.. table:: Mean clock arrival, run close-4
+.. table:: Mean clock arrival, run close-5
 
    ==========  ======  ==============  ==========
    clock       corner  mean arrival    skew limit
@@ -165,7 +168,7 @@ shared a leaf with the two luma-map SRAMs' clock pins; since run close-4
 the SRAM clock pins have leaf buffers of their own (functional
 specification, section 11.7). The SRAMs' clock arrives 18.9 ps after the
 mean of the ungated registers at SS and 14.3 ps at FF
-(``scripts/clock_groups.py`` on the same database).
+(``scripts/clock_groups.py`` on the same database, run close-5).
 The SoC must take these figures
 from the views of the database that is handed over, never from an earlier
 one.
@@ -284,7 +287,7 @@ group (internal, switching, leakage, clock, sequential, combinational and
 macro power). The static drop is then computed on each rail, VDD and VSS,
 fed at the M9 supply pins, and is limited to 3% of the supply, 21 mV at TT.
 
-In the sign-off run on the final database of run close-4, power at TT was
+In the sign-off run on the final database of run close-5, power at TT was
 61.57 mW: internal 40.44 mW, switching 12.55 mW and leakage 0.98 mW; by
 group, clock 10.35 mW, sequential 15.30 mW, combinational 11.40 mW and the
 SRAMs 24.52 mW. The static drop was 1.08% of the supply on VDD and 1.28% on
@@ -346,7 +349,7 @@ flops inverts the shifted data. The order of every chain, position 0 next to
 ``scan_in``, with the clock edge of each flop, is in ``scan_chains.tsv``,
 which the stitch stage writes beside the final database. The next table
 gives the chains, as the stitch stage of run close-3 built them for runs
-close-3 and close-4 (26,130 scan flops).
+close-3, close-4 and close-5 (26,130 scan flops).
 
 .. table:: Scan chains
 
@@ -374,7 +377,7 @@ cycles for its 162 flops. In run final-1 the chain still started on the
 delay line, which captured ``scan_in[15]`` half a cycle after the launch and
 missed setup by 344.5 ps at SS in shift (run signoff-1). The scan shift
 simulation of the own checks (``scripts/scan_shift.py``) shifts every chain
-of the final database; it passed 16 of 16 on run close-4 (README).
+of the final database; it passed 16 of 16 on run close-5 (README).
 
 11 Estimates from Typical-only SRAM Models
 ==========================================

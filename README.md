@@ -15,32 +15,33 @@ flat level, `gerenuk_cpe`, hardened on ASAP7 at 1.0 GHz with six SRAM macros.
 
 ![Final database, coloured by unit](runs/layout_route.png)
 
-The picture shows the final database of run `close-4`, drawn from its
+The picture shows the final database of run `close-5`, drawn from its
 cells by `scripts/layout_picture.py` (wires, fillers and taps are not
 drawn): the lane registers in their slots along the north edge (yellow),
 the datapath (blue), the control group (green), the periphery (magenta),
 cells without a unit name, hold buffers among them (grey), and the six
 SRAMs in their columns (white).
 
-**Status: not signed off.** The last full sign-off ran on the final
-database of run `close-4` (record `runs/close-4.rst`): run `close-3`'s
-synthesis (commit a855268, RTL b501ddb), placement, tree and global route,
-then the sram_clock stage (commit dce47bd), which gives the SRAM clock
-pins leaf buffers of their own, detailed routing and the ECO stage with its
-setup guard in func (commit 08c8134), built on 2026-12-24/25 and signed off
-at commit 6dbe775 with `--record`. It ended **SIGNOFF OPEN** with 29
-checks passing, among them clocks (16 of 16: worst register clock pin slew
+**Status: signed off (SIGNOFF PASS).** The full sign-off ran on the final
+database of run `close-5` (record `runs/close-5.rst`) at commit f519e69
+with `--record`, on 2026-12-25, and ended **SIGNOFF PASS** with 30 checks
+passing and frozen, antenna, levels and record not applicable: slack 42 of
+42 in both modes at every corner (worst setup +7.65 ps at SS in func, worst
+hold +2.78 ps at FF), clocks 16 of 16 (worst register clock pin slew
 50.9 ps at TT, port skew 62.7 ps), rtl 7 of 7, gatesim 22 of 22, equiv,
-DRC, LVS, routing, electrical, setup in every mode and corner (worst
-+7.65 ps, SS func), power 61.57 mW at TT and static IR drop 1.08% VDD /
-1.28% VSS. The one open item is slack, listed in `signoff/pending`: hold
--0.315 ps at FF in func and shift on one scan hop in lane 14
-(`tap_operand[0]` QN to `tap_operand[1]` SI), which the ECO stage's
-threshold swaps could not mend. Run `close-3`'s two misses are closed: its
-setup miss came from the ECO's setup guard reading shift's setup (fixed,
-record eco-4) and its clock slew from the luma-map SRAMs on a flops' leaf
-(fixed by the sram_clock stage). `make signoff` from a clean checkout has
-not been run as one command (open items). The table marks each figure
+DRC, LVS, routing, electrical, rebuilt 3 of 3, power 61.57 mW at TT and
+static IR drop 1.08% VDD / 1.28% VSS. Run `close-5` is run `close-4`'s
+routed database (run `close-3`'s synthesis of commit a855268, RTL b501ddb,
+its placement, tree and global route, the sram_clock stage of commit
+dce47bd and detailed routing) through the ECO stage of commit f519e69,
+whose one change lets a hold path without a candidate under the 20 ps setup
+guard take one that keeps 5 ps: it mended close-4's last miss, a lane 14
+scan hop at -0.315 ps. The own checks pass on the same database.
+`signoff/pending` is empty. The release run (`--release`) on the same database also ended SIGNOFF
+PASS, and release 1.1 is declared (release section).
+Still open (open items): `make signoff` from a clean checkout has not been
+run as one command for this flow, so these figures come from make calls on
+a build folder that kept close-4's routing. The table marks each figure
 with its run; rows of `close-1` come from the synthesis before a855268.
 
 ## Targets and results
@@ -72,34 +73,43 @@ not measured them again.
 | detailed routing | no violation | 0 after pass 6, 3 h 6 min, 1,515,126 vias, peak 47.8 GB with 4 GB of swap (not under 48 GiB without swap) | close-1 | 62b4f88 |
 | detailed routing, new synthesis | no violation | close-2 not finished (40,951 violations after pass 0 in 1 h 18 min, peak 46.9 GB, swapping in pass 1). close-3 with jemalloc: 0 after pass 6, 3 h 2.5 min, 973,913 um, 1,560,597 vias | close-2, close-3 | 686548d, 0e74386 |
 | router memory on the machine as it comes | under 48 GiB without swap | 43,172 MB (42.2 GiB) peak through the whole detailed route with the swap file off, least available memory 4.85 GB (jemalloc); 47.8 GB with 4 GB of swap in close-1 (C library malloc) | close-3, close-1 | 0e74386, 62b4f88 |
+| timing ECO on the routed database, setup floor | repairs slack and clock slew | close-5: 186 swaps, close-4's 184 and the launching flops of the lane 14 scan hops into `tap_operand[1]` and `tap_operand[7]` SI as RVT under the 20 ps guard and over the 5 ps floor (hold -0.3 and +1.6 ps at FF before); hold at FF +2.8 (clk) and +3.3 ps (ring_clk), setup +7.7 ps SS, none taken back | close-5 | f519e69 |
 | timing ECO on the routed database, SRAM clock leaves | repairs slack and clock slew | close-4: 184 swaps (13 cells to SLVT for setup -0.7 to +7.7 ps, 171 to RVT for hold); no clock driver at 55 ps or more (worst 50.9 ps at TT, 67.0 in close-3); hold at FF -8.0 (clk) and -13.8 ps (ring_clk) to -0.3 and +3.3 ps: one scan hop, lane 14's tap_operand[0] QN to tap_operand[1] SI, with the capture clock 50.6 ps after the launch clock at FF, had no cell to swap (the launching flop's RVT twin would leave under 20 ps of func setup) | close-4 | 08c8134 |
 | ECO setup guard | Closed by commit 08c8134 (record eco-4): in run close-3 a shift hold round swapped `u_prep.top_sum[2]` to RVT against shift's setup slack (10 ns clocks), which cost func setup 13.9 ps. The guard now always reads func setup; hold swaps on a setup miss of either mode go back after the rounds. |
 | timing ECO on the routed database, new synthesis | repairs slack and clock slew | close-3: 159 swaps (1 clock leaf to SLVT, 158 cells to RVT); hold at FF from -9.2 (clk) and -14.3 ps (ring_clk) to +2.6 ps in sign-off; clock slew 67.0 to 64.4 ps at TT (not met); setup +4.6 to -9.3 ps at SS on one path (not met) | close-3 | 7cc18b0 |
 | timing ECO on the routed database | repairs slack and clock slew | close-1's routing: 155 threshold swaps, hold at FF from -3.4 to +3.0 ps (func, clk), -7.8 to +3.9 ps (ring_clk), shift -13.9 to +4.1 ps, setup +1.3 ps unchanged, clock slew 61.0 to 59.6 ps at TT (eco-2); the same swaps on the routed database read afresh left every wire as routed (eco-3) | eco-2, eco-3 | 34169eb, 3a6a074 |
+| flow's own timing, final database, setup floor | WNS >= 0 | func setup +7.7 ps SS, hold +2.8 ps FF; shift +122.5 / +2.8 ps; every port within its budget, the worst port slacks equal to close-4's | close-5 | f519e69 |
 | flow's own timing, final database, SRAM clock leaves | WNS >= 0 | func setup +7.7 ps SS, hold -0.3 ps FF (1 end point, TNS -0.3 ps); shift +122.5 / -0.3 ps (the same scan hop); every port within its budget (worst port hold +3.3 ps, `scan_out`, func) | close-4 | 6dbe775 |
 | flow's own timing, final database, new synthesis | WNS >= 0 | func setup -9.3 ps SS, hold +2.6 ps FF (with the RVT views; +4.6 ps setup without them, as first run); shift +120.2 / +3.7 ps (without the RVT views) | close-3 | 134434a and the next commit |
 | flow's own timing, final database | WNS >= 0 | close-1: func setup +1.3 ps SS, hold -8.2 ps FF; shift hold -13.9 ps FF (not met). eco-2 (close-1 with the swaps): func +1.3 / +2.4 ps, shift +170.1 / +3.3 ps (met; its database failed DRC, see status) | close-1, eco-2 | 62b4f88, 34169eb |
+| own checks on the final database, setup floor | pass | `make own-checks`: xcheck pass, check_floorplan 22 of 22, scan_shift 16 of 16, clock_groups 2 of 2 (worst pair 54.3 ps SS, 41.5 ps FF), hold_buffers 3 of 3 (15,627), check_views 22 of 22, scan_masked 3 of 3 | close-5 | f519e69 |
 | own checks on the final database, SRAM clock leaves | pass | check_floorplan 22 of 22, scan_shift 16 of 16, clock_groups 2 of 2, hold_buffers 3 of 3 (15,627), scan_masked 3 of 3, check_views 22 of 22, xcheck pass; clock_groups' missing-lane branch failed on a renamed lane register, as it must (record eco-4's session) | close-4 | 6dbe775 |
 | own checks on the final database, new synthesis | pass | check_floorplan 22 of 22, scan_shift 16 of 16, hold_buffers 3 of 3, scan_masked 3 of 3, xcheck pass; clock_groups failed at SS and FF (parse error on its own line for an RVT lane register), then passed 2 of 2 after the fix (SS means 451.7 to 454.5 ps over the register groups, SRAMs 21.2 ps after the ungated registers, worst pair 52.6 ps); check_views 20 of 22 on the first views (no arcs at lmap_data[29], src_y_rdata[124]), 22 of 22 after the views read the RVT models | close-3 | 134434a and the next commit |
 | own checks on the final database | pass | check_floorplan 22 of 22, scan_shift 16 of 16, clock_groups 2 of 2, hold_buffers 3 of 3, scan_masked 4 of 4, check_views 22 of 22 (each run on its own) | close-1 | 4b83445 |
 | clock arrival by group, final, SS, SRAM clock leaves | together | gated 455.0 ps, ungated 452.4, lane band 455.6, port registers 453.5 (means); worst pair 54.3 ps; SRAMs 18.9 ps late (FF: 14.3 ps, worst pair 41.5 ps) | close-4 | 6dbe775 |
 | clock arrival by group, final, SS | together | gated 433.6 ps, ungated 426.7, lane band 431.6, port registers 430.0 (means); worst pair 120.4 ps; SRAMs 21.6 ps late | close-1 | 62b4f88 |
+| sign-off slack, setup floor | not negative in every mode and corner | slack 42 of 42: setup worst +7.65 ps SS func (shift +63.4 ps SS); hold +2.78 ps FF, +6.5 ps TT, +12.0 ps SS, in both modes | close-5 | f519e69 |
 | sign-off slack, SRAM clock leaves | not negative in every mode and corner | setup met everywhere (worst +7.65 ps SS func, shift +63.4 ps SS); hold -0.315 ps at FF in func and shift on 1 end point (lane 14 scan hop, not met, pending); TT +6.5 ps, SS +12.0 ps | close-4 | 6dbe775 |
 | sign-off slack | not negative in every mode and corner | close-1: setup met everywhere; hold -5.7 ps FF (7 end points, `ring_in[0]`), -0.3 ps TT (1); output hold -7.4 ps FF on `scan_out[15]` (not met). eco-2: slack 42 of 42 in a sign-off run stopped before its end | close-1, eco-2 | 4b83445, 2d9f3d6 |
+| clock pin slew, setup floor | at most 60 ps at TT | 50.9 ps (clocks 16 of 16; port skew 62.7 ps) | close-5 | f519e69 |
 | clock pin slew, SRAM clock leaves | at most 60 ps at TT | 50.9 ps (clocks 16 of 16 in sign-off; 64.4 ps in close-3) | close-4 | 6dbe775 |
 | clock pin slew | at most 60 ps at TT | 61.0 ps on 1 pin in sign-off (close-1, not met); 59.6 ps in the ECO stage's own reading after the swap (eco-2); sign-off has not read it since | close-1, eco-2 | 4b83445, 34169eb |
 | signal slew, capacitance | within limits | pass (13 of 14 items in the full run, the 14th failing on the stale pending row; 13 of 13 in `--only electrical` at 1d762b6 after its removal) | close-1 | 1d762b6 |
 | gate-level bench, equivalence | pass | gatesim 22 of 22, equiv 6 of 6 | close-1 | 4b83445 |
 | RTL against the final netlist | no difference | close-3: pass, 7 of 7 in sign-off on the final database of the synthesis that keeps every register. close-1: error, the random cycles moved nothing behind the 3 [[retimed]] registers (not met). With the synthesis that keeps every register and no [[retimed]] entry: 7 of 7 on the stitched database (rtl-13); not yet run on a final database | close-3, close-1, rtl-13 | 134434a, 4b83445, a855268 |
+| IR drop, setup floor | at most 3% per rail | 1.08% VDD, 1.28% VSS (static, at u_leaf_mem1) | close-5 | f519e69 |
+| power, setup floor | computed at TT from the workload | 61.57 mW (internal 40.44, switching 12.55, leakage 0.98; clock 10.35, sequential 15.30, combinational 11.40, SRAMs 24.52, estimate) | close-5 | f519e69 |
 | IR drop, SRAM clock leaves | at most 3% per rail | 1.08% VDD, 1.28% VSS (static, at u_leaf_mem1) | close-4 | 6dbe775 |
 | power, SRAM clock leaves | computed at TT from the workload | 61.57 mW (internal 40.44, switching 12.55, leakage 0.98; clock 10.35, sequential 15.30, combinational 11.40, SRAMs 24.52, estimate) | close-4 | 6dbe775 |
 | IR drop | at most 3% per rail | 1.07% VDD, 1.28% VSS (static) | close-1 | 4b83445 |
 | power | computed at TT from the workload | 61.4 mW at TT (internal 40.2, switching 12.5, leakage 1.0; clock 10.1, sequential 15.3, combinational 11.4, SRAMs 24.5, estimate) | close-1 | 4b83445 |
 | DRC, LVS, routing, placement, grid, macros, crossings, structure, SDC, exceptions | no violation | pass | close-1 | 4b83445 |
 | hand-off views held equal to a rebuild | rebuilt passes | LEF and both Liberty files equal (3 of 3) | close-1 | 4b83445 |
+| full sign-off run, both modes, setup floor | SIGNOFF PASS | **SIGNOFF PASS**: 30 checks pass (slack, clocks, rtl, gatesim, equiv, DRC, LVS, routing, electrical, power, ir, rebuilt 3 of 3 among them); frozen, antenna, levels and record not applicable; 62 min at -j 12 (`runs/signoff-close-5.txt`) | close-5 | f519e69 |
 | full sign-off run, both modes, SRAM clock leaves | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (clocks, rtl, gatesim, equiv, DRC, LVS, routing, electrical, power, ir, rebuilt 3 of 3 with the renewed Liberty models, among them); open: slack (hold -0.315 ps FF, 1 end point); 59 min at -j 12 (`runs/signoff-close-4.txt`) | close-4 | 6dbe775 |
 | full sign-off run, both modes, new synthesis | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass (rtl 7 of 7, gatesim 22 of 22, equiv 6 of 6, DRC, LVS, routing, electrical, power 61.53 mW at TT, IR drop 1.07% VDD and 1.28% VSS, rebuilt 3 of 3, hold met everywhere, worst +2.6 ps); failed: slack (setup -9.3 ps SS, 1 end point), clocks (slew 64.4 ps TT, 1 pin); 57 min at -j 14 (`runs/signoff-close-3.txt`) | close-3 | 134434a |
 | full sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL on close-1: 26 checks pass; electrical failed only on its stale pending row (removed after the run); rtl, slack and clocks open; frozen, antenna, levels and record not applicable. The run on eco-2's database was stopped after DRC failed on the rewritten wires. Run close-2's sign-off has not run at this commit | close-1 | 4b83445 |
+| release run (`--release`), release 1.1 | nothing open | **SIGNOFF PASS**: 31 checks pass, record 16 of 16; nothing open (`runs/release-1.1.txt`) | close-5 | 986b99d |
 | release run (`--release`), release 1.0 | nothing open | SIGNOFF FAIL: 25 checks pass; rtl, slack, clocks, electrical and record fail | clean-2 | 64a1577 |
 
 ## RTL freeze
@@ -174,20 +184,26 @@ beside it).
 
 ## Release
 
-Release 1.0 is commit 64a1577: the hand-off views below come from its
-final database (run `clean-2`), the committed LEF and Liberty files pass
-sign-off's rebuilt check, and `signoff run signoff/gerenuk_cpe.toml
---release` ran on that database (record `runs/clean-2.rst`). The design is
-**not signed off**: the release run ended SIGNOFF FAIL with rtl, slack, clocks, electrical and
-record failing. Its open items were slack, clock slew, signal slew, the
-rtl comparison and the router's memory peak (run `clean-2`). Its record item failed because
-the figures moved with the new synthesis (wire length 967,680 um against
-887,100). Commits after 64a1577 are not part of release 1.0: they change
-the synthesis (ec3921a), the tree and global route stages (62b4f88), the
-ECO stage, the report stage and the own checks, add the sram_clock stage,
-and renew both Liberty files in `views/` from the final database of run
-`close-4`. No release run
-was made on a later database, and no later release is declared.
+Release 1.1 is the commit that adds this section, whose design, flow,
+constraints, views and sign-off configuration are those of commit 986b99d
+(between the two only `README.md`, `doc/integration.rst`,
+`flow/README.md` and `runs/` files changed). Its hand-off views come from
+the final database of run `close-5`, which the full sign-off run at commit
+f519e69 signed off (**SIGNOFF PASS**, record `runs/close-5.rst`). `signoff
+run signoff/gerenuk_cpe.toml -j 12 --release --out build/signoff/release`
+ran on the same database at commit 986b99d, with the edits of this section
+and of the integration notes and flow README in the working tree, from
+05:30 to 06:22 UTC on 2026-12-25, and ended **SIGNOFF PASS**: 31 checks
+passed (record 16 of 16 against `runs/signoff.csv` among them), frozen,
+antenna and levels not applicable, nothing open (`runs/release-1.1.txt`).
+The design of release 1.1 is signed off. What stays open is outside the
+sign-off run: `make signoff` from a clean checkout as one command has not
+been run for this flow (open items).
+
+Release 1.0 is commit 64a1577, whose views came from run `clean-2`; its
+release run ended SIGNOFF FAIL with rtl, slack, clocks, electrical and
+record failing (record `runs/clean-2.rst`), so release 1.0 is not signed
+off and release 1.1 replaces it.
 
 | item | made by | kept |
 |---|---|---|
@@ -203,7 +219,7 @@ was made on a later database, and no later release is declared.
 
 ## Open items
 
-Every sign-off miss is in `signoff/pending` with its figure. The next table
+`signoff/pending` is empty since run `close-5`: sign-off has no open item. The next table
 lists what else is known to be open.
 
 | item | state |
@@ -214,11 +230,11 @@ lists what else is known to be open.
 | ECO by inserted buffers | The ECO that inserted hold buffers and rerouted their nets did not converge: in run clean-2 detailed placement moved 5,370 cells and the router reached 2,175,818 violations in pass 0; in run eco-1 only 169 cells moved, yet the router reached 1,665,674 violations at 30% of pass 0 with the memory full (records clean-2, eco-1). The ECO stage now only swaps cells for their twins of another threshold voltage (SLVT for setup and clock slew, RVT for hold), which cannot repair a miss that needs more delay than a slower twin gives. |
 | ring scan hold through routing | The hold path from `scan_in[15]` into the ring chain's first flop, repaired to +5.0 ps at global route in shift mode, read -13.9 ps in the flow's report on the routed database of run close-1 (19 ps moved by routing); `scan_out[15]` and `ring_in` into `u_ring.ring_index[0]` miss hold by 8.2 and 4.9 ps in func there. Global route's 5 ps hold margin does not cover what routing moves on these ring paths. |
 | rtl error, cause | Found in synthesis (record rtl-probe, runs rtl-12 and rtl-13): `wreduce` cut `pair_top[3]` and `pair_port[3]` of u_prep into bit 2 and `opt_dff` tied `last_step[0]` to 1, despite keep, so three RTL registers had no partner and stood under [[retimed]]. The synthesis of commit a855268 keeps them, the [[retimed]] entry is gone, and the check passed 7 of 7 on the stitched database of that synthesis; why the error appeared only from the scan stitch on was not found. |
-| ECO setup guard | In run close-3 the ECO stage's hold swaps to RVT took one setup path from +4.6 to -9.3 ps at SS (u_prep.top_sum[2] to staged_dc[9]), though every swap is taken back when a pin of the cell falls under 20 ps of setup slack; why the guard let it through was not found in this session. |
+| ECO setup guard | Closed by commit 08c8134 (record eco-4): the guard of the hold rounds read shift's setup in shift's rounds; it now always reads func setup. |
 | views and reports without RVT models | Closed: since commit 0c9b8e6 `flow/views.tcl`, `flow/report.tcl`, `scripts/clock_groups.py` and, since 08c8134, `flow/eco.tcl` read the RVT views through `flow/rvt_libs.tcl`; run close-4's sign-off ran with Liberty models written that way. |
 | ECO session's database | `extract_parasitics` rewrites every routed net's wire in the session that runs it (run eco-2: all 141,292 nets differed, and the GDS failed DRC). `flow/eco_apply.tcl` therefore applies the ECO's list of swaps to the routed database read afresh; any later script that extracts must not write its database either. |
 | global route's hold estimate | The global route stage repairs hold and reports +5.0 ps with an estimate that puts wire on the nets between neighbouring hold buffers; a fresh read of its saved database gives those nets their load pin alone and reads -25.5 ps on ring_clk scan hops (run hold-probe, record hold-probe). The repair at the cause needs a new global route; the ECO stage's RVT swaps take what is left after routing. |
-| lane band scan hop hold | In run close-4 the scan hop from lane 14's `tap_operand[0]` QN straight into `tap_operand[1]` SI (an SLVT SDFHx2 from the flow's setup repair) misses hold by 0.3 ps at FF in the flow's report: the capture clock arrives 50.6 ps after the launch clock there, and the only LVT cell, the launching flop, would leave under 20 ps of func setup as RVT, so the ECO stage has no candidate. A delay cell on the hop needs the ECO with inserted buffers and rerouting, which has not converged (row "ECO by inserted buffers"); stitching the lane band's chains by clock leaf would avoid such hops. |
+| lane band scan hop hold | Closed by commit f519e69 (record close-5): the hop from lane 14's `tap_operand[0]` QN into `tap_operand[1]` SI missed hold by 0.315 ps at FF in close-4, with the capture clock 50.6 ps after the launch clock; the launching flop as RVT, refused by the 20 ps setup guard, keeps 10.7 ps of setup, and the ECO stage now takes such a swap over a 5 ps floor. Hops whose clocks arrive that far apart remain; stitching the lane band's chains by clock leaf would avoid them (not tried). |
 | ECO with rerouting on the routed database | A routed-database version of the SRAM clock leaves (a probe in the session of run close-4: one buffer, two nets' wires removed, incremental global route, `detailed_route`) had the router assign tracks to every net again and run pass 0 at the pace of a whole routing (10% after 4 min 44 s on 8 threads), so it was stopped and the change went before detailed routing. |
 | incremental global route of the sram_clock stage | The stage's `global_route -end_incremental` gave new guides to 14,126 of 141,630 nets, not only to the 8 changed ones, and moved the global-route setup estimate from +0.1 to -4.1 ps (record close-4); the routed design then met setup after 13 SLVT swaps. Keeping the other nets' guides was not tried. |
 | one make signoff from a clean checkout | Not done. Issue 10 asks for `make signoff` from a clean checkout with an empty build folder, started at the beginning of a session. The stages of runs close-3 and close-4 add up to about 6 h 40 min (synthesis and placement 31 min, tree 12, global route 69, detailed routing 3 h, ECO and final stage about 23, views and reports 16, own checks about 15, sign-off 57 at -j 12 to 14), more than the six hours in which a session must land; close-3 and close-4 ran the same stages by separate make calls. A shorter global route stage or a sign-off run that starts beside the own checks would be needed first. |

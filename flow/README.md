@@ -72,8 +72,10 @@ launching flip-flop) while every pin of it keeps 20 ps of setup slack; a
 path with no such candidate takes the first one that keeps 5 ps (record
 close-5). The swaps are listed in `build/flow/reports/5_3_eco_swaps.txt`. An ECO that
 inserted buffers and rerouted their nets did not converge (records clean-2
-and eco-1). Detailed routing of this design needs about 48 GB of memory, more
-than the 47 GB of the build machine, so swap is needed.
+and eco-1). With jemalloc, detailed routing of this design peaked at 42.3 GB in run
+close-4 and 43.2 GB in run close-3 (the latter with the swap file off), of
+the build machine's 47 GB; with the C library's malloc it needed about
+48 GB and swap (records close-3 and close-4).
 
 ## 2 Settings
 
