@@ -140,9 +140,29 @@ one RC rule set for slow and fast, no LVS deck for the kit, the one
 control mutant survivor, ideal supplies for the static drop) are in the
 output file.
 
+Rebuild from a clean clone up to detailed routing
+=================================================
+
+A clean clone of commit 986b99d (``git clone`` of the project into a
+folder under ``/var/cache``, its ``build`` a link to an empty folder there)
+ran ``make -f flow/flow.mk grt THREADS=8`` from 05:32 to 07:00 UTC, beside
+the release run for its first 50 minutes, then ``make -f flow/flow.mk
+sram_clock THREADS=8``. Stage times: synthesis 256 s, floorplan 24 s,
+global placement 1,266 s, stitch 44 s, placement 198 s, tree 500 s, global
+route 3,015 s, sram_clock 11 s (1 h 29 min in all). Every stage's content
+stamp equalled the one in the project's build folder, and so did the
+sha256 of each database that it wrote (``1_synth.v``, ``2_floorplan.odb``,
+``3_1_global.odb``, ``3_2_stitch.odb``, ``3_place.odb``,
+``scan_chains.tsv``, ``4_cts.odb``, ``5_1_grt.odb``,
+``5_1_sram_clock.odb``): the committed files rebuild run close-5's input
+to detailed routing byte for byte. Detailed routing, the ECO, final,
+views, own checks and sign-off were not run in the clone (about 4 h 50 min
+more), since they would end after this session's landing time.
+
 Not done
 ========
 
 - Every figure above comes from separate make calls on a build folder
   that holds close-4's routing, not from one ``make signoff`` from a clean
-  checkout (README, open items).
+  checkout; the clean clone reproduced the stages up to detailed routing
+  only (README, open items).

@@ -41,7 +41,8 @@ scan hop at -0.315 ps. The own checks pass on the same database.
 PASS, and release 1.1 is declared (release section).
 Still open (open items): `make signoff` from a clean checkout has not been
 run as one command for this flow, so these figures come from make calls on
-a build folder that kept close-4's routing. The table marks each figure
+a build folder that kept close-4's routing; a clean clone rebuilt every
+stage up to detailed routing byte for byte (record close-5). The table marks each figure
 with its run; rows of `close-1` come from the synthesis before a855268.
 
 ## Targets and results
@@ -109,6 +110,7 @@ not measured them again.
 | full sign-off run, both modes, SRAM clock leaves | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (clocks, rtl, gatesim, equiv, DRC, LVS, routing, electrical, power, ir, rebuilt 3 of 3 with the renewed Liberty models, among them); open: slack (hold -0.315 ps FF, 1 end point); 59 min at -j 12 (`runs/signoff-close-4.txt`) | close-4 | 6dbe775 |
 | full sign-off run, both modes, new synthesis | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass (rtl 7 of 7, gatesim 22 of 22, equiv 6 of 6, DRC, LVS, routing, electrical, power 61.53 mW at TT, IR drop 1.07% VDD and 1.28% VSS, rebuilt 3 of 3, hold met everywhere, worst +2.6 ps); failed: slack (setup -9.3 ps SS, 1 end point), clocks (slew 64.4 ps TT, 1 pin); 57 min at -j 14 (`runs/signoff-close-3.txt`) | close-3 | 134434a |
 | full sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL on close-1: 26 checks pass; electrical failed only on its stale pending row (removed after the run); rtl, slack and clocks open; frozen, antenna, levels and record not applicable. The run on eco-2's database was stopped after DRC failed on the rewritten wires. Run close-2's sign-off has not run at this commit | close-1 | 4b83445 |
+| rebuild from a clean checkout, up to detailed routing | byte-equal to the signed-off run | synthesis to the sram_clock stage in a clean clone with an empty build folder, 1 h 29 min: every database's sha256 and every stage stamp equal to close-5's; later stages not run in the clone | close-5 | 986b99d |
 | release run (`--release`), release 1.1 | nothing open | **SIGNOFF PASS**: 31 checks pass, record 16 of 16; nothing open (`runs/release-1.1.txt`) | close-5 | 986b99d |
 | release run (`--release`), release 1.0 | nothing open | SIGNOFF FAIL: 25 checks pass; rtl, slack, clocks, electrical and record fail | clean-2 | 64a1577 |
 
@@ -237,7 +239,7 @@ lists what else is known to be open.
 | lane band scan hop hold | Closed by commit f519e69 (record close-5): the hop from lane 14's `tap_operand[0]` QN into `tap_operand[1]` SI missed hold by 0.315 ps at FF in close-4, with the capture clock 50.6 ps after the launch clock; the launching flop as RVT, refused by the 20 ps setup guard, keeps 10.7 ps of setup, and the ECO stage now takes such a swap over a 5 ps floor. Hops whose clocks arrive that far apart remain; stitching the lane band's chains by clock leaf would avoid them (not tried). |
 | ECO with rerouting on the routed database | A routed-database version of the SRAM clock leaves (a probe in the session of run close-4: one buffer, two nets' wires removed, incremental global route, `detailed_route`) had the router assign tracks to every net again and run pass 0 at the pace of a whole routing (10% after 4 min 44 s on 8 threads), so it was stopped and the change went before detailed routing. |
 | incremental global route of the sram_clock stage | The stage's `global_route -end_incremental` gave new guides to 14,126 of 141,630 nets, not only to the 8 changed ones, and moved the global-route setup estimate from +0.1 to -4.1 ps (record close-4); the routed design then met setup after 13 SLVT swaps. Keeping the other nets' guides was not tried. |
-| one make signoff from a clean checkout | Not done. Issue 10 asks for `make signoff` from a clean checkout with an empty build folder, started at the beginning of a session. The stages of runs close-3 and close-4 add up to about 6 h 40 min (synthesis and placement 31 min, tree 12, global route 69, detailed routing 3 h, ECO and final stage about 23, views and reports 16, own checks about 15, sign-off 57 at -j 12 to 14), more than the six hours in which a session must land; close-3 and close-4 ran the same stages by separate make calls. A shorter global route stage or a sign-off run that starts beside the own checks would be needed first. |
+| one make signoff from a clean checkout | Not done as one command. Issue 10 asks for `make signoff` from a clean checkout with an empty build folder, started at the beginning of a session. In the session of run close-5 a clean clone of commit 986b99d with an empty build folder rebuilt every stage up to the router's input (synthesis to the sram_clock stage, 1 h 29 min at THREADS=8), each database byte-equal to close-5's by sha256 and each content stamp equal (record close-5); detailed routing (about 3 h), the ECO and final stages (about 22 min), views and reports (about 11 min), own checks (16 min) and sign-off (62 min at -j 12) would add about 4 h 50 min, about 6 h 20 min in all, more than the six hours in which a session must land, so they were not run in the clone. |
 | router memory margin | With jemalloc the router's peak was 42.2 GiB of the 47.2 GiB that the kernel reports (run close-3), so a larger design or more threads would leave the machine's memory again. |
 | extraction via resistances | `extract_routed` sets the platform's via resistances on the cut layers, which was seen to leave the SPEF unchanged; the lines are still there after commit 30abeb8 changed `flow/load.tcl` for another reason (record tree-probe) |
 
