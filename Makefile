@@ -107,8 +107,19 @@ test: selftest bench mutants coverage xcheck ci-flow
 # Sign-off
 # ----------------------------------------------------------------------------
 
-signoff: final reports views own-checks
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS)
+# Sign-off's run reads the final database, its GDS and the views. The flow's
+# reports and the own checks read the same database and write nothing that
+# sign-off reads, so they run beside it (make -j2: sign-off in one slot, the
+# reports and then the own checks in the other), which takes the reports and
+# the own checks (about 27 min in run close-5) off the end of make signoff.
+# make signoff fails when any of the three fails.
+SIGNOFF_JOBS ?= 12
+.PHONY: signoff-run
+signoff-run: final views
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
+
+signoff: final views
+	$(MAKE) -j2 signoff-run reports own-checks
 
 clean:
 	rm -rf build/*
