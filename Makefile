@@ -109,17 +109,17 @@ test: selftest bench mutants coverage xcheck ci-flow
 
 # Sign-off's run reads the final database, its GDS and the views. The flow's
 # reports and the own checks read the same database and write nothing that
-# sign-off reads, so they run beside it (make -j2: sign-off in one slot, the
-# reports and then the own checks in the other), which takes the reports and
-# the own checks (about 27 min in run close-5) off the end of make signoff.
-# make signoff fails when any of the three fails.
+# sign-off reads, so once the views are built sign-off's run starts in the
+# background and the reports and then the own checks run beside it. make
+# signoff fails when sign-off's run or the reports and own checks fail.
+# (make -j2 over the three targets, tried first in run clean-3, gave the
+# reports' stages the slots ahead of sign-off's run.)
 SIGNOFF_JOBS ?= 12
-.PHONY: signoff-run
-signoff-run: final views
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
-
 signoff: final views
-	$(MAKE) -j2 signoff-run reports own-checks
+	@$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) & pid=$$!; rc=0; \
+	$(MAKE) reports own-checks || rc=$$?; \
+	wait $$pid || rc=$$?; \
+	echo "make signoff: sign-off and own checks ended, exit status $$rc"; exit $$rc
 
 clean:
 	rm -rf build/*

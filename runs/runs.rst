@@ -52,6 +52,7 @@ reached. Each run has a record of the same name in this folder.
    close-4  dce47bd  detailed routing    \-                 \-        \-         none (close-4)   0        0.3%  140,861, 237.6 x 181.4 um
    close-4  08c8134  final and GDS       +7.7               0         -0.3       none (close-4)   0        0.3%  140,861, 237.6 x 181.4 um
    close-5  f519e69  final and GDS       +7.7               0         +2.8       none (close-4)   0        0.3%  140,861, 237.6 x 181.4 um
+   clean-3  3087c45  final and GDS       +7.7               0         +2.8       none (clean-3)   0        0.3%  140,861, 237.6 x 181.4 um
    =======  =======  ==================  =================  ========  =========  ===============  =======  ====  =========================
 
 Note 1: synth-1 and place-1 ran on the RTL of the working tree between
@@ -141,3 +142,9 @@ setup guard takes the first that keeps 5 ps) and the final stage (record
 close-5); every stage up to the antenna stage was kept by its content
 stamp, so its routing figures are close-4's. Its final row is the report
 stage with the RVT views; shift read +122.5 ps setup and +2.8 ps hold.
+
+Note 12: clean-3 is ``make signoff`` from a clone of commit 3087c45 with
+an empty build folder (record clean-3). Every database and stage stamp
+equals close-5's (its global route and routing included, which close-5
+kept from close-4), so each of its figures equals close-5's; its final row
+is the report stage, byte-equal to close-5's.
