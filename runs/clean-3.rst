@@ -88,9 +88,25 @@ databases were run too; close-5's build folder holds those from an older
 report script (commit 0c9b8e6 changed it after they were written), so they
 were not compared.
 
+The own checks, run by make beside sign-off, all passed with close-5's
+figures: xcheck pass, check_floorplan 22 of 22, scan_shift 16 of 16,
+clock_groups 2 of 2 (worst pair 54.3 ps at SS, 41.5 ps at FF),
+hold_buffers 3 of 3 (15,627 hold cells), check_views 22 of 22 and
+scan_masked 3 of 3.
+
 Sign-off's run (``signoff run signoff/gerenuk_cpe.toml -j 12``, started
-by make at 13:01:33 UTC) was still running when this record was first
-committed; its result follows in the next section once it ends.
+by make at 13:01:33 UTC, 51.5 min) ended **SIGNOFF PASS**: 30 checks
+passed, frozen, lock, antenna and levels not applicable
+(``runs/signoff-clean-3.txt``). Record passed 16 of 16 against
+``runs/signoff.csv``, and the figures line is the same as close-5's
+(setup +7.65 ps, hold +2.779 ps, power 61.569 mW, wire length 9.6912e5 um).
+Every check's item count and every note equal close-5's sign-off, except
+two lines: lock is not applicable here, since the clone had no
+specification folder beside it to compare the lock with (the project never
+names one), and record was compared here rather than written.
+
+``make signoff`` ended with exit status 0 at 13:53:06 UTC, 5 h 53.9 min
+after it started.
 
 The make -j2 signoff target
 ===========================
@@ -113,5 +129,8 @@ Not done
 
 - The reports of the placed, tree and global-route databases were not
   compared with any earlier run (see above).
-- The own checks and sign-off's run had not ended when this record was
-  first committed.
+- The make -j2 recipe delayed sign-off's run by 13.9 min (above); the
+  changed recipe has not run as a whole, so the time that it saves is an
+  estimate.
+- The lock was not compared in this run (not applicable, above); the
+  runs of close-5 compared it (2 of 2).

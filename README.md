@@ -39,12 +39,10 @@ guard take one that keeps 5 ps: it mended close-4's last miss, a lane 14
 scan hop at -0.315 ps. The own checks pass on the same database.
 `signoff/pending` is empty. The release run (`--release`) on the same database also ended SIGNOFF
 PASS, and release 1.1 is declared (release section).
-Still open (open items): `make signoff` from a clean checkout (run
-`clean-3`, record `runs/clean-3.rst`) rebuilt every stage and the views
-byte for byte equal to close-5's (GDS and SPEF but for their dates), and
-the reports of its final database equal close-5's; its sign-off run had not
-ended when this was written, so the figures below still come from make
-calls on a build folder that kept close-4's routing. The table marks each figure
+`make signoff` from a clean checkout with an empty build folder (run
+`clean-3`, record `runs/clean-3.rst`) reproduced these figures: every
+database byte-equal to close-5's (GDS and SPEF but for their dates), own
+checks passing and SIGNOFF PASS with the same figures, in 5 h 54 min. The table marks each figure
 with its run; rows of `close-1` come from the synthesis before a855268.
 
 ## Targets and results
@@ -112,7 +110,7 @@ not measured them again.
 | full sign-off run, both modes, SRAM clock leaves | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (clocks, rtl, gatesim, equiv, DRC, LVS, routing, electrical, power, ir, rebuilt 3 of 3 with the renewed Liberty models, among them); open: slack (hold -0.315 ps FF, 1 end point); 59 min at -j 12 (`runs/signoff-close-4.txt`) | close-4 | 6dbe775 |
 | full sign-off run, both modes, new synthesis | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass (rtl 7 of 7, gatesim 22 of 22, equiv 6 of 6, DRC, LVS, routing, electrical, power 61.53 mW at TT, IR drop 1.07% VDD and 1.28% VSS, rebuilt 3 of 3, hold met everywhere, worst +2.6 ps); failed: slack (setup -9.3 ps SS, 1 end point), clocks (slew 64.4 ps TT, 1 pin); 57 min at -j 14 (`runs/signoff-close-3.txt`) | close-3 | 134434a |
 | full sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL on close-1: 26 checks pass; electrical failed only on its stale pending row (removed after the run); rtl, slack and clocks open; frozen, antenna, levels and record not applicable. The run on eco-2's database was stopped after DRC failed on the rewritten wires. Run close-2's sign-off has not run at this commit | close-1 | 4b83445 |
-| make signoff from a clean checkout (one command) | reproduces the README's figures | clone of 3087c45, empty build folder, `make signoff THREADS=8` from 07:59 UTC: every stage to the views in 4 h 49 min, every database, netlist and stage stamp byte-equal to close-5's (GDS and SPEF but for their dates), the final database's func and shift reports byte-equal (+7.7 ps setup SS, +2.8 ps hold FF; shift +122.5 / +2.8 ps), router peak 43,276 MB with no swap used; sign-off's run was still running when this row was written (record `runs/clean-3.rst`) | clean-3 | 3087c45 |
+| make signoff from a clean checkout (one command) | reproduces the README's figures | clone of 3087c45, empty build folder, `make signoff THREADS=8` from 07:59 to 13:53 UTC (5 h 54 min), exit 0: every database, netlist and stage stamp byte-equal to close-5's (GDS and SPEF but for their dates), reports of the final database equal, own checks all pass, **SIGNOFF PASS** with 30 checks, record 16 of 16 against `runs/signoff.csv` and the same figures (`runs/signoff-clean-3.txt`, record `runs/clean-3.rst`) | clean-3 | 3087c45 |
 | rebuild from a clean checkout, up to detailed routing | byte-equal to the signed-off run | synthesis to the sram_clock stage in a clean clone with an empty build folder, 1 h 29 min: every database's sha256 and every stage stamp equal to close-5's; later stages not run in the clone | close-5 | 986b99d |
 | release run (`--release`), release 1.1 | nothing open | **SIGNOFF PASS**: 31 checks pass, record 16 of 16; nothing open (`runs/release-1.1.txt`) | close-5 | 986b99d |
 | release run (`--release`), release 1.0 | nothing open | SIGNOFF FAIL: 25 checks pass; rtl, slack, clocks, electrical and record fail | clean-2 | 64a1577 |
@@ -159,7 +157,8 @@ the library is missing). With the C library's malloc, runs `route-3`,
 of a 24 GB swap file made by hand on a machine of 48 GiB; run `mem-probe`
 found most of that to be freed memory that malloc kept (record
 `runs/mem-probe.rst`). `make signoff` from a clean
-clone took about 5 h 50 min in run `clean-2`, leaving out the stopped ECO
+clone took 5 h 54 min in run `clean-3` (router peak 43,276 MB, no swap
+used), and about 5 h 50 min in run `clean-2`, leaving out the stopped ECO
 stage's 39 minutes. In run `close-1` (an empty build folder in the
 project's checkout) the stages took: synthesis 4 min, placement 23 min, the
 tree 9 min, global route 60 min, detailed routing 3 h 6 min, the final
@@ -202,10 +201,9 @@ and of the integration notes and flow README in the working tree, from
 05:30 to 06:22 UTC on 2026-12-25, and ended **SIGNOFF PASS**: 31 checks
 passed (record 16 of 16 against `runs/signoff.csv` among them), frozen,
 antenna and levels not applicable, nothing open (`runs/release-1.1.txt`).
-The design of release 1.1 is signed off. What stays open is outside the
-sign-off run: `make signoff` from a clean checkout (run `clean-3`) has
-rebuilt the same databases and views, and its result is recorded in the
-open items.
+The design of release 1.1 is signed off, and `make signoff` from a clean
+checkout (run `clean-3`) rebuilt the same databases and views and ended
+SIGNOFF PASS.
 
 Release 1.0 is commit 64a1577, whose views came from run `clean-2`; its
 release run ended SIGNOFF FAIL with rtl, slack, clocks, electrical and
@@ -244,7 +242,7 @@ lists what else is known to be open.
 | lane band scan hop hold | Closed by commit f519e69 (record close-5): the hop from lane 14's `tap_operand[0]` QN into `tap_operand[1]` SI missed hold by 0.315 ps at FF in close-4, with the capture clock 50.6 ps after the launch clock; the launching flop as RVT, refused by the 20 ps setup guard, keeps 10.7 ps of setup, and the ECO stage now takes such a swap over a 5 ps floor. Hops whose clocks arrive that far apart remain; stitching the lane band's chains by clock leaf would avoid them (not tried). |
 | ECO with rerouting on the routed database | A routed-database version of the SRAM clock leaves (a probe in the session of run close-4: one buffer, two nets' wires removed, incremental global route, `detailed_route`) had the router assign tracks to every net again and run pass 0 at the pace of a whole routing (10% after 4 min 44 s on 8 threads), so it was stopped and the change went before detailed routing. |
 | incremental global route of the sram_clock stage | The stage's `global_route -end_incremental` gave new guides to 14,126 of 141,630 nets, not only to the 8 changed ones, and moved the global-route setup estimate from +0.1 to -4.1 ps (record close-4); the routed design then met setup after 13 SLVT swaps. Keeping the other nets' guides was not tried. |
-| one make signoff from a clean checkout | Running, not yet compared. Issue 10 asks for `make signoff` from a clean checkout with an empty build folder, started at the beginning of a session. Run clean-3 (a clone of commit 3087c45, `make signoff THREADS=8` from 07:59 UTC on 2026-12-25, record clean-3) rebuilt every stage and the views in 4 h 49 min, each database byte-equal to close-5's; its sign-off run started at 13:01 UTC and was still running when this row was written, about six hours into the session, the time by which a session lands. The figures of the table still come from close-5 until that run's result is recorded. |
+| one make signoff from a clean checkout | Closed by run clean-3 (record clean-3): `make signoff THREADS=8` in a clone of commit 3087c45 with an empty build folder, started at the beginning of the session of 2026-12-25, ended in 5 h 54 min with exit status 0 and SIGNOFF PASS, every database byte-equal to close-5's and sign-off's figures equal to those in this README. The lock check was not applicable there (no specification folder beside the clone). The recipe changed after the run, to start sign-off before the reports (13.9 min lost in clean-3), and has not run as a whole since. |
 | router memory margin | With jemalloc the router's peak was 42.2 GiB of the 47.2 GiB that the kernel reports (run close-3), so a larger design or more threads would leave the machine's memory again. |
 | extraction via resistances | `extract_routed` sets the platform's via resistances on the cut layers, which was seen to leave the SPEF unchanged; the lines are still there after commit 30abeb8 changed `flow/load.tcl` for another reason (record tree-probe) |
 
