@@ -109,8 +109,11 @@ references of a node from the frontier where they lie outside the current
 item, and from the root interior store where they lie inside the current
 search root. It writes the samples of an inherited leaf into the frontier as
 they arrive, and commits the bottom row and right column of a search root to
-the frontier when the next item starts. With ``node_ctu_first`` the datapath
-first commits any open root, writes the bottom row of the previous CTU to the
+the frontier when the next item starts. The commit waits until the root's own
+node has been taken for both components and its interior block written, which
+matters for a root of a single 4x4 node that is still staged when the next
+item is offered. With ``node_ctu_first`` the datapath first commits any open
+root in the same way, writes the bottom row of the previous CTU to the
 above line, and loads the row frontier from the above line of the new CTU
 (columns 0 to 95) unless ``node_ctu_top`` is set.
 
@@ -192,11 +195,16 @@ Bits [127:80] are written as 0.
 A write or read frame crosses from ring_clk to clk by a four-phase handshake.
 The ring side raises ``ring_request`` with ``ring_write``, ``ring_index`` (8)
 and ``ring_wdata`` (16) stable. The clk side synchronizes it, performs the
-access, drives ``ring_rdata`` (16) and raises ``ring_acknowledge``. The ring
-side synchronizes that, takes the data and drops the request, and the clk
-side then drops the acknowledge. ``core_active`` is high in the clk domain
-outside reset and is synchronized into the ring domain, where the ring node
-refuses accesses while it is low.
+access, drives ``ring_rdata`` (16) and ``ring_refused`` and raises
+``ring_acknowledge``. The ring side synchronizes that, takes the data and
+drops the request, and the clk side then drops the acknowledge.
+
+An access that the clk side meets while its logic is in reset is not
+performed. It is acknowledged with ``ring_refused`` high, and the ring node
+answers the frame REFUSED. ``core_active`` is high in the clk domain outside
+reset and is synchronized into the ring domain, where the ring node refuses
+an access at its OP byte while it is low. A write performed before a reset is
+answered DONE, and the reset then clears it.
 
 7 Port Lists
 ============

@@ -445,7 +445,14 @@ module cpe_ref_prep
   // --------------------------------------------------------------------------
 
   // The bottom row and right column of a search root go from the interior
-  // store to the frontier once the next item is offered, before it is taken.
+  // store to the frontier once the next item is offered, before it is taken,
+  // and once the root's own writes are done. writes_pending counts a writer
+  // node only from the cycle that the datapath takes it for Cb, so the commit
+  // also waits while a staged writer node (the first node of an item, such as
+  // a 4x4 root) has not been taken.
+  logic writer_staged;
+
+  assign writer_staged = state == PREP_DONE && staged_writer && !taken[0];
   assign root_columns = 5'd1 << root_width;
   assign root_rows    = 5'd1 << root_height;
   assign commit_last  = 4'((root_width > root_height ? root_columns : root_rows) - 5'd1);
@@ -508,7 +515,7 @@ module cpe_ref_prep
   logic [3:0]        next_left_index;
 
   assign commit_start     = (state == PREP_IDLE || state == PREP_DONE) && commit_needed
-                         && !commit_active && !writes_pending;
+                         && !commit_active && !writes_pending && !writer_staged;
   assign next_root_open   = (node_ctu_first || node_item_start) ? node_item_start && node_item_root
                                                                 : root_open;
   assign next_root_x      = (node_item_start && node_item_root) ? node_x : root_x;

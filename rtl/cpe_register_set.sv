@@ -19,6 +19,7 @@ module cpe_register_set
   input  logic [7:0]      ring_index,
   input  logic [15:0]     ring_wdata,
   output logic [15:0]     ring_rdata,
+  output logic            ring_refused,
   output logic            ring_acknowledge,
   output logic            core_active,
 
@@ -64,8 +65,10 @@ module cpe_register_set
   );
 
   // The handshake runs through a core reset, so a request that is open when
-  // the reset arrives still completes. Writes are then overridden by the
-  // reset of the registers.
+  // the reset arrives still completes. An access that the clk side meets in
+  // reset is not performed: it is acknowledged with ring_refused set, and a
+  // write is overridden by the reset of the registers. A write performed
+  // before the reset completes normally and the reset then clears it.
   always_ff @(posedge clk) begin
     ring_acknowledge <= request_sync;
   end
@@ -308,8 +311,11 @@ module cpe_register_set
     .gated_clk   (read_clk)
   );
 
+  // ring_refused is loaded with the read data, under the same gate, so that
+  // it is stable from the acknowledge until the request falls.
   always_ff @(posedge read_clk) begin
-    ring_rdata <= read_value;
+    ring_rdata   <= read_value;
+    ring_refused <= reset;
   end
 
 endmodule

@@ -17,6 +17,7 @@ module cpe_ring_node
   output logic [7:0]  ring_index,
   output logic [15:0] ring_wdata,
   input  logic [15:0] ring_rdata,
+  input  logic        ring_refused,
   input  logic        ring_acknowledge,
   input  logic        core_active
 );
@@ -142,7 +143,10 @@ module cpe_ring_node
   // ==========================================================================
 
   // A read is requested as soon as REG is known, a write only once CHECK
-  // has passed. The request data stay frozen while the request is high.
+  // has passed. The request data stay frozen while the request is high. An
+  // access that the clk side met in reset is acknowledged with ring_refused
+  // set, which is taken under the synchronized acknowledge like the read
+  // data, and the frame is answered REFUSED.
   logic raise_read;
   logic raise_write;
   logic acknowledged;
@@ -167,7 +171,7 @@ module cpe_ring_node
       ring_write  <= raise_write;
       access_done <= 1'b0;
     end else if (acknowledged) begin
-      access_done <= 1'b1;
+      access_done <= ~ring_refused;
     end
   end
 
@@ -365,11 +369,29 @@ module cpe_ring_node
     end
   end
 
-  // Enumeration takes the address as DATA_LO leaves
-  logic address_load;
-  logic address_clk;
+  // Enumeration captures DATA_LO as it arrives and takes it as the address
+  // when the frame is answered, so that a frame right behind it already
+  // meets the new address at its DEST.
+  logic       enumerate_load;
+  logic       enumerate_clk;
+  logic [7:0] enumerate_data;
+  logic       address_load;
+  logic       address_clk;
 
-  assign address_load = (out_position == 4'd5) & answer_enumerate;
+  assign enumerate_load = at_data_lo & op_enumerate;
+  assign address_load   = answer & op_enumerate;
+
+  cpe_clock_gate u_enumerate_gate (
+    .clk         (ring_clk),
+    .enable      (enumerate_load),
+    .force_on    (ring_reset),
+    .scan_enable (scan_en),
+    .gated_clk   (enumerate_clk)
+  );
+
+  always_ff @(posedge enumerate_clk) begin
+    enumerate_data <= ring_in;
+  end
 
   cpe_clock_gate u_address_gate (
     .clk         (ring_clk),
@@ -380,7 +402,7 @@ module cpe_ring_node
   );
 
   always_ff @(posedge address_clk) begin
-    address <= line_byte;
+    address <= enumerate_data;
   end
 
   always_ff @(posedge ring_clk) begin

@@ -145,6 +145,7 @@ module gerenuk_cpe (
   logic [7:0]       ring_index;
   logic [15:0]      ring_wdata;
   logic [15:0]      ring_rdata;
+  logic             ring_refused;
   logic             ring_acknowledge;
   logic             core_active;
 
@@ -300,6 +301,7 @@ module gerenuk_cpe (
     .ring_index          (ring_index),
     .ring_wdata          (ring_wdata),
     .ring_rdata          (ring_rdata),
+    .ring_refused        (ring_refused),
     .ring_acknowledge    (ring_acknowledge),
     .core_active         (core_active),
     .work_lambda         (work_lambda),
@@ -322,6 +324,7 @@ module gerenuk_cpe (
     .ring_index       (ring_index),
     .ring_wdata       (ring_wdata),
     .ring_rdata       (ring_rdata),
+    .ring_refused     (ring_refused),
     .ring_acknowledge (ring_acknowledge),
     .core_active      (core_active)
   );

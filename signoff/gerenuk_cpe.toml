@@ -134,8 +134,8 @@ reason = "held stable from the request until the acknowledge (ring_wdata is {dat
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_registers.ring_rdata"]
-reason = "held stable until the request falls; the ring side takes it only on the synchronized acknowledge"
+from = ["u_registers.ring_rdata", "u_registers.ring_refused"]
+reason = "loaded at the access and held stable until the request falls; the ring side takes them only on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"
