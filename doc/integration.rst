@@ -273,8 +273,10 @@ section 5).
 The ring carries one byte per ring_clk cycle, IDLE between frames. After a
 ring reset the host sends one enumerate frame with DATA_LO = 0, which gives
 the two copies the addresses 0 and 1. The host repeats every access that
-returns REFUSED and every frame that does not return. Register writes take
-effect at the CTU named by APPLY_INDEX (interface specification, section 6).
+returns REFUSED and every frame that does not return, except that a write to
+STATUS or APPLY_INDEX is repeated only as the interface specification,
+section 6.3, allows. Register writes take effect at the CTU named by
+APPLY_INDEX (interface specification, section 6).
 
 8 Power and IR Drop
 ===================

@@ -14,8 +14,8 @@ chroma and downsampled luma samples from the SoC's CTU source buffer on its
 two north read ports. It sends the chroma leaf decisions of each CTU on its
 east port. Its register set is written and read over the register ring on
 its south edge. The rules that turn the inputs into decisions are in the
-functional specification (doc/specification.rst). This document gives what
-is seen at the ports and registers, and what the SoC must do.
+functional specification. This document gives what is seen at the ports and
+registers, and what the SoC must do.
 
 2 Ports
 =======
@@ -95,8 +95,9 @@ the block reads slot s.
 
 A CTU's luma map is 256 words, one per unit, in unit raster order (unit
 index 16 uy + ux). A word is transferred at a rising edge of clk at which
-``lmap_valid`` and ``lmap_ready`` are both high. The next table gives the
-word.
+``lmap_valid`` and ``lmap_ready`` are both high. ``lmap_valid`` may fall
+before its word is transferred, and ``lmap_data`` is ignored while
+``lmap_valid`` is low. The next table gives the word.
 
 .. table:: Luma map word
 
@@ -119,12 +120,15 @@ ctu_start clear is never correct. When a word breaks these rules, the loader
 sets FRAME_ERROR, drops the CTU that it was loading, and then starts a new CTU
 with this word if its ctu_start is set, or drops words until one with
 ctu_start set arrives. A dropped CTU gets no sequence number and is never
-evaluated.
+evaluated. While the loader drops words after an error, a word with pic_start
+set and ctu_start clear sets FRAME_ERROR again, and other dropped words do
+not. Words dropped after a core reset (section 8.1) never set it.
 
 A CTU whose first word has pic_start set is CTU (0, 0) of a new picture.
 Otherwise a CTU is the next in raster order after the previous CTU: cx rises
-by 1, and after the last CTU of a row (cx = ceil(Wc / 64) - 1) the next CTU is
-(0, cy + 1). The picture size is that of the working set of the CTU.
+by 1, and after the last CTU of a row (cx + 1 >= ceil(Wc / 64), Wc of the
+next CTU's working set) the next CTU is (0, cy + 1). The picture size is that
+of the working set of the CTU.
 
 ``lmap_ready`` is low while clk's logic is in reset, and while both luma map
 banks hold CTUs that are not yet fully evaluated. The loader accepts and drops
@@ -181,9 +185,9 @@ take any value, including 0x00 and 0xA5.
 
 .. table:: Frame bytes
 
-   ======  =========  ==================================================
+   ======  =========  ===========================================================================
    byte    name       content
-   ======  =========  ==================================================
+   ======  =========  ===========================================================================
    0       START      0xA5
    1       LENGTH     number of bytes that follow, 7 for every access frame
    2       DEST       node address
@@ -191,9 +195,9 @@ take any value, including 0x00 and 0xA5.
    4       REG        register index
    5       DATA_LO    data bits [7:0]
    6       DATA_HI    data bits [15:8]
-   7       STATUS     bit 0 DONE, bit 1 REFUSED, set by the addressed node
+   7       STATUS     bit 0 DONE, bit 1 REFUSED, ORed into the arriving byte by the addressed node
    8       CHECK      0xFF minus the 8-bit sum of bytes 1 to 7
-   ======  =========  ==================================================
+   ======  =========  ===========================================================================
 
 A frame that starts outside a frame (the node reads START where it expects a
 new frame) is forwarded whole, with every byte delayed by the same number of
@@ -224,10 +228,22 @@ acknowledged. The node answers it in place:
 - DONE: the access completed before STATUS left the node. For a read, DATA_LO
   and DATA_HI carry the register value.
 - REFUSED: the access was not taken. This happens when clk's logic is in reset
-  when the frame's OP byte arrives, when an earlier handshake is still open, or
-  when the acknowledge does not arrive in time. The host must repeat the
-  access. A refused write may still take effect later, when its handshake
-  completes; writing the same value again is harmless.
+  at the frame's OP byte or when the access reaches the clk side, when an
+  earlier handshake is still open, or when the acknowledge does not arrive in
+  time. The host must repeat the access.
+
+A write frame, and a read frame answered REFUSED, leave with DATA_LO and
+DATA_HI unchanged.
+
+At the rated clocks the acknowledge always arrives in time. An access frame
+that follows a write frame to the same node needs at least two IDLE bytes
+between them, or it is REFUSED. A frame that follows a read frame needs no
+gap. A write refused for a late acknowledge may still take effect when its
+handshake completes.
+
+Writing the same value again is harmless, except for STATUS and APPLY_INDEX,
+whose writes act once. Before repeating one of those, the host reads STATUS,
+or APPLY_INDEX and APPLIED_SEQ, to learn whether the first write took effect.
 
 The CHECK byte of a frame that the node answers is recomputed. A frame whose
 CHECK does not match is forwarded unchanged and not answered.
@@ -239,8 +255,13 @@ The registers are 16 bits wide and live in the clk domain. Registers 0x00 to
 0x0F form the shadow set. A write changes the shadow set, and a read returns
 the shadow value. The working set, which the evaluation uses, is loaded from
 the shadow set when a CTU starts whose sequence number equals APPLY_INDEX
-while an apply is armed. Writing APPLY_INDEX arms one apply. The next table
-gives the registers and their values after a clk reset.
+while an apply is armed. Writing APPLY_INDEX arms one apply. A CTU starts when
+the block takes it for evaluation, after its last map word is transferred and
+before its first decision word. An apply whose APPLY_INDEX write came back
+DONE before the CTU's first map word therefore takes effect at that CTU.
+
+A clk reset loads the reset values into the working set as well as into the
+shadow set. The next table gives the registers and their reset values.
 
 .. table:: Registers
 
@@ -274,7 +295,8 @@ write of 9 to 15 stores 8, and both set BOUND_CLAMPED. A PIC_WIDTH or
 PIC_HEIGHT of 0 is used as 1 by the evaluation, and a read returns the 0 that
 was written. Writes to read-only registers (0x12, 0x13) and
 to indices above 0x13 are ignored and answered DONE. Reads of indices above
-0x13 return 0.
+0x13 return 0. PIC_WIDTH must not exceed 512 (4,096 luma samples), because the
+above line holds 2,048 chroma samples.
 
 .. table:: STATUS bits
 
@@ -310,7 +332,7 @@ block: no further word of an unfinished CTU is sent, and a CTU whose total
 word was not transferred must be dropped by the SoC. The registers return to
 their reset values, the sequence number to 0 and STATUS to 0. The loader then
 drops every word until one with both ctu_start and pic_start set, which starts
-CTU 0 in slot 0. Words dropped this way do not set FRAME_ERROR.
+CTU 0 in slot 0.
 
 After a core reset the SoC must write again every register that it had set,
 apply them (APPLY_INDEX 0 applies at the first CTU), refill slot 0 with the
@@ -329,10 +351,14 @@ most the frame in flight. The register set and the core are not affected. A
 handshake that was open completes in the clk domain. After the release the
 node has no address, forwards frames that start after the release, and answers
 only enumerate frames. The host must enumerate the ring again, and repeat any
-access whose frame did not come back with DONE.
+access whose frame did not come back with DONE, with the exception for STATUS
+and APPLY_INDEX given in section 6.3.
 
 8.3 Ring Access during Core Reset
 ---------------------------------
 
 While clk's logic is in reset, write and read frames addressed to the node are
-forwarded with REFUSED set, and nothing is written. Enumeration still works.
+forwarded with REFUSED set, and nothing is written. A write refused because of
+a core reset never takes effect, also not after the release. A write completed
+before the reset may return DONE, and the reset then clears it. Enumeration
+still works.

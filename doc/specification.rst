@@ -85,10 +85,12 @@ status bit and is then treated exactly as NONE. BELOW means that luma splits
 the node into parts that chroma cannot follow. A luma choice is copyable when
 it is QUAD, HOR with h >= 8, or VER with w >= 8.
 
-The luma choice is read only for nodes in the luma tree (section 6.3). A node
-outside the luma tree has no luma choice. It is never copyable, no flag price
-of the inherited table applies to it, and it cannot set MAP_ERROR, so a legal
-map never sets the bit however the search departs from it.
+The luma choice is read, and can set MAP_ERROR, for every node of the luma
+tree (section 6.3) that the walk or a search visits, 4x4 nodes included, and
+never for a node skipped under rule 1 of section 4.1. A node outside the luma
+tree has no luma choice. It is never copyable, no flag price of the inherited
+table applies to it, and it cannot set MAP_ERROR, so a legal map never sets
+the bit however the search departs from it.
 
 The DM mode of a node is taken from the word of the unit that holds its
 centre sample, unit ((x0 + w/2)/4, (y0 + h/2)/4). Mode 0 or 1 gives DM mode
@@ -425,8 +427,10 @@ four synchronizer flops are the only flip-flops that are not on a scan chain.
 
 One write or read frame at a time crosses from ring_clk to clk by a four-phase
 request and acknowledge handshake through two-flop synchronizers, with its
-index and data held stable until acknowledged. The synchronized core state
-(``core_active``) crosses the other way. No other signal crosses. The
+index and data held stable until acknowledged. The read data and the
+refusal of an access met in reset (``ring_refused``) come back under the
+acknowledge and stay stable until the request falls. The synchronized core
+state (``core_active``) crosses the other way. No other signal crosses. The
 crossings and the asynchronous reset inputs are bounded by a 1.0 ns maximum
 delay that ignores clock latency.
 
