@@ -73,7 +73,8 @@
       "+case=ring_reset +seed=8",
       "+case=saturation +seed=9",
       "+case=directed +seed=10",
-      "+case=pictures +seed=11"
+      "+case=pictures +seed=11",
+      "+case=narrow +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -67,38 +67,49 @@ in its own order while the main thread goes on.
 
 .. table:: Script commands
 
-   ======  ===========  ========================================  ====================================================
-   opcode  name         arguments                                  action
-   ======  ===========  ========================================  ====================================================
-   0x01    FILL         [47:32] sequence number k, [31:0] source  West driver: wait until the CTU with sequence
-                        CTU j                                      number k - 2 of this phase has sent its total word,
-                                                                   then write source CTU j into slot k mod 2
-   0x02    MAP          [47:32] count n, [31:0] first index i      West driver: send map words i to i + n - 1
-   0x03    WRITE        [23:16] register, [15:0] data              send a write frame, repeat it until it returns DONE
-   0x04    READ         [39:32] register, [31:16] mask,            send a read frame, repeat it until DONE, and check
-                        [15:0] expected data                       the masked data
-   0x05    WAIT_DEC     [31:0] count                               wait until this many total words of the phase
-   0x06    WAIT         [31:0] cycles                              wait this many clk cycles
-   0x07    CORE_RESET   [31:0] cycles                              drop queued West work, assert rst_n for this many
-                                                                   cycles, release it, start the next phase
-   0x08    RING_RESET   [31:0] cycles                              assert ring_rst_n for this many ring_clk cycles
-                                                                   while a frame is passing, then release it
-   0x09    ENUMERATE    none                                       send an enumerate frame with DATA_LO = 0 and check
-                                                                   that it returns with DATA_LO = 1 and DONE
-   0x0A    STALLS       [15:8] East stall percent,                 from now on, hold dec_ready low and lmap_valid low
-                        [7:0] West gap percent                     at random in these shares of cycles
-   0x0B    READ_CORE    [39:32] register                           send a read frame while rst_n is held low and check
-                        in reset                                   that it returns REFUSED
-   0x0C    THROUGH      [23:16] register, [15:0] data              send a read frame and then a write frame of this
-                                                                   register and data, both addressed to another node,
-                                                                   and check that both return unchanged
-   0x0D    WRITE_RESET  [47:32] cycles, [23:16] register,          send one write frame, assert rst_n for this many
-                        [15:0] data                                cycles from about 8 clk cycles after the node
-                                                                   samples CHECK, release it, check that the frame
-                                                                   returns DONE, and start the next phase
-   0x00    END          none                                       wait for every expected word of the phase, then
-                                                                   finish with BENCH PASS
-   ======  ===========  ========================================  ====================================================
+   ======  ==============  ========================================  ====================================================
+   opcode  name            arguments                                  action
+   ======  ==============  ========================================  ====================================================
+   0x01    FILL            [47:32] sequence number k, [31:0] source  West driver: wait until the CTU with sequence
+                           CTU j                                      number k - 2 of this phase has sent its total word,
+                                                                      then write source CTU j into slot k mod 2
+   0x02    MAP             [47:32] count n, [31:0] first index i      West driver: send map words i to i + n - 1
+   0x03    WRITE           [23:16] register, [15:0] data              send a write frame, repeat it until it returns DONE
+   0x04    READ            [39:32] register, [31:16] mask,            send a read frame, repeat it until DONE, and check
+                           [15:0] expected data                       the masked data
+   0x05    WAIT_DEC        [31:0] count                               wait until this many total words of the phase
+   0x06    WAIT            [31:0] cycles                              wait this many clk cycles
+   0x07    CORE_RESET      [31:0] cycles                              drop queued West work, assert rst_n for this many
+                                                                      cycles, release it, start the next phase
+   0x08    RING_RESET      [31:0] cycles                              assert ring_rst_n for this many ring_clk cycles
+                                                                      while a frame is passing, then release it
+   0x09    ENUMERATE       none                                       send an enumerate frame with DATA_LO = 0 and check
+                                                                      that it returns with DATA_LO = 1 and DONE
+   0x0A    STALLS          [15:8] East stall percent,                 from now on, hold dec_ready low and lmap_valid low
+                           [7:0] West gap percent                     at random in these shares of cycles
+   0x0B    READ_CORE       [39:32] register                           send a read frame while rst_n is held low and check
+                           in reset                                   that it returns REFUSED
+   0x0C    THROUGH         [23:16] register, [15:0] data              send a read frame and then a write frame of this
+                                                                      register and data, both addressed to another node,
+                                                                      and check that both return unchanged
+   0x0D    WRITE_RESET     [47:32] cycles, [23:16] register,          send one write frame, assert rst_n for this many
+                           [15:0] data                                cycles from about 8 clk cycles after the node
+                                                                      samples CHECK, release it, check that the frame
+                                                                      returns DONE, and start the next phase
+   0x0E    ENUMERATE_READ  [55:48] address A, [47:40] DEST D,         send an enumerate frame with DATA_LO = A and, after
+                           [39:32] register, [31:24] IDLE bytes g,    g IDLE bytes, a read frame to D, check that the
+                           [15:0] expected data                       enumeration returns DATA_LO = A + 1 and DONE, and
+                                                                      that the read returns DONE with the expected data
+                                                                      when D = A and returns unchanged otherwise, then
+                                                                      enumerate the node back to address 0
+   0x0F    ACCESS_RESET    [55:48] offset t in ns (signed),           send one frame with this OP, assert rst_n for this
+                           [47:32] cycles, [31:24] OP (1 write,       many cycles from t ns after the ring_clk edge at
+                           2 read), [23:16] register, [15:0] data     which the node samples OP, release it, check that
+                                                                      the frame returns REFUSED with its other bytes
+                                                                      unchanged but CHECK, and start the next phase
+   0x00    END             none                                       wait for every expected word of the phase, then
+                                                                      finish with BENCH PASS
+   ======  ==============  ========================================  ====================================================
 
 Frames that the testbench sends are well formed and address node 0 unless
 the command says otherwise. A frame must return within 64 ring_clk cycles.
@@ -110,13 +121,30 @@ two ring_clk flops and the request then falls through two clk flops. The
 model takes the write as done and then cleared by the reset, so a READ of the
 register in the next phase expects its reset value.
 
+The node samples OP at the fourth ring_clk edge after START is driven, and
+CHECK, at which a write is requested, 50 ns later. The node's synchronized
+copy of the core state lags rst_n by 10 to 21 ns. ACCESS_RESET is run with an
+offset of -5 or -15 ns, which asserts the reset just before OP arrives, and
+with 25 or 45 ns, which asserts it between OP and CHECK, before the clk side
+performs the write. The reset is held for 100 or 300 clk cycles, which lasts
+past the arrival of STATUS at the node, and with 300 cycles past the return
+of the frame. The frame must return REFUSED and nothing may be written, also
+not after the release, so the model takes the access as not done and a READ
+of the register in the next phase expects its reset value.
+
+A frame may start directly behind the previous one (interface specification,
+section 6.1). ENUMERATE_READ is therefore run with 0 and 1 IDLE bytes between
+the frames, and the node must already compare the read's DEST with its new
+address.
+
 3.2 Phases
 ----------
 
-A case starts in phase 0. CORE_RESET ends the phase: every expected word of
-the phase that has not been received by then is dropped, and the East words
-that follow must be those of the next phase. The testbench also checks that
-no East word arrives while the core is in reset.
+A case starts in phase 0. CORE_RESET, WRITE_RESET and ACCESS_RESET end the
+phase: every expected word of the phase that has not been received by then is
+dropped, and the East words that follow must be those of the next phase. A
+case has at most 16 phases. The testbench also checks that no East word
+arrives while the core is in reset.
 
 4 Checks of the Testbench
 =========================
@@ -135,6 +163,11 @@ Besides the comparison with the model, the testbench checks in every run:
 - a frame addressed to another node returns unchanged (THROUGH);
 - a write whose handshake is still open when the core reset is asserted
   returns DONE (WRITE_RESET);
+- a write or read whose OP byte arrives just after the core reset is
+  asserted, or a write whose reset is asserted between OP and CHECK, returns
+  REFUSED with its DATA bytes unchanged (ACCESS_RESET);
+- a read right behind an enumerate frame is answered at the new address and
+  passes unchanged at the old one (ENUMERATE_READ);
 - ``ring_out`` carries only IDLE while ring_rst_n is low.
 
 A write frame addressed to another node must also leave the register set
@@ -172,11 +205,17 @@ The runs are given in the next table. Each names its case with
    ring            register writes at random phase under traffic, each set
                    applied by its index, with reads of STATUS and APPLIED_SEQ
    core_reset      a core reset in mid-traffic, a map word and a ring read in
-                   the first cycle after it ends, ring reads during it, and a
-                   core reset while the handshake of a LAMBDA write is open
+                   the first cycle after it ends, ring reads during it, a
+                   core reset while the handshake of a LAMBDA write is open,
+                   and LAMBDA writes and reads that meet a core reset at
+                   their OP byte (offsets -5 and -15 ns, 100 and 300 cycles)
+                   or writes whose reset falls between OP and CHECK (25 and
+                   45 ns), each followed by a read of LAMBDA
    ring_reset      a ring reset in mid-frame, re-enumeration, a frame in the
-                   first cycle after it ends, and a read and a LAMBDA write
-                   passing through to another node
+                   first cycle after it ends, a read and a LAMBDA write
+                   passing through to another node, and reads of LAMBDA 0
+                   and 1 IDLE bytes behind an enumeration to address 0x3C,
+                   addressed to 0x3C and to 0
    saturation      lambda and prices at their maximum, so costs saturate
    directed        the design review cases: both luma orders of DR-1 at B = 4
                    and 5, the DR-2 tree with DM modes near 66 and planar, DR-3
@@ -189,6 +228,13 @@ The runs are given in the next table. Each names its case with
                    on), late source fills, and a picture one CTU wide and
                    one CTU row high followed by 129 CTUs below it, so that
                    the CTU row count saturates at 127
+   narrow          eight pictures of one CTU, 24x4 chroma samples (PIC_WIDTH
+                   6, PIC_HEIGHT 1) at B = 6, with random samples and modes.
+                   In every row of the luma map, units 0 to 3 have
+                   q_minus_1 0, b 1 and dir[0] VER, and units 4 to 15 have
+                   q_minus_1 0, b 3 and dir[0..2] VER. The edge splits give
+                   a 16x4 search root at (0, 0) and then 4x4 search roots at
+                   (16, 0) and (20, 0).
    ==============  ==============================================================
 
 6 Coverage

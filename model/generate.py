@@ -13,6 +13,9 @@ from model.ctu import NONE, QUAD, HOR, VER, BELOW
 from model.predict import ANGLES
 from model.system import Command, REGISTER_INDEX as REG
 
+# Ring OP codes of write and read frames
+OP_WRITE, OP_READ = 1, 2
+
 # The model reads the luma choice only of nodes in the luma tree, so a legal
 # map never sets MAP_ERROR. Set this to False to mask MAP_ERROR in reads that
 # expect it clear, should the choice of every node be read instead.
@@ -264,6 +267,9 @@ class Case:
         first = self.model()
         for number, value in first.reads:
             command = self.script[number]
+            if command.name == "ENUMERATE_READ":
+                self.script[number] = Command(command.name, **dict(command.args, expected=value))
+                continue
             mask = command["mask"]
             if (command["register"] == REG["STATUS"] and not value & system.MAP_ERROR
                     and not CHECK_MAP_ERROR_CLEAR):
@@ -590,6 +596,18 @@ def case_core_reset(case):
     case.reset_phase()
     case.read(REG["LAMBDA"])
     case.read(REG["STATUS"], 0xF)
+
+    # accesses whose OP byte arrives 5 or 15 ns after the core reset falls,
+    # then writes whose reset falls between OP and CHECK
+    timings = [(op, offset, count) for op in (OP_WRITE, OP_READ) for offset in (-5, -15)
+               for count in (100, 300)]
+    timings += [(OP_WRITE, 25, 100), (OP_WRITE, 45, 300)]
+    for op, offset, count in timings:
+        case.command("ACCESS_RESET", op=op, register=REG["LAMBDA"], data=0x3C5A,
+                     offset=offset, count=count)
+        case.reset_phase()
+        case.read(REG["LAMBDA"])
+    case.read(REG["STATUS"], 0xF)
     case.end()
 
 
@@ -622,6 +640,13 @@ def case_ring_reset(case):
     case.command("ENUMERATE")
     case.read(REG["LAMBDA"])
     case.check_status()
+
+    # a read right behind an enumerate frame, to the new address and the old
+    for gap in (0, 1):
+        for dest in (0x3C, 0x00):
+            case.command("ENUMERATE_READ", address=0x3C, dest=dest, register=REG["LAMBDA"],
+                         gap=gap, expected=0)
+    case.read(REG["LAMBDA"])
     case.end()
 
 
@@ -886,6 +911,39 @@ def case_pictures(case):
 
 
 # ------------------------------------------------------------------------------
+#  narrow
+# ------------------------------------------------------------------------------
+
+def narrow_tree(mode_of):
+    """Quadrants split VER, the left 16x32 half of quadrants 0 and 2 a leaf,
+    every other column down to 4x32."""
+    table = {}
+    for y in (0, 32):
+        for x in (0, 32):
+            table[(x, y, 32, 32)] = VER
+        for x in (16, 32, 48):
+            table[(x, y, 16, 32)] = VER
+        for x in range(16, 64, 8):
+            table[(x, y, 8, 32)] = VER
+    return luma_tree(fixed_splits(table), mode_of)
+
+
+def case_narrow(case):
+    """One-CTU pictures of 24x4 chroma samples. The edge splits give a 16x4
+    search root at (0, 0) and then 4x4 search roots at (16, 0) and (20, 0)."""
+    rng = case.rng
+    values = {"BOUND": 6}
+    values.update(picture_registers(24, 4))
+    case.configure(values)
+    for index in range(8):
+        words = tree_words(narrow_tree(lambda node: rng.randrange(0, 67)))
+        planes = [[rng.randrange(1024) for _ in range(4096)] for _ in range(3)]
+        case.ctu(words, planes, pic_start=True)
+    case.check_status()
+    case.end()
+
+
+# ------------------------------------------------------------------------------
 #  Case list and statistics
 # ------------------------------------------------------------------------------
 
@@ -901,6 +959,7 @@ CASES = [
     ("saturation", case_saturation, 909),
     ("directed", case_directed, 1010),
     ("pictures", case_pictures, 1111),
+    ("narrow", case_narrow, 1212),
 ]
 
 
@@ -924,7 +983,9 @@ def statistics(case, result):
             simulated += FRAME_CYCLES
         elif command.name == "THROUGH":
             simulated += 2 * FRAME_CYCLES
-        elif command.name == "WRITE_RESET":
+        elif command.name == "ENUMERATE_READ":
+            simulated += 3 * FRAME_CYCLES
+        elif command.name in ("WRITE_RESET", "ACCESS_RESET"):
             simulated += FRAME_CYCLES + command["count"]
         elif command.name in ("WAIT", "CORE_RESET"):
             simulated += command["count"]

@@ -339,6 +339,23 @@ def loader_framing():
     expect(loader.frame_error, True, "word 0 without ctu_start")
 
 
+# ------------------------------------------------------------------------------
+#  Script commands
+# ------------------------------------------------------------------------------
+
+@check
+def script_command_fields():
+    access = system.Command("ACCESS_RESET", offset=-15, count=300, op=2, register=0x0D,
+                            data=0x3C5A)
+    expect(access.encode(), 0x0FF1012C020D3C5A, "ACCESS_RESET encoding")
+    expect(system.Command.decode(access.encode()).args, access.args, "ACCESS_RESET fields")
+    enumerate_read = system.Command("ENUMERATE_READ", address=0x3C, dest=0x00, register=0x00,
+                                    gap=1, expected=7)
+    expect(enumerate_read.encode(), 0x0E3C000001000007, "ENUMERATE_READ encoding")
+    expect(system.Command.decode(enumerate_read.encode()).args, enumerate_read.args,
+           "ENUMERATE_READ fields")
+
+
 def main():
     passed = failed = 0
     for function in CHECKS:

@@ -85,7 +85,7 @@ OPCODES = {
     "END": 0x00, "FILL": 0x01, "MAP": 0x02, "WRITE": 0x03, "READ": 0x04,
     "WAIT_DEC": 0x05, "WAIT": 0x06, "CORE_RESET": 0x07, "RING_RESET": 0x08,
     "ENUMERATE": 0x09, "STALLS": 0x0A, "READ_CORE": 0x0B, "THROUGH": 0x0C,
-    "WRITE_RESET": 0x0D,
+    "WRITE_RESET": 0x0D, "ENUMERATE_READ": 0x0E, "ACCESS_RESET": 0x0F,
 }
 OPCODE_NAMES = {code: name for name, code in OPCODES.items()}
 
@@ -113,6 +113,13 @@ class Command:
         elif self.name == "READ":
             value |= (a["register"] & 0xFF) << 32 | (a["mask"] & 0xFFFF) << 16 \
                 | (a["expected"] & 0xFFFF)
+        elif self.name == "ENUMERATE_READ":
+            value |= (a["address"] & 0xFF) << 48 | (a["dest"] & 0xFF) << 40 \
+                | (a["register"] & 0xFF) << 32 | (a["gap"] & 0xFF) << 24 \
+                | (a["expected"] & 0xFFFF)
+        elif self.name == "ACCESS_RESET":
+            value |= (a["offset"] & 0xFF) << 48 | (a["count"] & 0xFFFF) << 32 \
+                | (a["op"] & 0xFF) << 24 | (a["register"] & 0xFF) << 16 | (a["data"] & 0xFFFF)
         elif self.name in ("WAIT_DEC", "WAIT", "CORE_RESET", "RING_RESET"):
             value |= a["count"] & 0xFFFFFFFF
         elif self.name == "STALLS":
@@ -138,6 +145,15 @@ class Command:
         if name == "READ":
             return Command(name, register=(value >> 32) & 0xFF, mask=(value >> 16) & 0xFFFF,
                            expected=value & 0xFFFF)
+        if name == "ENUMERATE_READ":
+            return Command(name, address=(value >> 48) & 0xFF, dest=(value >> 40) & 0xFF,
+                           register=(value >> 32) & 0xFF, gap=(value >> 24) & 0xFF,
+                           expected=value & 0xFFFF)
+        if name == "ACCESS_RESET":
+            offset = (value >> 48) & 0xFF
+            return Command(name, offset=offset - 256 if offset & 0x80 else offset,
+                           count=(value >> 32) & 0xFFFF, op=(value >> 24) & 0xFF,
+                           register=(value >> 16) & 0xFF, data=value & 0xFFFF)
         if name in ("WAIT_DEC", "WAIT", "CORE_RESET", "RING_RESET"):
             return Command(name, count=value & 0xFFFFFFFF)
         if name == "STALLS":
@@ -502,6 +518,16 @@ class CaseModel:
     def do_write_reset(self, command):
         """The write lands before the core reset, which then clears it."""
         self.do_write(command)
+        self.do_core_reset(command)
+
+    def do_enumerate_read(self, command):
+        """Only a read addressed to the new address is answered."""
+        if command["dest"] == command["address"]:
+            self.do_read(Command("READ", register=command["register"], mask=0xFFFF,
+                                 expected=command["expected"]))
+
+    def do_access_reset(self, command):
+        """The access is refused and writes nothing, then the reset ends the phase."""
         self.do_core_reset(command)
 
     def do_end(self, command):

@@ -22,20 +22,22 @@ module gerenuk_cpe_tb;
   localparam int CYCLE_LIMIT    = 3000000;
   localparam int MISMATCH_LIMIT = 4;
 
-  localparam logic [7:0] CMD_END         = 8'h00;
-  localparam logic [7:0] CMD_FILL        = 8'h01;
-  localparam logic [7:0] CMD_MAP         = 8'h02;
-  localparam logic [7:0] CMD_WRITE       = 8'h03;
-  localparam logic [7:0] CMD_READ        = 8'h04;
-  localparam logic [7:0] CMD_WAIT_DEC    = 8'h05;
-  localparam logic [7:0] CMD_WAIT        = 8'h06;
-  localparam logic [7:0] CMD_CORE_RESET  = 8'h07;
-  localparam logic [7:0] CMD_RING_RESET  = 8'h08;
-  localparam logic [7:0] CMD_ENUMERATE   = 8'h09;
-  localparam logic [7:0] CMD_STALLS      = 8'h0A;
-  localparam logic [7:0] CMD_READ_CORE   = 8'h0B;
-  localparam logic [7:0] CMD_THROUGH     = 8'h0C;
-  localparam logic [7:0] CMD_WRITE_RESET = 8'h0D;
+  localparam logic [7:0] CMD_END            = 8'h00;
+  localparam logic [7:0] CMD_FILL           = 8'h01;
+  localparam logic [7:0] CMD_MAP            = 8'h02;
+  localparam logic [7:0] CMD_WRITE          = 8'h03;
+  localparam logic [7:0] CMD_READ           = 8'h04;
+  localparam logic [7:0] CMD_WAIT_DEC       = 8'h05;
+  localparam logic [7:0] CMD_WAIT           = 8'h06;
+  localparam logic [7:0] CMD_CORE_RESET     = 8'h07;
+  localparam logic [7:0] CMD_RING_RESET     = 8'h08;
+  localparam logic [7:0] CMD_ENUMERATE      = 8'h09;
+  localparam logic [7:0] CMD_STALLS         = 8'h0A;
+  localparam logic [7:0] CMD_READ_CORE      = 8'h0B;
+  localparam logic [7:0] CMD_THROUGH        = 8'h0C;
+  localparam logic [7:0] CMD_WRITE_RESET    = 8'h0D;
+  localparam logic [7:0] CMD_ENUMERATE_READ = 8'h0E;
+  localparam logic [7:0] CMD_ACCESS_RESET   = 8'h0F;
 
   localparam logic [7:0] RING_IDLE  = 8'h00;
   localparam logic [7:0] RING_START = 8'hA5;
@@ -803,22 +805,33 @@ module gerenuk_cpe_tb;
     end
   endtask
 
-  // Sends one frame and returns the first whole frame that comes back
-  task automatic ring_exchange(input logic [71:0] frame, output logic [71:0] reply,
-                              input string what = "frame");
-    int start;
-    bit got;
-    rx_drain();
-    ring_tick();
-    start   = ring_cycle;
+  // Drives a frame from just after a ring_clk edge and returns just after
+  // the edge that samples its CHECK byte
+  task automatic ring_drive(input logic [71:0] frame);
     ring_in = frame[7:0];
     for (int i = 1; i < 9; i++) begin
       ring_tick();
       ring_in = frame[8 * i +: 8];
     end
     ring_tick();
-    ring_in = RING_IDLE;
+  endtask
 
+  // Sends one frame and returns the first whole frame that comes back
+  task automatic ring_exchange(input logic [71:0] frame, output logic [71:0] reply,
+                              input string what = "frame");
+    int start;
+    rx_drain();
+    ring_tick();
+    start = ring_cycle;
+    ring_drive(frame);
+    ring_in = RING_IDLE;
+    ring_receive(frame, start, reply, what);
+  endtask
+
+  // Takes the next whole frame off the receiver and checks its framing
+  task automatic ring_receive(input logic [71:0] frame, input int start,
+                              output logic [71:0] reply, input string what);
+    bit got;
     got = 1'b0;
     while (!got) begin
       while (rx_q_frame.size() != 0 && !got) begin
@@ -897,6 +910,51 @@ module gerenuk_cpe_tb;
       fail($sformatf("frame for node 5 changed: sent %s, got %s", frame_text(frame), frame_text(reply)));
   endtask
 
+  // The enumerate frame gives the node a new address, and the read frame
+  // follows after gap IDLE bytes. The read must be answered at the new
+  // address and pass unchanged at the old one. A last enumeration puts the
+  // node back at address 0.
+  task automatic ring_enumerate_read(input logic [7:0] address, input logic [7:0] dest,
+                                     input logic [7:0] register, input int gap,
+                                     input logic [15:0] expected);
+    logic [71:0] enumerate;
+    logic [71:0] read;
+    logic [71:0] enumerate_reply;
+    logic [71:0] read_reply;
+    int          start;
+    int          read_start;
+    enumerate = make_frame(8'h00, OP_ENUM, 8'h00, {8'h00, address});
+    read      = make_frame(dest, OP_READ, register, 16'h0000);
+
+    rx_drain();
+    ring_tick();
+    start = ring_cycle;
+    ring_drive(enumerate);
+    repeat (gap) begin
+      ring_in = RING_IDLE;
+      ring_tick();
+    end
+    read_start = ring_cycle;
+    ring_drive(read);
+    ring_in = RING_IDLE;
+    ring_receive(enumerate, start, enumerate_reply, "enumeration");
+    ring_receive(read, read_start, read_reply, "read behind an enumeration");
+
+    if (enumerate_reply[63:56] != 8'h01 || enumerate_reply[47:40] != address + 8'd1 ||
+        enumerate_reply[55:48] != 8'h00)
+      fail($sformatf("enumeration to address %02h came back as %s", address,
+                     frame_text(enumerate_reply)));
+    if (dest == address) begin
+      if (read_reply[63:56] != 8'h01 || read_reply[55:40] != expected)
+        fail($sformatf("read of new address %02h %0d IDLE after enumeration, not %04h DONE: %s",
+                       address, gap, expected, frame_text(read_reply)));
+    end else if (read_reply != read) begin
+      fail($sformatf("read of old address %02h %0d IDLE after enumeration changed: %s",
+                     dest, gap, frame_text(read_reply)));
+    end
+    ring_enumerate();
+  endtask
+
   task automatic ring_read_core(input logic [7:0] register);
     logic [71:0] frame;
     logic [71:0] reply;
@@ -964,6 +1022,10 @@ module gerenuk_cpe_tb;
 
   task automatic core_reset_open();
     clk_sub_cycle();
+    core_reset_assert();
+  endtask
+
+  task automatic core_reset_assert();
     west_head   = west_tail;
     map_active  = 1'b0;
     rst_n       = 1'b0;
@@ -999,6 +1061,38 @@ module gerenuk_cpe_tb;
     if (reply[63:56] != 8'h01)
       fail($sformatf("write before a core reset came back with STATUS %02h: %s",
                      reply[63:56], frame_text(reply)));
+  endtask
+
+  // rst_n falls offset ns after the ring_clk edge that samples OP, the fourth
+  // edge after the one at which START is driven, or before it when offset is
+  // negative. At a 1 ns clk period, a whole number of ns keeps the fall as far
+  // from the clk edges as the ring_clk edges are.
+  task automatic ring_access_reset(input logic [7:0] op, input logic [7:0] register,
+                                   input logic [15:0] data, input int offset, input int cycles);
+    logic [71:0] frame;
+    logic [71:0] reply;
+    logic [71:0] refused;
+    string       kind;
+    frame = make_frame(8'h00, op, register, data);
+    kind  = "read";
+    if (op == OP_WRITE) kind = "write";
+    fork
+      ring_exchange(frame, reply);
+      begin
+        @(posedge ring_clk);
+        #(40.0 + offset);
+        core_reset_assert();
+        core_reset_close(cycles);
+      end
+    join
+
+    // Only STATUS and CHECK may change
+    refused        = frame;
+    refused[63:56] = 8'h02;
+    refused[71:64] = frame_check(refused);
+    if (reply != refused)
+      fail($sformatf("%s with rst_n low %0d ns from OP for %0d cycles came back as %s, not %s",
+                     kind, offset, cycles, frame_text(reply), frame_text(refused)));
   endtask
 
   // ===========================================================================
@@ -1074,6 +1168,20 @@ module gerenuk_cpe_tb;
             fail($sformatf("READ_CORE at script line %0d is not followed by CORE_RESET", pc));
           if (rst_n) core_reset_open();
           ring_read_core(command[39:32]);
+        end
+
+        CMD_ENUMERATE_READ: begin
+          ring_enumerate_read(command[55:48], command[47:40], command[39:32],
+                              int'(command[31:24]), command[15:0]);
+        end
+
+        CMD_ACCESS_RESET: begin
+          if (command[31:24] != OP_WRITE && command[31:24] != OP_READ)
+            fail($sformatf("ACCESS_RESET with OP %02h at script line %0d", command[31:24], pc));
+          if ($signed(command[55:48]) < -40)
+            fail($sformatf("ACCESS_RESET at script line %0d falls before its frame", pc));
+          ring_access_reset(command[31:24], command[23:16], command[15:0],
+                            int'($signed(command[55:48])), int'(command[47:32]));
         end
 
         CMD_THROUGH:     ring_through(command[23:16], command[15:0]);
