@@ -121,16 +121,34 @@ two ring_clk flops and the request then falls through two clk flops. The
 model takes the write as done and then cleared by the reset, so a READ of the
 register in the next phase expects its reset value.
 
-The node samples OP at the fourth ring_clk edge after START is driven, and
-CHECK, at which a write is requested, 50 ns later. The node's synchronized
-copy of the core state lags rst_n by 10 to 21 ns. ACCESS_RESET is run with an
-offset of -5 or -15 ns, which asserts the reset just before OP arrives, and
-with 25 or 45 ns, which asserts it between OP and CHECK, before the clk side
-performs the write. The reset is held for 100 or 300 clk cycles, which lasts
-past the arrival of STATUS at the node, and with 300 cycles past the return
-of the frame. The frame must return REFUSED and nothing may be written, also
-not after the release, so the model takes the access as not done and a READ
-of the register in the next phase expects its reset value.
+The node samples OP at the fourth ring_clk edge after START is driven, REG
+10 ns later, and CHECK 50 ns after OP. A read is requested at REG and a write
+at CHECK. The request passes two clk flops, so the clk side performs the
+access 2.1 to 2.9 ns after the ring_clk edge that raises it, depending on the
+clock offset of the seed. The node's synchronized copy of the core state lags
+rst_n by 10 to 21 ns. ACCESS_RESET is run with the offsets in the next table.
+
+.. table:: ACCESS_RESET runs
+
+   ======  ==========  ========  =================================================
+   OP      offset      cycles    rst_n falls
+   ======  ==========  ========  =================================================
+   both    -5, -15 ns  100, 300  just before OP arrives
+   write   25 ns       100       between OP and CHECK
+   write   45 ns       300       between OP and CHECK
+   read    5 ns        300       between OP and REG, before the read is requested
+   write   52 ns       100       after CHECK, before the clk side performs the
+                                 write
+   ======  ==========  ========  =================================================
+
+Offsets are whole ns and never a multiple of 10, which keeps the fall away
+from the edges of both clocks. The reset is held past the arrival of STATUS
+at the node, and with 300 cycles past the return of the frame. The frame must
+return REFUSED and nothing may be written, also not after the release, so the
+model takes the access as not done and a READ of the register in the next
+phase expects its reset value. A reset that falls 3 ns or more after CHECK
+meets a write that has already been performed, which may return DONE
+(interface specification, section 8.3). No run uses such an offset.
 
 A frame may start directly behind the previous one (interface specification,
 section 6.1). ENUMERATE_READ is therefore run with 0 and 1 IDLE bytes between
@@ -164,8 +182,9 @@ Besides the comparison with the model, the testbench checks in every run:
 - a write whose handshake is still open when the core reset is asserted
   returns DONE (WRITE_RESET);
 - a write or read whose OP byte arrives just after the core reset is
-  asserted, or a write whose reset is asserted between OP and CHECK, returns
-  REFUSED with its DATA bytes unchanged (ACCESS_RESET);
+  asserted, or whose reset is asserted after OP but before the clk side
+  performs the access, returns REFUSED with its DATA bytes unchanged
+  (ACCESS_RESET);
 - a read right behind an enumerate frame is answered at the new address and
   passes unchanged at the old one (ENUMERATE_READ);
 - ``ring_out`` carries only IDLE while ring_rst_n is low.
@@ -208,9 +227,12 @@ The runs are given in the next table. Each names its case with
                    the first cycle after it ends, ring reads during it, a
                    core reset while the handshake of a LAMBDA write is open,
                    and LAMBDA writes and reads that meet a core reset at
-                   their OP byte (offsets -5 and -15 ns, 100 and 300 cycles)
-                   or writes whose reset falls between OP and CHECK (25 and
-                   45 ns), each followed by a read of LAMBDA
+                   their OP byte (offsets -5 and -15 ns, 100 and 300 cycles),
+                   writes whose reset falls between OP and CHECK (25 and
+                   45 ns), a read whose reset falls between OP and REG
+                   (5 ns) and a write whose reset falls after CHECK but
+                   before the clk side performs it (52 ns), each followed by
+                   a read of LAMBDA. The case uses all 16 phases.
    ring_reset      a ring reset in mid-frame, re-enumeration, a frame in the
                    first cycle after it ends, a read and a LAMBDA write
                    passing through to another node, and reads of LAMBDA 0

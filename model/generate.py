@@ -598,10 +598,11 @@ def case_core_reset(case):
     case.read(REG["STATUS"], 0xF)
 
     # accesses whose OP byte arrives 5 or 15 ns after the core reset falls,
-    # then writes whose reset falls between OP and CHECK
+    # then resets that fall after OP: writes before CHECK, a read before REG
+    # and a write after CHECK but before the clk side performs it
     timings = [(op, offset, count) for op in (OP_WRITE, OP_READ) for offset in (-5, -15)
                for count in (100, 300)]
-    timings += [(OP_WRITE, 25, 100), (OP_WRITE, 45, 300)]
+    timings += [(OP_WRITE, 25, 100), (OP_WRITE, 45, 300), (OP_READ, 5, 300), (OP_WRITE, 52, 100)]
     for op, offset, count in timings:
         case.command("ACCESS_RESET", op=op, register=REG["LAMBDA"], data=0x3C5A,
                      offset=offset, count=count)
