@@ -945,6 +945,55 @@ def case_narrow(case):
 
 
 # ------------------------------------------------------------------------------
+#  edge_roots
+# ------------------------------------------------------------------------------
+
+def edge_roots_tree(rng, right, bottom, mode_of):
+    """A random luma tree for a CTU cut at (right, bottom). Binary splits are
+    mostly HOR in a CTU cut at the right and VER in one cut at the bottom, so
+    that the edge splits break the strip of one unit into 4x4 roots that
+    follow larger roots."""
+    along = HOR if right < 64 else VER
+    stay = {1024: 0.1, 512: 0.2, 256: 0.3, 128: 0.4, 64: 0.5, 32: 0.6, 16: 1.0}
+
+    def split_of(node):
+        options = legal_splits(node)
+        if not options or rng.random() < stay[node[2] * node[3]]:
+            return NONE
+        if along in options and rng.random() < 0.7:
+            return along
+        return rng.choice(options)
+
+    return luma_tree(split_of, mode_of)
+
+
+def case_edge_roots(case):
+    rng = case.rng
+    pool = [case.source([[rng.randrange(1024) for _ in range(4096)] for _ in range(3)])
+            for _ in range(12)]
+
+    # columns, rows, units in the right and bottom CTUs, BOUND
+    pictures = [(3, 3, 5, 13, 6), (3, 3, 13, 5, 5), (3, 3, 1, 9, 6), (3, 3, 9, 1, 5),
+                (3, 3, 13, 1, 6), (3, 3, 1, 13, 5), (3, 3, 9, 5, 6), (3, 3, 5, 9, 5)]
+    for columns, rows, right, bottom, bound in pictures:
+        values = {"BOUND": bound}
+        values.update(picture_registers(64 * (columns - 1) + 4 * right,
+                                        64 * (rows - 1) + 4 * bottom))
+        case.configure(values)
+        for index in range(columns * rows):
+            width = 4 * right if index % columns == columns - 1 else 64
+            height = 4 * bottom if index // columns == rows - 1 else 64
+            mode_of = lambda node: rng.randrange(0, 67)
+            if width == 64 and height == 64:
+                tree = luma_tree(random_splits(rng, {1024: 0.8, 512: 0.6, 256: 0.6}), mode_of)
+            else:
+                tree = edge_roots_tree(rng, width, height, mode_of)
+            case.ctu(tree_words(tree), rng.choice(pool), pic_start=index == 0)
+    case.check_status()
+    case.end()
+
+
+# ------------------------------------------------------------------------------
 #  Case list and statistics
 # ------------------------------------------------------------------------------
 
@@ -961,6 +1010,7 @@ CASES = [
     ("directed", case_directed, 1010),
     ("pictures", case_pictures, 1111),
     ("narrow", case_narrow, 1212),
+    ("edge_roots", case_edge_roots, 1313),
 ]
 
 
