@@ -74,8 +74,7 @@
       "+case=saturation +seed=9",
       "+case=directed +seed=10",
       "+case=pictures +seed=11",
-      "+case=narrow +seed=12",
-      "+case=edge_roots +seed=13"
+          "+case=edge_roots +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -250,21 +250,21 @@ The runs are given in the next table. Each names its case with
                    on), late source fills, and a picture one CTU wide and
                    one CTU row high followed by 129 CTUs below it, so that
                    the CTU row count saturates at 127
-   narrow          eight pictures of one CTU, 24x4 chroma samples (PIC_WIDTH
-                   6, PIC_HEIGHT 1) at B = 6, with random samples and modes.
-                   In every row of the luma map, units 0 to 3 have
-                   q_minus_1 0, b 1 and dir[0] VER, and units 4 to 15 have
-                   q_minus_1 0, b 3 and dir[0..2] VER. The edge splits give
-                   a 16x4 search root at (0, 0) and then 4x4 search roots at
-                   (16, 0) and (20, 0).
-   edge_roots      eight pictures of 3 x 3 CTUs at B = 6 and 5 in turn, whose
-                   right and bottom CTUs hold 5 and 13, 13 and 5, 1 and 9,
-                   9 and 1, 13 and 1, 1 and 13, 9 and 5, and 5 and 9 units.
-                   The luma maps of the edge CTUs are random, mostly split
-                   HOR in the right column and VER in the bottom row, so that
-                   the edge splits leave 4x4 search roots behind larger
-                   roots. Inner CTUs have shallow random maps. Samples are
-                   random, from a pool of 12 source CTUs, and modes random.
+   edge_roots      first eight pictures of one CTU, 24x4 chroma samples
+                   (PIC_WIDTH 6, PIC_HEIGHT 1) at B = 6, with random samples
+                   and modes. In every row of their luma map, units 0 to 3
+                   have q_minus_1 0, b 1 and dir[0] VER, and units 4 to 15
+                   have q_minus_1 0, b 3 and dir[0..2] VER, so the edge
+                   splits give a 16x4 search root at (0, 0) and then 4x4
+                   search roots at (16, 0) and (20, 0). Then eight pictures
+                   of 3 x 3 CTUs at B = 6 and 5 in turn, whose right and
+                   bottom CTUs hold 5 and 13, 13 and 5, 1 and 9, 9 and 1, 13
+                   and 1, 1 and 13, 9 and 5, and 5 and 9 units. The luma maps
+                   of the edge CTUs are random, mostly split HOR in the right
+                   column and VER in the bottom row, so that the edge splits
+                   leave 4x4 search roots behind larger roots. Inner CTUs
+                   have shallow random maps. Samples are random, from a pool
+                   of 12 source CTUs, and modes random.
    ==============  ==============================================================
 
 6 Coverage

@@ -912,7 +912,7 @@ def case_pictures(case):
 
 
 # ------------------------------------------------------------------------------
-#  narrow
+#  edge_roots: narrow pictures
 # ------------------------------------------------------------------------------
 
 def narrow_tree(mode_of):
@@ -929,7 +929,7 @@ def narrow_tree(mode_of):
     return luma_tree(fixed_splits(table), mode_of)
 
 
-def case_narrow(case):
+def narrow_pictures(case):
     """One-CTU pictures of 24x4 chroma samples. The edge splits give a 16x4
     search root at (0, 0) and then 4x4 search roots at (16, 0) and (20, 0)."""
     rng = case.rng
@@ -941,11 +941,10 @@ def case_narrow(case):
         planes = [[rng.randrange(1024) for _ in range(4096)] for _ in range(3)]
         case.ctu(words, planes, pic_start=True)
     case.check_status()
-    case.end()
 
 
 # ------------------------------------------------------------------------------
-#  edge_roots
+#  edge_roots: pictures of 3x3 CTUs
 # ------------------------------------------------------------------------------
 
 def edge_roots_tree(rng, right, bottom, mode_of):
@@ -968,6 +967,7 @@ def edge_roots_tree(rng, right, bottom, mode_of):
 
 
 def case_edge_roots(case):
+    narrow_pictures(case)
     rng = case.rng
     pool = [case.source([[rng.randrange(1024) for _ in range(4096)] for _ in range(3)])
             for _ in range(12)]
@@ -1009,7 +1009,6 @@ CASES = [
     ("saturation", case_saturation, 909),
     ("directed", case_directed, 1010),
     ("pictures", case_pictures, 1111),
-    ("narrow", case_narrow, 1212),
     ("edge_roots", case_edge_roots, 1313),
 ]
 
