@@ -131,22 +131,29 @@ rst_n by 10 to 21 ns. ACCESS_RESET is run with the offsets in the next table.
 .. table:: ACCESS_RESET runs
 
    ======  ==========  ========  =================================================
-   OP      offset      cycles    rst_n falls
+   OP      offset      cycles    rst_n
    ======  ==========  ========  =================================================
-   both    -5, -15 ns  100, 300  just before OP arrives
-   write   25 ns       100       between OP and CHECK
-   write   45 ns       300       between OP and CHECK
-   read    5 ns        300       between OP and REG, before the read is requested
-   write   52 ns       100       after CHECK, before the clk side performs the
-                                 write
+   both    -5, -15 ns  100, 300  falls just before OP arrives
+   write   25 ns       100       falls between OP and CHECK
+   write   45 ns       300       falls between OP and CHECK
+   read    5 ns        300       falls between OP and REG, before the read is
+                                 requested
+   write   52 ns       100       falls after CHECK, before the clk side performs
+                                 the write
+   write   -35 ns      40, 50    low at OP, rises 6 to 8 or 16 to 18 ns after it
+   read    -35 ns      40        low at OP, rises 6 to 8 ns after it
    ======  ==========  ========  =================================================
 
 Offsets are whole ns and never a multiple of 10, which keeps the fall away
-from the edges of both clocks. The reset is held past the arrival of STATUS
-at the node, and with 300 cycles past the return of the frame. The frame must
-return REFUSED and nothing may be written, also not after the release, so the
-model takes the access as not done and a READ of the register in the next
-phase expects its reset value. A reset that falls 3 ns or more after CHECK
+from the edges of both clocks. An offset below -40 ns would put the fall
+ahead of START and is rejected. With 100 cycles or more the reset is held
+past the arrival of STATUS at the node, and with 300 cycles past the return
+of the frame. With 40 and 50 cycles the clk side leaves reset 8 to 9 or 18
+to 19 ns after OP, before the access would reach it, so only the node's
+refusal at OP keeps the access from being performed. The frame must return
+REFUSED and nothing may be written, also not after the release, so the model
+takes the access as not done and a READ of the register in the next phase
+expects its reset value. A reset that falls 3 ns or more after CHECK
 meets a write that has already been performed, which may return DONE
 (interface specification, section 8.3). No run uses such an offset.
 
@@ -181,10 +188,10 @@ Besides the comparison with the model, the testbench checks in every run:
 - a frame addressed to another node returns unchanged (THROUGH);
 - a write whose handshake is still open when the core reset is asserted
   returns DONE (WRITE_RESET);
-- a write or read whose OP byte arrives just after the core reset is
-  asserted, or whose reset is asserted after OP but before the clk side
-  performs the access, returns REFUSED with its DATA bytes unchanged
-  (ACCESS_RESET);
+- a write or read returns REFUSED with its DATA bytes unchanged when its OP
+  byte meets the core reset, also when the reset ends before the access would
+  reach the clk side, and when the reset is asserted after OP but before the
+  clk side performs the access (ACCESS_RESET);
 - a read right behind an enumerate frame is answered at the new address and
   passes unchanged at the old one (ENUMERATE_READ);
 - ``ring_out`` carries only IDLE while ring_rst_n is low.
@@ -237,7 +244,11 @@ The runs are given in the next table. Each names its case with
                    first cycle after it ends, a read and a LAMBDA write
                    passing through to another node, and reads of LAMBDA 0
                    and 1 IDLE bytes behind an enumeration to address 0x3C,
-                   addressed to 0x3C and to 0
+                   addressed to 0x3C and to 0. Then two LAMBDA writes and a
+                   read whose core reset falls 35 ns before OP and ends 6 to
+                   18 ns after it (40 and 50 cycles), each followed by a read
+                   of LAMBDA. They are placed here because core_reset has no
+                   phase left.
    saturation      lambda and prices at their maximum, so costs saturate
    directed        the design review cases: both luma orders of DR-1 at B = 4
                    and 5, the DR-2 tree with DM modes near 66 and planar, DR-3
@@ -320,16 +331,17 @@ high, which the testbench never drives.
 =========
 
 The mutant draw of the sign-off tool is caught at 30 of 30 over all modules
-and 19 of 20 in control logic (bars 26 and 14), on commit 3708396. The one
-mutant that survives is given in the next table with the reason that no input
-makes the outputs of the mutated design differ from those of the design.
+and 19 of 20 in control logic (bars 26 and 14), on the RTL of commit d3cbb5a.
+The one mutant that survives is given in the next table with the reason that
+no input makes the outputs of the mutated design differ from those of the
+design.
 
 .. table:: Surviving mutants
 
    ======================  =======================================================
    place                   reason
    ======================  =======================================================
-   cpe_ref_prep.sv:956     'state == PREP_FINISH' stuck at 1 in the write enable
+   cpe_ref_prep.sv:963     'state == PREP_FINISH' stuck at 1 in the write enable
                            of projection entry 11, which holds ref[-23] and
                            ref[-24] of the DM reference line. The extra write
                            needs step = 11 with projection_done low outside

@@ -648,6 +648,15 @@ def case_ring_reset(case):
             case.command("ENUMERATE_READ", address=0x3C, dest=dest, register=REG["LAMBDA"],
                          gap=gap, expected=0)
     case.read(REG["LAMBDA"])
+
+    # core resets that end just after OP
+    # Only the node's refusal at OP stops these accesses, because the clk side
+    # has left reset before the read is requested at REG or the write at CHECK.
+    for op, count in ((OP_WRITE, 40), (OP_WRITE, 50), (OP_READ, 40)):
+        case.command("ACCESS_RESET", op=op, register=REG["LAMBDA"], data=0x3C5A,
+                     offset=-35, count=count)
+        case.reset_phase()
+        case.read(REG["LAMBDA"])
     case.end()
 
 
