@@ -281,9 +281,8 @@ The runs are given in the next table. Each names its case with
 6 Coverage
 ==========
 
-All runs together reach 99.53% of the lines (2,137 of 2,147) and 98.76% of
-the branches (878 of 889) of the RTL (coverage run on the working tree, whose
-RTL and cases are those of commit 5cb70fa). The points that no run reaches are
+All runs together reach 99.53% of the lines (2,140 of 2,150) and 98.76% of
+the branches (878 of 889) of the RTL (coverage run on commit 1c67bce). The points that no run reaches are
 in the next table. Each of them except the scan bypass cannot be reached by
 any input, for the reason given. The scan bypass is reached only with scan_en
 high, which the testbench never drives.
@@ -331,7 +330,8 @@ high, which the testbench never drives.
 =========
 
 The mutant draw of the sign-off tool is caught at 30 of 30 over all modules
-and 19 of 20 in control logic (bars 26 and 14), on the RTL of commit d3cbb5a.
+and 19 of 20 in control logic (bars 26 and 14), with the RTL of commit d3cbb5a
+and the cases of commit 1c67bce.
 The one mutant that survives is given in the next table with the reason that
 no input makes the outputs of the mutated design differ from those of the
 design.
