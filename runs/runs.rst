@@ -53,6 +53,8 @@ reached. Each run has a record of the same name in this folder.
    close-4  08c8134  final and GDS       +7.7               0         -0.3       none (close-4)   0        0.3%  140,861, 237.6 x 181.4 um
    close-5  f519e69  final and GDS       +7.7               0         +2.8       none (close-4)   0        0.3%  140,861, 237.6 x 181.4 um
    clean-3  3087c45  final and GDS       +7.7               0         +2.8       none (clean-3)   0        0.3%  140,861, 237.6 x 181.4 um
+   mend-1   d3cbb5a  detailed placement  +1.5               0         not run    not run          not run  0.0%  121,475, 237.6 x 181.4 um
+   mend-1   d3cbb5a  global route        0.0                0         +5.0       none reported    not run  0.2%  140,404, 237.6 x 181.4 um
    =======  =======  ==================  =================  ========  =========  ===============  =======  ====  =========================
 
 Note 1: synth-1 and place-1 ran on the RTL of the working tree between
@@ -148,3 +150,7 @@ an empty build folder (record clean-3). Every database and stage stamp
 equals close-5's (its global route and routing included, which close-5
 kept from close-4), so each of its figures equals close-5's; its final row
 is the report stage, byte-equal to close-5's.
+
+Note 13: mend-1 lays out the RTL of commit d3cbb5a, which mends three
+breaks of the specifications, from synthesis on a new machine with the flow
+and constraints of close-5 (record mend-1).

@@ -1,0 +1,84 @@
+.. ============================================================================
+.. mend-1.rst : record of run mend-1
+.. ============================================================================
+
+==================================================================
+Run mend-1: layout of the mended RTL
+==================================================================
+
+Session of 2026-12-26 from 23:27 UTC on 2026-12-25, on a new machine (the
+build folder of the earlier runs was gone). The build folder was made
+empty under ``/var/cache`` and a 24 GB swap file was made and turned on.
+
+Cause
+=====
+
+Commit d3cbb5a changes three RTL files to mend three breaks of the
+functional and interface specifications that tests found:
+
+- ``cpe_ref_prep``: a search root's commit to the frontier now also waits
+  while the staged node is an item's first node and the datapath has not
+  taken it. A 4x4 root behind a candidate was still staged when the next
+  item was offered, and the commit copied the previous root's interior.
+- ``cpe_ring_node``: an enumerate frame's DATA_LO is captured as it
+  arrives (8 flops) and taken as the address when the frame is answered,
+  not when DATA_LO leaves about four cycles later.
+- ``cpe_register_set``: an access that the clk side meets in reset is
+  acknowledged with ``ring_refused`` set (one flop, loaded with the read
+  data), and the ring node answers it REFUSED.
+
+The flow, constraints and floorplan are those of run close-5. The sign-off
+configuration adds ``u_registers.ring_refused`` to the qualified crossing
+of the read data.
+
+Command
+=======
+
+``make views THREADS=8`` in the project's checkout at commit d3cbb5a, from
+23:39:58 UTC, with build empty. The bench, mutant and coverage runs, a CI
+run in a clean clone and the helpers' bench runs shared the machine during
+synthesis and placement.
+
+Stage times
+===========
+
+=============  ============  ================================
+stage          mend-1 (s)    clean-3 (s)
+=============  ============  ================================
+synthesis      206           177
+floorplan      20            17
+global place   1,254         901
+stitch         37            26
+place          165           158
+tree           461           455
+global route   4,724         3,516
+sram_clock     17            11
+=============  ============  ================================
+
+Figures by stage
+================
+
+================  =========  ===========  =============  ==================
+stage             cells      setup (ps)   hold (ps)      source
+================  =========  ===========  =============  ==================
+synthesis         122,122    \-           \-             synth_stat
+detailed place    121,475    +1.5         not repaired   flow log, SS
+tree              133,997    +0.0         0.0            stage's repair
+global route      140,404    0.0          +5.0           stage's closing
+================  =========  ===========  =============  ==================
+
+The tree stage inserted 9,084 hold buffers; global route's hold repair took
+the total to 15,446, from -38.9 ps at FF before repair (func) and -13.4 ps
+in shift. Setup at global route was -63.4 ps before repair. The SLVT share
+was 0.2% (268 cells). Global route reported no overflow. The reports of the
+placed and tree databases in both modes (``make place_reports
+cts_reports``) read func setup +1.5 and -5.5 ps at SS, hold -0.2 ps at FF
+after the tree, and shift setup +181.4 ps, hold -23.4 ps after the tree
+(shift's hold is repaired at global route).
+
+Not done yet
+============
+
+Detailed routing started at 01:39 UTC. The ECO, final, views, own checks
+and the sign-off run follow in the same make chain and are not in this
+record yet.

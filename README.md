@@ -22,28 +22,16 @@ the datapath (blue), the control group (green), the periphery (magenta),
 cells without a unit name, hold buffers among them (grey), and the six
 SRAMs in their columns (white).
 
-**Status: signed off (SIGNOFF PASS).** The full sign-off ran on the final
-database of run `close-5` (record `runs/close-5.rst`) at commit f519e69
-with `--record`, on 2026-12-25, and ended **SIGNOFF PASS** with 30 checks
-passing and frozen, antenna, levels and record not applicable: slack 42 of
-42 in both modes at every corner (worst setup +7.65 ps at SS in func, worst
-hold +2.78 ps at FF), clocks 16 of 16 (worst register clock pin slew
-50.9 ps at TT, port skew 62.7 ps), rtl 7 of 7, gatesim 22 of 22, equiv,
-DRC, LVS, routing, electrical, rebuilt 3 of 3, power 61.57 mW at TT and
-static IR drop 1.08% VDD / 1.28% VSS. Run `close-5` is run `close-4`'s
-routed database (run `close-3`'s synthesis of commit a855268, RTL b501ddb,
-its placement, tree and global route, the sram_clock stage of commit
-dce47bd and detailed routing) through the ECO stage of commit f519e69,
-whose one change lets a hold path without a candidate under the 20 ps setup
-guard take one that keeps 5 ps: it mended close-4's last miss, a lane 14
-scan hop at -0.315 ps. The own checks pass on the same database.
-`signoff/pending` is empty. The release run (`--release`) on the same database also ended SIGNOFF
-PASS, and release 1.1 is declared (release section).
-`make signoff` from a clean checkout with an empty build folder (run
-`clean-3`, record `runs/clean-3.rst`) reproduced these figures: every
-database byte-equal to close-5's (GDS and SPEF but for their dates), own
-checks passing and SIGNOFF PASS with the same figures, in 5 h 54 min. The table marks each figure
-with its run; rows of `close-1` come from the synthesis before a855268.
+**Status: not signed off.** Commit d3cbb5a mends three breaks of the
+functional and interface specifications in the RTL (RTL freeze section), so
+the database that was signed off before it (run `close-5`, release 1.1)
+holds RTL that the specifications reject. Run `mend-1` (record
+`runs/mend-1.rst`) lays out the mended RTL from synthesis with the flow and
+constraints unchanged; it reached detailed routing on 2026-12-26, with
+setup 0.0 ps and hold +5.0 ps at global route and no overflow reported.
+Until its sign-off run ends with SIGNOFF PASS, the design is not signed
+off. Rows of the table below whose run is `close-5` or earlier come from
+the RTL before the mend.
 
 ## Targets and results
 
@@ -58,6 +46,9 @@ not measured them again.
 | bench against the model | every run passes | bench 15 of 15 items | close-1 | 4b83445 |
 | mutants caught | 26 of 30, and 14 of 20 in control | pass (2 of 2 items; one control survivor listed by the tool, `state == PREP_FINISH` stuck at 1) | close-1 | 4b83445 |
 | RTL coverage | 90% of lines and branches | pass (3 of 3 items) | close-1 | 4b83445 |
+| bench on the mended RTL | every run passes | 16 of 16 items (12 runs), `bench_ctu_cycles` 14,912; the cases `edge_roots`, `core_reset` and `ring_reset` fail on the RTL before d3cbb5a (a total of 4 East words, a write met by a core reset answered DONE, a read at a new address not answered) | `make bench` | 26411da, 54cc75e |
+| mutants and coverage on the mended RTL | 26 of 30, 14 of 20 in control; 90% of lines and branches | 30 of 30 and 19 of 20 (the survivor of the verification plan, section 7); lines 99.53%, branches 98.76% | `make mutants`, `make coverage` | 26411da |
+| test command on the mended RTL | passes with an empty HOME | `.ci/run` in a clean clone, 14 min, while run mend-1's global route ran beside it | CI clone | 54cc75e |
 | four-state reset simulation | no unknown control output | pass | clean-2 | 64cf052 |
 | test command (`.ci/run`, `make test`) | passes with an empty HOME | pass in 19 min in a clean clone | CI at a855268 | a855268 |
 | size | at most 1.5 x 96,000 cells, buffers and ties aside | pass (2 of 2 items) in close-1; 122,385 synthesized with buffers and ties in close-2 (121,628 in close-1) | close-1, close-2 | 4b83445, a855268 |
@@ -117,8 +108,14 @@ not measured them again.
 
 ## RTL freeze
 
-The RTL is frozen at commit b501ddb. A later change to `rtl/` needs a
-reason from a report, a review or a failing test, named in its commit
+The RTL was frozen at commit b501ddb and last changed at commit d3cbb5a,
+which mends three breaks of the functional and interface specifications:
+a search root whose commit ran before its own samples were stored, an
+enumerated address that the next two frames did not meet, and ring
+accesses answered DONE while the core was in reset. The bench cases
+`edge_roots`, `ring_reset` and `core_reset` fail on the RTL before that
+commit (verification plan, sections 3 to 5). A later change to `rtl/` needs
+a reason from a report, a review or a failing test, named in its commit
 message. The outline derived from the frozen netlist is a core of
 237.60 x 181.44 um in a die of 241.92 x 185.76 um (functional specification,
 section 11.2).
@@ -188,6 +185,12 @@ empty HOME in 19 min on 2026-12-24 (the flow of run `close-2` was running
 beside it).
 
 ## Release
+
+No release of the mended RTL (commit d3cbb5a) is declared. Release 1.1
+below holds the RTL before that commit, which the functional and interface
+specifications reject in the three cases of the RTL freeze section, so it
+is superseded once a release of run `mend-1`'s database passes its release
+run.
 
 Release 1.1 is the commit that adds this section, whose design, flow,
 constraints, views and sign-off configuration are those of commit 986b99d
