@@ -237,9 +237,9 @@ DATA_HI unchanged.
 
 At the rated clocks the acknowledge always arrives in time. An access frame
 that follows a write frame to the same node needs at least two IDLE bytes
-between them, or it is REFUSED. A frame that follows a read frame needs no
-gap. A write refused for a late acknowledge may still take effect when its
-handshake completes.
+between them, or it can be REFUSED. A frame that follows a read frame needs
+no gap. A write refused for a late acknowledge may still take effect when
+its handshake completes.
 
 Writing the same value again is harmless, except for STATUS and APPLY_INDEX,
 whose writes act once. Before repeating one of those, the host reads STATUS,

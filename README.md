@@ -232,6 +232,7 @@ lists what else is known to be open.
 
 | item | state |
 |---|---|
+| tests of the mended breaks, limits | Found by the testbench helpers' probes on the RTL before d3cbb5a (commits 48e645e, 2b4ccfd, 1c67bce). No case shows a stale above line or left column read by a later CTU: the first node of a CTU is offered only after the previous CTU has finished, and in about 1,700 trial CTUs every failing CTU had a stale commit of its own. Bottom CTUs one unit high did not fail there either. `edge_roots` biases its maps, so it fails in 18 of 72 CTUs on the old RTL rather than the 2 to 4% of random legal maps. `core_reset` is at the testbench's 16 phases, so only one write offset inside the window between CHECK and the clk side's write (2 ns after CHECK) and one read offset between OP and REG are run. The read that kills mutant 20 (`u_core_active_sync.stage1` stuck at 1) has about 3 ns of margin against the reset synchronizer's release. |
 | duplicated reference storage | The reference data are held three times: in the reference store, in the staging set of the reference preparation and in the two component reference sets. In run synth-1 these held 17,064 of 28,048 flip-flops (61%), in the synthesis of run close-2 14,197 of 26,134 (54%). Holding them once is the largest known area recovery; the frozen RTL does not take it. |
 | scan hop hold buffers | 12,761 of the 15,971 hold buffers of run close-1 lie on scan hops between neighbouring flops (1,415 of them on the 159 ring_clk hops). Stitching each chain by clock leaf after the tree would remove most of them; not tried. |
 | combinational cells by unit | not recorded by any run; flat synthesis names most combinational cells anonymously. Flip-flops by unit of the frozen netlist are in the functional specification, section 11.1 (close-2's synthesis) |
