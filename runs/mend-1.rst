@@ -53,6 +53,8 @@ place          165           158
 tree           461           455
 global route   4,724         3,516
 sram_clock     17            11
+route          11,929        10,165
+antenna        37            32
 =============  ============  ================================
 
 Figures by stage
@@ -76,9 +78,32 @@ cts_reports``) read func setup +1.5 and -5.5 ps at SS, hold -0.2 ps at FF
 after the tree, and shift setup +181.4 ps, hold -23.4 ps after the tree
 (shift's hold is repaired at global route).
 
+Detailed routing
+================
+
+Detailed routing (14 threads, jemalloc preloaded, the swap file on) ended
+with no violation after pass 7, the last that the stage allows. From
+``build/flow/logs/route.log``:
+
+=======  ==========  ========  ==========
+pass     violations  time      peak (MB)
+=======  ==========  ========  ==========
+0        39,426      39.1 min  41,959
+1        4,676       50.6 min  42,729
+2        3,092       43.1 min  42,729
+3        56          25.8 min  42,729
+4        16          14.7 min  42,729
+5        9           1.3 min   42,729
+6        9           1.2 min   42,729
+7        0           17.7 min  42,729
+=======  ==========  ========  ==========
+
+Wire 966,024 um (M2 140,267, M3 265,288 um) and 1,512,327 vias. The
+machine's used memory peaked at 43,129 MiB (``free`` every 20 s), with no
+swap in use.
+
 Not done yet
 ============
 
-Detailed routing started at 01:39 UTC. The ECO, final, views, own checks
-and the sign-off run follow in the same make chain and are not in this
-record yet.
+The ECO stage started at 04:56 UTC; the final stage, the views, the own
+checks and the sign-off run follow and are not in this record yet.

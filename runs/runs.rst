@@ -55,6 +55,7 @@ reached. Each run has a record of the same name in this folder.
    clean-3  3087c45  final and GDS       +7.7               0         +2.8       none (clean-3)   0        0.3%  140,861, 237.6 x 181.4 um
    mend-1   d3cbb5a  detailed placement  +1.5               0         not run    not run          not run  0.0%  121,475, 237.6 x 181.4 um
    mend-1   d3cbb5a  global route        0.0                0         +5.0       none reported    not run  0.2%  140,404, 237.6 x 181.4 um
+   mend-1   d3cbb5a  detailed routing    \-                 \-        \-         none (mend-1)    0        0.2%  140,404, 237.6 x 181.4 um
    =======  =======  ==================  =================  ========  =========  ===============  =======  ====  =========================
 
 Note 1: synth-1 and place-1 ran on the RTL of the working tree between

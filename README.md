@@ -27,8 +27,10 @@ functional and interface specifications in the RTL (RTL freeze section), so
 the database that was signed off before it (run `close-5`, release 1.1)
 holds RTL that the specifications reject. Run `mend-1` (record
 `runs/mend-1.rst`) lays out the mended RTL from synthesis with the flow and
-constraints unchanged; it reached detailed routing on 2026-12-26, with
-setup 0.0 ps and hold +5.0 ps at global route and no overflow reported.
+constraints unchanged. On 2026-12-26 it had setup 0.0 ps and hold +5.0 ps
+at global route with no overflow reported, and detailed routing ended with
+no violation after pass 7 (3 h 19 min, 966,024 um, router peak 42,729 MB);
+the ECO, final and view stages and the sign-off run were then running.
 Until its sign-off run ends with SIGNOFF PASS, the design is not signed
 off. Rows of the table below whose run is `close-5` or earlier come from
 the RTL before the mend.
