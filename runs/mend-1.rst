@@ -55,6 +55,7 @@ global route   4,724         3,516
 sram_clock     17            11
 route          11,929        10,165
 antenna        37            32
+ECO            about 1,060   1,050
 =============  ============  ================================
 
 Figures by stage
@@ -102,8 +103,29 @@ Wire 966,024 um (M2 140,267, M3 265,288 um) and 1,512,327 vias. The
 machine's used memory peaked at 43,129 MiB (``free`` every 20 s), with no
 swap in use.
 
+ECO stage
+=========
+
+The ECO stage (threshold swaps alone) read the routed database at SS, TT
+and FF. Before the swaps: func setup -1.0 ps worst at SS after its clock
+slew step, hold -4.0 ps (clk) and -3.5 ps (ring_clk) at FF; worst register
+clock-pin slew 50.5 ps at TT, so no clock driver was swapped. The setup
+rounds swapped 20 cells to SLVT, the func hold rounds 139 cells to RVT and
+the shift rounds 4. From ``build/flow/logs/eco.log`` after the swaps::
+
+    eco: corner ss    clk  5.6 (setup)   2.4 (hold)
+    eco: corner ff    clk  -1.2 (hold)   ring_clk 4.6
+    tns max 0.0
+    tns min -2.9
+
+Three scan hops into ``u_datapath.u_satd_sum.result_satd[95]``, ``[67]``
+and ``[68]`` SI keep -1.2, -0.9 and -0.8 ps of hold at FF: the stage
+reports "no candidate left" for each, since no swap on them keeps the 5 ps
+setup floor. The pending list holds sign-off's slack check open with this
+figure until sign-off reads it.
+
 Not done yet
 ============
 
-The ECO stage started at 04:56 UTC; the final stage, the views, the own
-checks and the sign-off run follow and are not in this record yet.
+The final stage, the views, the own checks and the sign-off run follow and
+are not in this record yet.

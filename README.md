@@ -30,7 +30,10 @@ holds RTL that the specifications reject. Run `mend-1` (record
 constraints unchanged. On 2026-12-26 it had setup 0.0 ps and hold +5.0 ps
 at global route with no overflow reported, and detailed routing ended with
 no violation after pass 7 (3 h 19 min, 966,024 um, router peak 42,729 MB);
-the ECO, final and view stages and the sign-off run were then running.
+the ECO stage left three scan hops into `u_satd_sum.result_satd` with
+hold -1.2 ps at FF (func setup +5.6 ps at SS), which `signoff/pending`
+holds open under slack; the final and view stages and the sign-off run
+were then running.
 Until its sign-off run ends with SIGNOFF PASS, the design is not signed
 off. Rows of the table below whose run is `close-5` or earlier come from
 the RTL before the mend.
@@ -229,7 +232,7 @@ off and release 1.1 replaces it.
 
 ## Open items
 
-`signoff/pending` is empty since run `close-5`: sign-off has no open item. The next table
+`signoff/pending` holds the slack check open for run `mend-1`'s hold misses (status). The next table
 lists what else is known to be open.
 
 | item | state |
