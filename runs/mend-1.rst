@@ -107,9 +107,9 @@ ECO stage
 =========
 
 The ECO stage (threshold swaps alone) read the routed database at SS, TT
-and FF. Before the swaps: func setup -1.0 ps worst at SS after its clock
-slew step, hold -4.0 ps (clk) and -3.5 ps (ring_clk) at FF; worst register
-clock-pin slew 50.5 ps at TT, so no clock driver was swapped. The setup
+and FF. Before the swaps: func setup -17.2 ps at SS (TNS -17.2 ps), hold
+-4.0 ps (clk) and -3.5 ps (ring_clk) at FF and -1.0 ps at TT; worst
+register clock-pin slew 50.5 ps at TT, so no clock driver was swapped. The setup
 rounds swapped 20 cells to SLVT, the func hold rounds 139 cells to RVT and
 the shift rounds 4. From ``build/flow/logs/eco.log`` after the swaps::
 
