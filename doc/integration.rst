@@ -17,9 +17,11 @@ register ring on its South edge. The ports, words, frames and registers are
 given in the interface specification and the rules of the decisions in the
 functional specification.
 
-The design is signed off: the full sign-off run on the final database of
-run close-5 at commit f519e69 ended SIGNOFF PASS (README). The measured
-figures in these notes come from that database (record close-5: the
+The mended RTL of commit d3cbb5a and its database (run mend-1) are not
+signed off yet, and the committed views come from that database (README).
+The measured figures in these notes come from the final database of run
+close-5, of the RTL before that commit, which the full sign-off run at
+commit f519e69 signed off (record close-5: the
 synthesis that keeps every register, commit a855268, RTL b501ddb; run
 close-3's placement, tree and global route; the sram_clock stage of commit
 dce47bd, which gives the SRAM clock pins leaf buffers of their own; run

@@ -124,8 +124,49 @@ reports "no candidate left" for each, since no swap on them keeps the 5 ps
 setup floor. The pending list holds sign-off's slack check open with this
 figure until sign-off reads it.
 
-Not done yet
-============
+Final database, own checks and sign-off
+=======================================
 
-The final stage, the views, the own checks and the sign-off run follow and
-are not in this record yet.
+The final stage took 271 s and the views 327, 334 (FF) and 142 s (shift).
+``make views-update`` renewed both Liberty files; the LEF was unchanged.
+``make signoff THREADS=8 SIGNOFF_JOBS="12 --record"`` then ran at commit
+292c1d9 from 05:33 UTC: the whole recipe, with ``--record`` added to
+sign-off's run through the job count variable.
+
+The flow's report of the final database (func, sign-off SDC) read setup
++5.6 ps at SS and hold -1.2 ps at FF (3 end points, TNS -2.9 ps); shift
++194.8 and +3.1 ps. Every port met its budget (worst north input setup
++20.3 ps, ring input hold +4.6 ps). The own checks all passed:
+check_floorplan 22 of 22 (54.2% at the floorplan), scan_shift 16 of 16
+(1,796 shift cycles), clock_groups 2 of 2 (worst pair 68.3 ps at SS,
+51.1 ps at FF), hold_buffers 3 of 3 (15,446 buffers, 12,097 on scan hops),
+check_views 22 of 22, scan_masked 3 of 3, and the four-state reset
+simulation.
+
+Sign-off's slack check failed 2 of its 42 items, which ``signoff/pending``
+holds open::
+
+    OPEN  slack        40 of 42 items passed, 1576 s
+      fail hold/func/FF: -0.001221 ns (at least 0),
+      u_control.u_cost_compare.term[50]$_DFF_P_/QN to
+      u_datapath.u_satd_sum.result_satd[95]$_DFFE_PP_/SI; 3 of 52819
+      endpoints miss, by 0.002949 ns in all
+      fail hold/shift/FF: the same 3 end points
+
+Every other check that had ended by 06:31 UTC passed: lock, rebuilt 3 of
+3, size, structure, bench 16 of 16, design, placement, coverage, equiv,
+mutants, crossings 8 of 8, gatesim 24 of 24, LVS, DRC, rtl 7 of 7, grid,
+electrical, parasitics, corners, power, exceptions, constrained, clocks 16
+of 16, SDC, macros and ir (1.07% VDD, 1.28% VSS). Frozen and antenna were
+not applicable.
+
+Not done
+========
+
+The routing check and the run's verdict had not ended when this record
+landed. The three hold misses need a repair that a threshold swap cannot
+give, for example a hold buffer on each hop (an ECO that inserted buffers
+did not converge in runs clean-2 and eco-1) or a stitch order that avoids
+hops between units. ``make signoff`` from a clean checkout and the release
+run were not run on the mended RTL, and the integration notes' figures
+still come from run close-5.

@@ -56,6 +56,7 @@ reached. Each run has a record of the same name in this folder.
    mend-1   d3cbb5a  detailed placement  +1.5               0         not run    not run          not run  0.0%  121,475, 237.6 x 181.4 um
    mend-1   d3cbb5a  global route        0.0                0         +5.0       none reported    not run  0.2%  140,404, 237.6 x 181.4 um
    mend-1   d3cbb5a  detailed routing    \-                 \-        \-         none (mend-1)    0        0.2%  140,404, 237.6 x 181.4 um
+   mend-1   292c1d9  final and GDS       +5.6               0         -1.2       none (mend-1)    0        0.2%  140,409, 237.6 x 181.4 um
    =======  =======  ==================  =================  ========  =========  ===============  =======  ====  =========================
 
 Note 1: synth-1 and place-1 ran on the RTL of the working tree between

@@ -15,101 +15,65 @@ flat level, `gerenuk_cpe`, hardened on ASAP7 at 1.0 GHz with six SRAM macros.
 
 ![Final database, coloured by unit](runs/layout_route.png)
 
-The picture shows the final database of run `close-5`, drawn from its
+The picture shows the final database of run `mend-1`, drawn from its
 cells by `scripts/layout_picture.py` (wires, fillers and taps are not
 drawn): the lane registers in their slots along the north edge (yellow),
 the datapath (blue), the control group (green), the periphery (magenta),
 cells without a unit name, hold buffers among them (grey), and the six
 SRAMs in their columns (white).
 
-**Status: not signed off.** Commit d3cbb5a mends three breaks of the
-functional and interface specifications in the RTL (RTL freeze section), so
-the database that was signed off before it (run `close-5`, release 1.1)
-holds RTL that the specifications reject. Run `mend-1` (record
-`runs/mend-1.rst`) lays out the mended RTL from synthesis with the flow and
-constraints unchanged. On 2026-12-26 it had setup 0.0 ps and hold +5.0 ps
-at global route with no overflow reported, and detailed routing ended with
-no violation after pass 7 (3 h 19 min, 966,024 um, router peak 42,729 MB);
-the ECO stage left three scan hops into `u_satd_sum.result_satd` with
-hold -1.2 ps at FF (func setup +5.6 ps at SS), which `signoff/pending`
-holds open under slack; the final and view stages and the sign-off run
-were then running.
-Until its sign-off run ends with SIGNOFF PASS, the design is not signed
-off. Rows of the table below whose run is `close-5` or earlier come from
-the RTL before the mend.
+**Status: not signed off (slack open).** Commit d3cbb5a mends three
+breaks of the functional and interface specifications in the RTL (RTL
+freeze section); the database signed off before it (run `close-5`, release
+1.1) holds RTL that the specifications reject. Run `mend-1` (record
+`runs/mend-1.rst`) laid out the mended RTL from synthesis with the flow
+and constraints unchanged, on 2026-12-26. Detailed routing ended with no
+violation; the ECO stage left three scan hops into `u_satd_sum.result_satd`
+with hold -1.2 ps at FF, for which no threshold swap keeps the 5 ps setup
+floor. `make signoff THREADS=8 SIGNOFF_JOBS="12 --record"` at commit
+292c1d9 ran the reports and own checks (all pass) beside the full sign-off
+run, whose slack check reads hold -1.22 ps at FF in both modes (3 end
+points), open in `signoff/pending`. Every other check that had ended when
+this README landed passed (table); the routing check and the verdict were
+still running then, and runs/mend-1.rst gives them if they landed later.
 
 ## Targets and results
 
-The table below gives each target against the measured figure, with the run
-(records under `runs/`) and the commit that produced it. Runs from `place-4`
-on are the closure rebuild; earlier figures are kept where the rebuild has
-not measured them again.
+The table below gives each target against the measured figure of the
+mended RTL (commit d3cbb5a) and its database, run `mend-1` (record
+`runs/mend-1.rst`), with the commit that produced it. Figures of earlier
+databases are in their run records under `runs/`.
 
 | target | requirement | measured | run | commit |
 |---|---|---|---|---|
-| sustained CTU interval | at most 16,000 clk cycles | 14,912 (`bench_ctu_cycles`) | close-1 | 4b83445 |
-| bench against the model | every run passes | bench 15 of 15 items | close-1 | 4b83445 |
-| mutants caught | 26 of 30, and 14 of 20 in control | pass (2 of 2 items; one control survivor listed by the tool, `state == PREP_FINISH` stuck at 1) | close-1 | 4b83445 |
-| RTL coverage | 90% of lines and branches | pass (3 of 3 items) | close-1 | 4b83445 |
-| bench on the mended RTL | every run passes | 16 of 16 items (12 runs), `bench_ctu_cycles` 14,912; the cases `edge_roots`, `core_reset` and `ring_reset` fail on the RTL before d3cbb5a (a total of 4 East words, a write met by a core reset answered DONE, a read at a new address not answered) | `make bench` | 26411da, 54cc75e |
-| mutants and coverage on the mended RTL | 26 of 30, 14 of 20 in control; 90% of lines and branches | 30 of 30 and 19 of 20 (the survivor of the verification plan, section 7); lines 99.53%, branches 98.76% | `make mutants`, `make coverage` | 26411da |
-| test command on the mended RTL | passes with an empty HOME | `.ci/run` in a clean clone, 14 min, while run mend-1's global route ran beside it | CI clone | 54cc75e |
-| four-state reset simulation | no unknown control output | pass | clean-2 | 64cf052 |
-| test command (`.ci/run`, `make test`) | passes with an empty HOME | pass in 19 min in a clean clone | CI at a855268 | a855268 |
-| size | at most 1.5 x 96,000 cells, buffers and ties aside | pass (2 of 2 items) in close-1; 122,385 synthesized with buffers and ties in close-2 (121,628 in close-1) | close-1, close-2 | 4b83445, a855268 |
-| size against the kickoff estimate | estimate 48,000 placed cells (not a target) | 122,385 synthesized, 140,857 logic cells at global route (close-2); 140,643 in close-1's final database | close-2, close-1 | 686548d, 62b4f88 |
-| outline | 54% at 1.3:1 on the row grid, die at most 45,000 um2 | core 237.60 x 181.44 um, 54.0%, 1.310; die 44,939.1 um2 | close-1 | 62b4f88 |
-| lane registers in slots | every register, held through routing | 2,384 in the floorplan's slots, FIRM | close-1 | 62b4f88 |
-| north output registers (DR-11) | beside the pin, one inverter to the port buffer | 21 of 21 within 24.3 um, FIRM | close-1 | 62b4f88 |
-| scan shift through every chain | every chain shifts | 16 of 16 on the final database (chains 0 to 14: 1,730 flops; chain 15: 162 flops, 161 cycles) | close-1 | 62b4f88 |
-| SLVT share | at most 28% of cells | 0.4% (530 of 140,643) | close-1 | 62b4f88 |
-| setup at SS, global route | WNS >= 0 | +0.1 ps (flow SDC); the report stage with the func sign-off SDC also +0.1 ps | close-2 | 686548d |
-| hold at FF, global route | WNS >= 0 | +5.0 ps (flow SDC); the report stage with the func sign-off SDC and its 300 ps ring_clk hold uncertainty read -25.5 ps on ring_clk scan hops (shift -25.5 ps), left to the ECO stage | close-2 | 686548d |
-| hold buffers | counted by class | 15,971: 12,761 scan hops, 808 port inputs, 630 SRAM inputs, 242 ring, 1,492 data, 38 port outputs (final database) | close-1 | 62b4f88 |
-| detailed routing, SRAM clock leaves (sram_clock stage) | no violation | 0 after pass 7 (5 after passes 5 and 6), 2 h 57 min, 969,117 um, 1,521,609 vias, peak 42,308 MB with the swap file on and unused by the router's peak | close-4 | dce47bd |
-| detailed routing | no violation | 0 after pass 6, 3 h 6 min, 1,515,126 vias, peak 47.8 GB with 4 GB of swap (not under 48 GiB without swap) | close-1 | 62b4f88 |
-| detailed routing, new synthesis | no violation | close-2 not finished (40,951 violations after pass 0 in 1 h 18 min, peak 46.9 GB, swapping in pass 1). close-3 with jemalloc: 0 after pass 6, 3 h 2.5 min, 973,913 um, 1,560,597 vias | close-2, close-3 | 686548d, 0e74386 |
-| router memory on the machine as it comes | under 48 GiB without swap | 43,172 MB (42.2 GiB) peak through the whole detailed route with the swap file off, least available memory 4.85 GB (jemalloc); 47.8 GB with 4 GB of swap in close-1 (C library malloc) | close-3, close-1 | 0e74386, 62b4f88 |
-| timing ECO on the routed database, setup floor | repairs slack and clock slew | close-5: 186 swaps, close-4's 184 and the launching flops of the lane 14 scan hops into `tap_operand[1]` and `tap_operand[7]` SI as RVT under the 20 ps guard and over the 5 ps floor (hold -0.3 and +1.6 ps at FF before); hold at FF +2.8 (clk) and +3.3 ps (ring_clk), setup +7.7 ps SS, none taken back | close-5 | f519e69 |
-| timing ECO on the routed database, SRAM clock leaves | repairs slack and clock slew | close-4: 184 swaps (13 cells to SLVT for setup -0.7 to +7.7 ps, 171 to RVT for hold); no clock driver at 55 ps or more (worst 50.9 ps at TT, 67.0 in close-3); hold at FF -8.0 (clk) and -13.8 ps (ring_clk) to -0.3 and +3.3 ps: one scan hop, lane 14's tap_operand[0] QN to tap_operand[1] SI, with the capture clock 50.6 ps after the launch clock at FF, had no cell to swap (the launching flop's RVT twin would leave under 20 ps of func setup) | close-4 | 08c8134 |
-| ECO setup guard | Closed by commit 08c8134 (record eco-4): in run close-3 a shift hold round swapped `u_prep.top_sum[2]` to RVT against shift's setup slack (10 ns clocks), which cost func setup 13.9 ps. The guard now always reads func setup; hold swaps on a setup miss of either mode go back after the rounds. |
-| timing ECO on the routed database, new synthesis | repairs slack and clock slew | close-3: 159 swaps (1 clock leaf to SLVT, 158 cells to RVT); hold at FF from -9.2 (clk) and -14.3 ps (ring_clk) to +2.6 ps in sign-off; clock slew 67.0 to 64.4 ps at TT (not met); setup +4.6 to -9.3 ps at SS on one path (not met) | close-3 | 7cc18b0 |
-| timing ECO on the routed database | repairs slack and clock slew | close-1's routing: 155 threshold swaps, hold at FF from -3.4 to +3.0 ps (func, clk), -7.8 to +3.9 ps (ring_clk), shift -13.9 to +4.1 ps, setup +1.3 ps unchanged, clock slew 61.0 to 59.6 ps at TT (eco-2); the same swaps on the routed database read afresh left every wire as routed (eco-3) | eco-2, eco-3 | 34169eb, 3a6a074 |
-| flow's own timing, final database, setup floor | WNS >= 0 | func setup +7.7 ps SS, hold +2.8 ps FF; shift +122.5 / +2.8 ps; every port within its budget, the worst port slacks equal to close-4's | close-5 | f519e69 |
-| flow's own timing, final database, SRAM clock leaves | WNS >= 0 | func setup +7.7 ps SS, hold -0.3 ps FF (1 end point, TNS -0.3 ps); shift +122.5 / -0.3 ps (the same scan hop); every port within its budget (worst port hold +3.3 ps, `scan_out`, func) | close-4 | 6dbe775 |
-| flow's own timing, final database, new synthesis | WNS >= 0 | func setup -9.3 ps SS, hold +2.6 ps FF (with the RVT views; +4.6 ps setup without them, as first run); shift +120.2 / +3.7 ps (without the RVT views) | close-3 | 134434a and the next commit |
-| flow's own timing, final database | WNS >= 0 | close-1: func setup +1.3 ps SS, hold -8.2 ps FF; shift hold -13.9 ps FF (not met). eco-2 (close-1 with the swaps): func +1.3 / +2.4 ps, shift +170.1 / +3.3 ps (met; its database failed DRC, see status) | close-1, eco-2 | 62b4f88, 34169eb |
-| own checks on the final database, setup floor | pass | `make own-checks`: xcheck pass, check_floorplan 22 of 22, scan_shift 16 of 16, clock_groups 2 of 2 (worst pair 54.3 ps SS, 41.5 ps FF), hold_buffers 3 of 3 (15,627), check_views 22 of 22, scan_masked 3 of 3 | close-5 | f519e69 |
-| own checks on the final database, SRAM clock leaves | pass | check_floorplan 22 of 22, scan_shift 16 of 16, clock_groups 2 of 2, hold_buffers 3 of 3 (15,627), scan_masked 3 of 3, check_views 22 of 22, xcheck pass; clock_groups' missing-lane branch failed on a renamed lane register, as it must (record eco-4's session) | close-4 | 6dbe775 |
-| own checks on the final database, new synthesis | pass | check_floorplan 22 of 22, scan_shift 16 of 16, hold_buffers 3 of 3, scan_masked 3 of 3, xcheck pass; clock_groups failed at SS and FF (parse error on its own line for an RVT lane register), then passed 2 of 2 after the fix (SS means 451.7 to 454.5 ps over the register groups, SRAMs 21.2 ps after the ungated registers, worst pair 52.6 ps); check_views 20 of 22 on the first views (no arcs at lmap_data[29], src_y_rdata[124]), 22 of 22 after the views read the RVT models | close-3 | 134434a and the next commit |
-| own checks on the final database | pass | check_floorplan 22 of 22, scan_shift 16 of 16, clock_groups 2 of 2, hold_buffers 3 of 3, scan_masked 4 of 4, check_views 22 of 22 (each run on its own) | close-1 | 4b83445 |
-| clock arrival by group, final, SS, SRAM clock leaves | together | gated 455.0 ps, ungated 452.4, lane band 455.6, port registers 453.5 (means); worst pair 54.3 ps; SRAMs 18.9 ps late (FF: 14.3 ps, worst pair 41.5 ps) | close-4 | 6dbe775 |
-| clock arrival by group, final, SS | together | gated 433.6 ps, ungated 426.7, lane band 431.6, port registers 430.0 (means); worst pair 120.4 ps; SRAMs 21.6 ps late | close-1 | 62b4f88 |
-| sign-off slack, setup floor | not negative in every mode and corner | slack 42 of 42: setup worst +7.65 ps SS func (shift +63.4 ps SS); hold +2.78 ps FF, +6.5 ps TT, +12.0 ps SS, in both modes | close-5 | f519e69 |
-| sign-off slack, SRAM clock leaves | not negative in every mode and corner | setup met everywhere (worst +7.65 ps SS func, shift +63.4 ps SS); hold -0.315 ps at FF in func and shift on 1 end point (lane 14 scan hop, not met, pending); TT +6.5 ps, SS +12.0 ps | close-4 | 6dbe775 |
-| sign-off slack | not negative in every mode and corner | close-1: setup met everywhere; hold -5.7 ps FF (7 end points, `ring_in[0]`), -0.3 ps TT (1); output hold -7.4 ps FF on `scan_out[15]` (not met). eco-2: slack 42 of 42 in a sign-off run stopped before its end | close-1, eco-2 | 4b83445, 2d9f3d6 |
-| clock pin slew, setup floor | at most 60 ps at TT | 50.9 ps (clocks 16 of 16; port skew 62.7 ps) | close-5 | f519e69 |
-| clock pin slew, SRAM clock leaves | at most 60 ps at TT | 50.9 ps (clocks 16 of 16 in sign-off; 64.4 ps in close-3) | close-4 | 6dbe775 |
-| clock pin slew | at most 60 ps at TT | 61.0 ps on 1 pin in sign-off (close-1, not met); 59.6 ps in the ECO stage's own reading after the swap (eco-2); sign-off has not read it since | close-1, eco-2 | 4b83445, 34169eb |
-| signal slew, capacitance | within limits | pass (13 of 14 items in the full run, the 14th failing on the stale pending row; 13 of 13 in `--only electrical` at 1d762b6 after its removal) | close-1 | 1d762b6 |
-| gate-level bench, equivalence | pass | gatesim 22 of 22, equiv 6 of 6 | close-1 | 4b83445 |
-| RTL against the final netlist | no difference | close-3: pass, 7 of 7 in sign-off on the final database of the synthesis that keeps every register. close-1: error, the random cycles moved nothing behind the 3 [[retimed]] registers (not met). With the synthesis that keeps every register and no [[retimed]] entry: 7 of 7 on the stitched database (rtl-13); not yet run on a final database | close-3, close-1, rtl-13 | 134434a, 4b83445, a855268 |
-| IR drop, setup floor | at most 3% per rail | 1.08% VDD, 1.28% VSS (static, at u_leaf_mem1) | close-5 | f519e69 |
-| power, setup floor | computed at TT from the workload | 61.57 mW (internal 40.44, switching 12.55, leakage 0.98; clock 10.35, sequential 15.30, combinational 11.40, SRAMs 24.52, estimate) | close-5 | f519e69 |
-| IR drop, SRAM clock leaves | at most 3% per rail | 1.08% VDD, 1.28% VSS (static, at u_leaf_mem1) | close-4 | 6dbe775 |
-| power, SRAM clock leaves | computed at TT from the workload | 61.57 mW (internal 40.44, switching 12.55, leakage 0.98; clock 10.35, sequential 15.30, combinational 11.40, SRAMs 24.52, estimate) | close-4 | 6dbe775 |
-| IR drop | at most 3% per rail | 1.07% VDD, 1.28% VSS (static) | close-1 | 4b83445 |
-| power | computed at TT from the workload | 61.4 mW at TT (internal 40.2, switching 12.5, leakage 1.0; clock 10.1, sequential 15.3, combinational 11.4, SRAMs 24.5, estimate) | close-1 | 4b83445 |
-| DRC, LVS, routing, placement, grid, macros, crossings, structure, SDC, exceptions | no violation | pass | close-1 | 4b83445 |
-| hand-off views held equal to a rebuild | rebuilt passes | LEF and both Liberty files equal (3 of 3) | close-1 | 4b83445 |
-| full sign-off run, both modes, setup floor | SIGNOFF PASS | **SIGNOFF PASS**: 30 checks pass (slack, clocks, rtl, gatesim, equiv, DRC, LVS, routing, electrical, power, ir, rebuilt 3 of 3 among them); frozen, antenna, levels and record not applicable; 62 min at -j 12 (`runs/signoff-close-5.txt`) | close-5 | f519e69 |
-| full sign-off run, both modes, SRAM clock leaves | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass (clocks, rtl, gatesim, equiv, DRC, LVS, routing, electrical, power, ir, rebuilt 3 of 3 with the renewed Liberty models, among them); open: slack (hold -0.315 ps FF, 1 end point); 59 min at -j 12 (`runs/signoff-close-4.txt`) | close-4 | 6dbe775 |
-| full sign-off run, both modes, new synthesis | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass (rtl 7 of 7, gatesim 22 of 22, equiv 6 of 6, DRC, LVS, routing, electrical, power 61.53 mW at TT, IR drop 1.07% VDD and 1.28% VSS, rebuilt 3 of 3, hold met everywhere, worst +2.6 ps); failed: slack (setup -9.3 ps SS, 1 end point), clocks (slew 64.4 ps TT, 1 pin); 57 min at -j 14 (`runs/signoff-close-3.txt`) | close-3 | 134434a |
-| full sign-off run, both modes | SIGNOFF PASS | SIGNOFF FAIL on close-1: 26 checks pass; electrical failed only on its stale pending row (removed after the run); rtl, slack and clocks open; frozen, antenna, levels and record not applicable. The run on eco-2's database was stopped after DRC failed on the rewritten wires. Run close-2's sign-off has not run at this commit | close-1 | 4b83445 |
-| make signoff from a clean checkout (one command) | reproduces the README's figures | clone of 3087c45, empty build folder, `make signoff THREADS=8` from 07:59 to 13:53 UTC (5 h 54 min), exit 0: every database, netlist and stage stamp byte-equal to close-5's (GDS and SPEF but for their dates), reports of the final database equal, own checks all pass, **SIGNOFF PASS** with 30 checks, record 16 of 16 against `runs/signoff.csv` and the same figures (`runs/signoff-clean-3.txt`, record `runs/clean-3.rst`) | clean-3 | 3087c45 |
-| rebuild from a clean checkout, up to detailed routing | byte-equal to the signed-off run | synthesis to the sram_clock stage in a clean clone with an empty build folder, 1 h 29 min: every database's sha256 and every stage stamp equal to close-5's; later stages not run in the clone | close-5 | 986b99d |
-| release run (`--release`), release 1.1 | nothing open | **SIGNOFF PASS**: 31 checks pass, record 16 of 16; nothing open (`runs/release-1.1.txt`) | close-5 | 986b99d |
-| release run (`--release`), release 1.0 | nothing open | SIGNOFF FAIL: 25 checks pass; rtl, slack, clocks, electrical and record fail | clean-2 | 64a1577 |
+| sustained CTU interval | at most 16,000 clk cycles | 14,912 (`bench_ctu_cycles`) | mend-1 sign-off | 292c1d9 |
+| bench against the model | every run passes | 16 of 16 items (12 runs); the cases `edge_roots`, `core_reset` and `ring_reset` fail on the RTL before d3cbb5a (a total of 4 East words, a write met by a core reset answered DONE, a read at a new address not answered) | mend-1 sign-off; `make bench` for the RTL before | 292c1d9, 54cc75e |
+| mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30 and 19 of 20 (the survivor of the verification plan, section 7) | mend-1 sign-off | 292c1d9 |
+| RTL coverage | 90% of lines and branches | lines 99.53%, branches 98.76% | mend-1 sign-off | 292c1d9 |
+| four-state reset simulation | no unknown control output | XCHECK PASS | mend-1 own checks | 292c1d9 |
+| test command (`.ci/run`, `make test`) | passes with an empty HOME | pass in 14 min in a clean clone (run mend-1's global route beside it) | CI clone | 54cc75e |
+| size | at most 1.5 x 96,000 cells, buffers and ties aside | size 2 of 2 in sign-off; 122,122 cells synthesized, 140,409 in the final database with buffers and ties | mend-1 | d3cbb5a |
+| outline | 54% at 1.3:1 on the row grid, die at most 45,000 um2 | core 237.60 x 181.44 um, die 44,939.1 um2 | mend-1 | d3cbb5a |
+| floorplan, lane slots, north registers, scan replacement | check_floorplan | 22 of 22 on the final database (utilization at floorplan 54.2%, 2,384 lane registers in their slots and FIRM, 21 of 21 north output registers within 24.3 um, 16 chains of 170 to 1,732 flops) | mend-1 | d3cbb5a |
+| scan shift through every chain | every chain shifts | 16 of 16 on the final database (1,796 shift cycles at 10 ns) | mend-1 | d3cbb5a |
+| SLVT share | at most 28% of cells | 0.2% (288 of 140,409 cells; 143 RVT from the ECO) | mend-1 | d3cbb5a |
+| setup and hold, global route | WNS >= 0 | setup 0.0 ps at SS, hold +5.0 ps at FF (flow SDC), no overflow reported; the report stage with the func sign-off SDC read hold -12.6 ps at FF (its 300 ps ring_clk hold uncertainty), left to the ECO stage | mend-1 | d3cbb5a |
+| detailed routing | no violation | 0 after pass 7 (39,426 after pass 0), 3 h 19 min, 966,024 um, 1,512,327 vias, router peak 42,729 MB, no swap used | mend-1 | d3cbb5a |
+| timing ECO on the routed database | repairs slack and clock slew | 163 swaps: 20 cells to SLVT (setup -17.2 to +5.6 ps at SS), 143 to RVT (hold at FF -4.0 to -1.2 ps); worst register clock pin slew 50.5 ps at TT, no clock driver swapped; three scan hops into `u_satd_sum.result_satd[95]`, `[67]` and `[68]` SI had no candidate that keeps the 5 ps setup floor (not met) | mend-1 | d3cbb5a |
+| flow's own timing, final database | WNS >= 0 | func setup +5.6 ps SS, hold -1.2 ps FF (3 end points, TNS -2.9 ps, not met); shift +194.8 / +3.1 ps; every port within its budget (worst: north input setup +20.3 ps, ring input hold +4.6 ps) | mend-1 | d3cbb5a |
+| hold buffers | counted by class | 15,446: 12,097 scan hops, 768 port inputs, 639 SRAM inputs, 240 ring, 1,664 data, 38 port outputs (hold_buffers 3 of 3) | mend-1 | d3cbb5a |
+| clock arrival by group | together | clock_groups 2 of 2: 26,369 sinks in 7 groups, worst pair 68.3 ps at SS and 51.1 ps at FF | mend-1 | d3cbb5a |
+| sign-off slack | not negative in every mode and corner | 40 of 42: hold -1.22 ps at FF in func and in shift (3 end points, -2.95 ps in all; worst `u_control.u_cost_compare.term[50]` QN to `u_datapath.u_satd_sum.result_satd[95]` SI), open in `signoff/pending`; every other mode and corner met | mend-1 sign-off | 292c1d9 |
+| clock pin slew, port skew | at most 60 ps at TT | clocks 16 of 16 | mend-1 sign-off | 292c1d9 |
+| signal slew, capacitance | within limits | electrical 13 of 13 | mend-1 sign-off | 292c1d9 |
+| gate-level bench, equivalence, RTL against the final netlist | pass | gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7 | mend-1 sign-off | 292c1d9 |
+| IR drop | at most 3% per rail | 1.07% VDD, 1.28% VSS (static, ir 2 of 2) | mend-1 sign-off | 292c1d9 |
+| power | computed at TT from the workload | power 4 of 4; figure in the sign-off report (`runs/signoff-mend-1.txt` when landed) | mend-1 sign-off | 292c1d9 |
+| DRC, LVS, routing, placement, grid, macros, crossings, structure, SDC, exceptions | no violation | DRC 3 of 3, LVS 7 of 7, placement 4 of 4, grid 7 of 7, macros 15 of 15, crossings 8 of 8, structure 6 of 6, SDC 23 of 23, exceptions 3 of 3; routing still running at landing | mend-1 sign-off | 292c1d9 |
+| hand-off views held equal to a rebuild | rebuilt passes | 3 of 3 (both Liberty files renewed at 292c1d9, the LEF unchanged) | mend-1 sign-off | 292c1d9 |
+| full sign-off run, both modes | SIGNOFF PASS | not ended at landing: slack open (hold -1.22 ps), every ended check passed | mend-1 sign-off | 292c1d9 |
+| make signoff from a clean checkout | reproduces the README's figures | not run on the mended RTL; run clean-3 reproduced close-5 (the RTL before the mend) from a clean clone of 3087c45 in 5 h 54 min | clean-3 | 3087c45 |
+| release run (`--release`) | nothing open | not run on the mended RTL | \- | \- |
 
 ## RTL freeze
 
@@ -136,6 +100,8 @@ measured counts.
 | figure | cells | run |
 |---|---|---|
 | kickoff estimate, placed | 48,000 | kickoff plan, no run |
+| synthesized, mended RTL (commit d3cbb5a) | 122,122 (26,143 flip-flops at the tree) | mend-1 |
+| after the tree, at global route and in the final database (d3cbb5a) | 133,997, 140,404 and 140,409 | mend-1 |
 | synthesized, every RTL register kept (commit a855268) | 122,385 (26,134 flip-flops) | close-2 |
 | after the clock tree and at global route (a855268) | 135,129 and 140,857 | close-2 |
 | synthesized (commit ec3921a) | 121,628 | close-1 |
@@ -251,7 +217,7 @@ lists what else is known to be open.
 | lane band scan hop hold | Closed by commit f519e69 (record close-5): the hop from lane 14's `tap_operand[0]` QN into `tap_operand[1]` SI missed hold by 0.315 ps at FF in close-4, with the capture clock 50.6 ps after the launch clock; the launching flop as RVT, refused by the 20 ps setup guard, keeps 10.7 ps of setup, and the ECO stage now takes such a swap over a 5 ps floor. Hops whose clocks arrive that far apart remain; stitching the lane band's chains by clock leaf would avoid them (not tried). |
 | ECO with rerouting on the routed database | A routed-database version of the SRAM clock leaves (a probe in the session of run close-4: one buffer, two nets' wires removed, incremental global route, `detailed_route`) had the router assign tracks to every net again and run pass 0 at the pace of a whole routing (10% after 4 min 44 s on 8 threads), so it was stopped and the change went before detailed routing. |
 | incremental global route of the sram_clock stage | The stage's `global_route -end_incremental` gave new guides to 14,126 of 141,630 nets, not only to the 8 changed ones, and moved the global-route setup estimate from +0.1 to -4.1 ps (record close-4); the routed design then met setup after 13 SLVT swaps. Keeping the other nets' guides was not tried. |
-| one make signoff from a clean checkout | Closed by run clean-3 (record clean-3): `make signoff THREADS=8` in a clone of commit 3087c45 with an empty build folder, started at the beginning of the session of 2026-12-25, ended in 5 h 54 min with exit status 0 and SIGNOFF PASS, every database byte-equal to close-5's and sign-off's figures equal to those in this README. The lock check was not applicable there (no specification folder beside the clone). The recipe changed after the run, to start sign-off before the reports (13.9 min lost in clean-3), and has not run as a whole since. |
+| one make signoff from a clean checkout | Closed by run clean-3 (record clean-3): `make signoff THREADS=8` in a clone of commit 3087c45 with an empty build folder, started at the beginning of the session of 2026-12-25, ended in 5 h 54 min with exit status 0 and SIGNOFF PASS, every database byte-equal to close-5's and sign-off's figures equal to those in this README. The lock check was not applicable there (no specification folder beside the clone). The recipe changed after the run, to start sign-off before the reports (13.9 min lost in clean-3); it ran as a whole on run mend-1's database, with `SIGNOFF_JOBS="12 --record"`, but not from a clean checkout. |
 | router memory margin | With jemalloc the router's peak was 42.2 GiB of the 47.2 GiB that the kernel reports (run close-3), so a larger design or more threads would leave the machine's memory again. |
 | extraction via resistances | `extract_routed` sets the platform's via resistances on the cut layers, which was seen to leave the SPEF unchanged; the lines are still there after commit 30abeb8 changed `flow/load.tcl` for another reason (record tree-probe) |
 
