@@ -163,8 +163,10 @@ not applicable.
 Not done
 ========
 
-The routing check and the run's verdict had not ended when this record
-landed. The three hold misses need a repair that a threshold swap cannot
+The run ended at 06:50 UTC with SIGNOFF OPEN (29 passed, slack open,
+frozen, antenna, levels and record not applicable; make's exit status 0),
+and ``--record`` rewrote ``runs/signoff.csv`` (``runs/signoff-mend-1.txt``).
+The three hold misses need a repair that a threshold swap cannot
 give, for example a hold buffer on each hop (an ECO that inserted buffers
 did not converge in runs clean-2 and eco-1) or a stitch order that avoids
 hops between units. ``make signoff`` from a clean checkout and the release

@@ -34,8 +34,8 @@ floor. `make signoff THREADS=8 SIGNOFF_JOBS="12 --record"` at commit
 292c1d9 ran the reports and own checks (all pass) beside the full sign-off
 run, whose slack check reads hold -1.22 ps at FF in both modes (3 end
 points), open in `signoff/pending`. Every other check that had ended when
-this README landed passed (table); the routing check and the verdict were
-still running then, and runs/mend-1.rst gives them if they landed later.
+the run ended passed (table), and the verdict was SIGNOFF OPEN with 29
+checks passing; `runs/signoff.csv` was recorded from it.
 
 ## Targets and results
 
@@ -68,10 +68,10 @@ databases are in their run records under `runs/`.
 | signal slew, capacitance | within limits | electrical 13 of 13 | mend-1 sign-off | 292c1d9 |
 | gate-level bench, equivalence, RTL against the final netlist | pass | gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7 | mend-1 sign-off | 292c1d9 |
 | IR drop | at most 3% per rail | 1.07% VDD, 1.28% VSS (static, ir 2 of 2) | mend-1 sign-off | 292c1d9 |
-| power | computed at TT from the workload | power 4 of 4; figure in the sign-off report (`runs/signoff-mend-1.txt` when landed) | mend-1 sign-off | 292c1d9 |
-| DRC, LVS, routing, placement, grid, macros, crossings, structure, SDC, exceptions | no violation | DRC 3 of 3, LVS 7 of 7, placement 4 of 4, grid 7 of 7, macros 15 of 15, crossings 8 of 8, structure 6 of 6, SDC 23 of 23, exceptions 3 of 3; routing still running at landing | mend-1 sign-off | 292c1d9 |
+| power | computed at TT from the workload | power 4 of 4, 61.076 mW at TT (estimate, typical-only SRAM views) | mend-1 sign-off | 292c1d9 |
+| DRC, LVS, routing, placement, grid, macros, crossings, structure, SDC, exceptions | no violation | DRC 3 of 3, LVS 7 of 7, placement 4 of 4, grid 7 of 7, macros 15 of 15, crossings 8 of 8, structure 6 of 6, SDC 23 of 23, exceptions 3 of 3, routing 5 of 5 | mend-1 sign-off | 292c1d9 |
 | hand-off views held equal to a rebuild | rebuilt passes | 3 of 3 (both Liberty files renewed at 292c1d9, the LEF unchanged) | mend-1 sign-off | 292c1d9 |
-| full sign-off run, both modes | SIGNOFF PASS | not ended at landing: slack open (hold -1.22 ps), every ended check passed | mend-1 sign-off | 292c1d9 |
+| full sign-off run, both modes | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, slack open (hold -1.22 ps), frozen, antenna, levels and record not applicable (`runs/signoff-mend-1.txt`) | mend-1 sign-off | 292c1d9 |
 | make signoff from a clean checkout | reproduces the README's figures | not run on the mended RTL; run clean-3 reproduced close-5 (the RTL before the mend) from a clean clone of 3087c45 in 5 h 54 min | clean-3 | 3087c45 |
 | release run (`--release`) | nothing open | not run on the mended RTL | \- | \- |
 
