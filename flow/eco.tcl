@@ -24,8 +24,9 @@
 #    data path become their SLVT twins, unless a pin of the cell then falls
 #    under eco_hold_margin of hold slack.
 #  - Hold: on each path under eco_hold_margin at any corner, in func and in
-#    shift, one LVT cell of the data path a round becomes its RVT twin,
-#    which is slower at every corner: a buffer, delay cell or inverter if
+#    shift, one SLVT or LVT cell of the data path a round becomes its twin of
+#    the next higher threshold (SLVT to LVT, LVT to RVT), which is slower at
+#    every corner: a buffer, delay cell or inverter if
 #    the path has one, else a gate, else the launching flip-flop (many scan
 #    hops run from a QN pin straight into the next SI pin). A swap is taken
 #    back when a pin of the cell falls under eco_setup_guard of setup slack
@@ -229,11 +230,18 @@ proc setup_round {margin guard} {
 }
 
 # ------------------------------------------------------------------------------
-#  Hold by RVT twins
+#  Hold by slower twins
 # ------------------------------------------------------------------------------
 # A candidate drives a data net (no clock-tree cell, clock gate, reset
-# synchronizer, kept cell, port or clock net), is an LVT cell with an RVT twin, and
-# keeps its setup slack over the guard. Buffers, delay cells and inverters
+# synchronizer, kept cell, port or clock net), is an SLVT cell with an LVT
+# twin or an LVT cell with an RVT twin, and keeps its setup slack over the
+# guard. SLVT cells are candidates since run mend-1: its three scan hops from
+# u_cost_compare.term[48], [49] and [50] QN, flops that placement's setup
+# repair had made SLVT, straight into u_satd_sum.result_satd SI pins missed
+# hold at FF by 0.8 to 1.2 ps with no candidate left. A probe on mend-1's
+# final database with sign-off's parasitics, one corner a session, read
+# those flops as LVT at hold +4.4 to +4.8 ps at FF and func setup +37 to
+# +43 ps at SS over their pins (record mend-1). Buffers, delay cells and inverters
 # come first on a path, then other gates, then the launching flip-flop, whose
 # other paths the setup guard covers at all of its pins.
 proc hold_candidate {pin} {
@@ -248,10 +256,10 @@ proc hold_candidate {pin} {
     # Kept cells (the port buffers of flow/place.tcl) stay as they are: the
     # database refuses their swap (ODB-0368, run close-3 on input13078).
     if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} { return "" }
-    if {![string match *_ASAP7_75t_L $master]} { return "" }
+    if {![regexp {_ASAP7_75t_(SL|L)$} $master -> vt]} { return "" }
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return "" }
-    set to [twin $master R]
+    set to [twin $master [expr {$vt eq "SL" ? "L" : "R"}]]
     if {$to eq ""} { return "" }
     set rank [expr {[regexp {^(BUF|HB|INV)} $master] ? 0 : ([regexp {^(SDF|DFF)} $master] ? 2 : 1)}]
     return [list $name $master $to [sta::sta_to_db_inst $cell] $rank]

@@ -166,9 +166,29 @@ Not done
 The run ended at 06:50 UTC with SIGNOFF OPEN (29 passed, slack open,
 frozen, antenna, levels and record not applicable; make's exit status 0),
 and ``--record`` rewrote ``runs/signoff.csv`` (``runs/signoff-mend-1.txt``).
-The three hold misses need a repair that a threshold swap cannot
-give, for example a hold buffer on each hop (an ECO that inserted buffers
-did not converge in runs clean-2 and eco-1) or a stitch order that avoids
-hops between units. ``make signoff`` from a clean checkout and the release
+The three hold misses were then thought to need a repair that a
+threshold swap cannot give; the probe below showed otherwise. ``make signoff`` from a clean checkout and the release
 run were not run on the mended RTL, and the integration notes' figures
 still come from run close-5.
+
+Probe of the three hold misses (2026-12-26)
+===========================================
+
+The three launching flops, ``u_control.u_cost_compare.term[48]``, ``[49]``
+and ``[50]``, are SLVT: setup repair before routing made them so. The ECO
+stage's hold rule took only LVT cells as candidates, so each of these hops,
+a QN pin wired straight to the next SI pin, had no candidate at all.
+``flow/probes/hold_twin.tcl`` read mend-1's final database with sign-off's
+Liberty files, parasitics and SDC helper, one corner and mode a session,
+and swapped the three flops in the session::
+
+    func FF  as built  hold -1.22 / -0.90 / -0.83 ps at the three SI pins
+    func FF  as LVT    hold +4.36 / +4.73 / +4.80 ps, worst hold +3.00 ps
+    func SS  as LVT    setup over the flops' pins +43.07 / +38.64 / +37.28 ps,
+                       worst setup +5.61 ps (unchanged)
+    shift FF as LVT    the same hold figures as func FF
+    shift SS as LVT    worst setup +87.0 ps (unchanged)
+
+As RVT the flops read +13.2 to +13.7 ps of hold at FF and +7.0 to +10.5 ps
+of func setup at SS. The ECO stage's hold rule now also takes SLVT cells,
+which step back to LVT under the same 20 ps setup guard (run mend-2).

@@ -66,8 +66,8 @@ violations, repairs them and routes again, at most twice. The eco stage
 SS, TT and FF in func and in shift, and repairs by threshold swaps alone,
 which change no cell's outline, pin or wire: a clock leaf buffer whose
 register clock pins reach 55 ps of slew at TT becomes its SLVT twin, and on
-each path under 3 ps of hold slack one LVT cell a round becomes its RVT
-twin (a buffer, delay cell or inverter first, else a gate, else the
+each path under 3 ps of hold slack one SLVT or LVT cell a round becomes its
+twin of the next higher threshold, SLVT to LVT or LVT to RVT (a buffer, delay cell or inverter first, else a gate, else the
 launching flip-flop) while every pin of it keeps 20 ps of setup slack; a
 path with no such candidate takes the first one that keeps 5 ps (record
 close-5). The swaps are listed in `build/flow/reports/5_3_eco_swaps.txt`. An ECO that
