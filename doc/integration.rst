@@ -17,16 +17,12 @@ register ring on its South edge. The ports, words, frames and registers are
 given in the interface specification and the rules of the decisions in the
 functional specification.
 
-The mended RTL of commit d3cbb5a and its database (run mend-1) are not
-signed off yet, and the committed views come from that database (README).
-The measured figures in these notes come from the final database of run
-close-5, of the RTL before that commit, which the full sign-off run at
-commit f519e69 signed off (record close-5: the
-synthesis that keeps every register, commit a855268, RTL b501ddb; run
-close-3's placement, tree and global route; the sram_clock stage of commit
-dce47bd, which gives the SRAM clock pins leaf buffers of their own; run
-close-4's detailed routing; the ECO stage of commit f519e69) and its
-sign-off run, unless a figure names another run. The die is
+The committed views and the measured figures in these notes come from the
+final database of run mend-2, which the full sign-off run at commit c2d9c59
+signed off (SIGNOFF PASS, record mend-2): the mended RTL of commit d3cbb5a,
+laid out by run mend-1 from synthesis through detailed routing and antenna
+repair with the flow of run close-5, and the ECO stage of commit 48f6fd8.
+A figure that names another run comes from that run. The die is
 241.92 x 185.76 um (functional specification, section 11.2).
 
 2 Views
@@ -61,10 +57,10 @@ sign-off configuration, so every sign-off run holds them equal to the files
 that ``make views`` has just built (Liberty figures within 1% or 0.5 ps). The
 GDS, the netlist and the SPEF are built, never committed. The committed
 Liberty files were written by ``make views`` from the final database of
-run close-4, whose LEF equalled the one committed before; the views that
-``make views`` built from run close-5's database equalled all three
-committed files, and the sign-off run's rebuilt check passed 3 of 3; those of release
-1.0 (commit 64a1577) came from run clean-2.
+run mend-2 and copied by ``make views-update`` (commit c2d9c59); the LEF
+that it wrote equalled the one committed before, and the sign-off run's
+rebuilt check passed 3 of 3. Those of release 1.1 came from run close-5
+and those of release 1.0 (commit 64a1577) from run clean-2.
 
 2.2 How the Views Are Made
 --------------------------
@@ -114,23 +110,23 @@ so the block's insertion delay is not charged to the SoC. Every input is
 timed as driven by a BUFx2_ASAP7_75t_R and every output as loading 4 fF.
 
 The next table gives the worst port slack by interface on the final
-database of run close-5, from the flow's own report stage
+database of run mend-2, from the flow's own report stage
 (``flow/report.tcl``: extracted parasitics read for SS and FF each, the RVT
 views of the ECO's swaps, the mode's sign-off SDC with its derates), setup
 at SS and hold at FF. These are the flow's figures, not the sign-off run's;
 the sign-off slack check of the same database is in the README.
 
-.. table:: Worst port slack by interface, run close-5, flow report
+.. table:: Worst port slack by interface, run mend-2, flow report
 
    ==========================  ======  ==========  ==========  ==========  ==========  ==========
    ports                       mode    budget      in setup    out setup   in hold     out hold
    ==========================  ======  ==========  ==========  ==========  ==========  ==========
-   North, ``src_*``            func    650 ps      +20.3 ps    +177.4 ps   +11.2 ps    +40.7 ps
-   West, ``lmap_*``            func    450 ps      +46.9 ps    +87.1 ps    +6.2 ps     +132.2 ps
-   East, ``dec_*``             func    400 ps      +56.2 ps    +276.6 ps   +23.0 ps    +52.1 ps
-   ring, ``ring_in/out``       func    5.0 ns      +1,877.3    +3,462.7    +9.1 ps     +14.5 ps
-   scan, ``scan_*``            func    0.5 ns      +179.8 ps   +283.7 ps   +4.4 ps     +3.3 ps
-   scan, ``scan_*``            shift   5.0 ns      +3,806.2    +3,839.3    +8.8 ps     +36.2 ps
+   North, ``src_*``            func    650 ps      +20.3 ps    +179.3 ps   +9.8 ps     +44.3 ps
+   West, ``lmap_*``            func    450 ps      +46.6 ps    +106.8 ps   +7.0 ps     +105.1 ps
+   East, ``dec_*``             func    400 ps      +50.1 ps    +291.2 ps   +9.2 ps     +46.6 ps
+   ring, ``ring_in/out``       func    5.0 ns      +2,839.2    +3,464.9    +4.6 ps     +14.9 ps
+   scan, ``scan_*``            func    0.5 ns      +179.8 ps   +278.4 ps   +10.8 ps    +9.5 ps
+   scan, ``scan_*``            shift   5.0 ns      +3,810.0    +3,844.8    +7.9 ps     +34.4 ps
    ==========================  ======  ==========  ==========  ==========  ==========  ==========
 
 Every port meets its budget in this report. On run close-1's database,
@@ -144,33 +140,33 @@ Their paths into registers are bounded by 1.0 ns with clock latency ignored
 ========================
 
 The next table gives the mean clock arrival at the registers of each clock
-at every corner, in the sign-off run on the final database of run close-5,
+at every corner, in the sign-off run on the final database of run mend-2,
 func mode (the figures clock_arrival_CLOCK_func_CORNER_ns of that run; shift
 mode read the same). The port-register skew limit is 5% of the period. That
-run's largest port-register skew was 62.7 ps (figure port_skew_ns, within
+run's largest port-register skew was 57.8 ps (figure port_skew_ns, within
 the ring_clk limit of 500 ps), and the clocks check passed all 16 of its
 items.
 
-.. table:: Mean clock arrival, run close-5
+.. table:: Mean clock arrival, run mend-2
 
    ==========  ======  ==============  ==========
    clock       corner  mean arrival    skew limit
    ==========  ======  ==============  ==========
-   clk         SS      454.1 ps        50 ps
-   clk         TT      334.6 ps        50 ps
-   clk         FF      269.5 ps        50 ps
-   ring_clk    SS      172.8 ps        500 ps
-   ring_clk    TT      123.1 ps        500 ps
-   ring_clk    FF      96.0 ps         500 ps
+   clk         SS      416.2 ps        50 ps
+   clk         TT      305.8 ps        50 ps
+   clk         FF      246.1 ps        50 ps
+   ring_clk    SS      164.9 ps        500 ps
+   ring_clk    TT      117.7 ps        500 ps
+   ring_clk    FF      92.1 ps         500 ps
    ==========  ======  ==============  ==========
 
-The worst register clock-pin slew was 50.9 ps at TT (limit 60 ps). Runs
+The worst register clock-pin slew was 50.5 ps at TT (limit 60 ps). Runs
 close-1 and close-3 missed that limit (61.0 and 64.4 ps) on the flops that
 shared a leaf with the two luma-map SRAMs' clock pins; since run close-4
 the SRAM clock pins have leaf buffers of their own (functional
-specification, section 11.7). The SRAMs' clock arrives 18.9 ps after the
-mean of the ungated registers at SS and 14.3 ps at FF
-(``scripts/clock_groups.py`` on the same database, run close-5).
+specification, section 11.7). The SRAMs' clock arrives 19.5 ps after the
+mean of the ungated registers at SS and 16.0 ps at FF
+(``scripts/clock_groups.py`` on the same database, run mend-2).
 The SoC must take these figures
 from the views of the database that is handed over, never from an earlier
 one.
@@ -291,10 +287,10 @@ group (internal, switching, leakage, clock, sequential, combinational and
 macro power). The static drop is then computed on each rail, VDD and VSS,
 fed at the M9 supply pins, and is limited to 3% of the supply, 21 mV at TT.
 
-In the sign-off run on the final database of run close-5, power at TT was
-61.57 mW: internal 40.44 mW, switching 12.55 mW and leakage 0.98 mW; by
-group, clock 10.35 mW, sequential 15.30 mW, combinational 11.40 mW and the
-SRAMs 24.52 mW. The static drop was 1.08% of the supply on VDD and 1.28% on
+In the sign-off run on the final database of run mend-2, power at TT was
+61.08 mW: internal 40.05 mW, switching 12.45 mW and leakage 0.98 mW; by
+group, clock 9.91 mW, sequential 15.29 mW, combinational 11.37 mW and the
+SRAMs 24.52 mW. The static drop was 1.07% of the supply on VDD and 1.28% on
 VSS, both worst at ``u_leaf_mem1``.
 
 The SRAM views are typical only, so the sign-off run adds a fixed figure for
@@ -352,17 +348,18 @@ shifts out the inverse of its scan input, so a chain with an odd number of
 flops inverts the shifted data. The order of every chain, position 0 next to
 ``scan_in``, with the clock edge of each flop, is in ``scan_chains.tsv``,
 which the stitch stage writes beside the final database. The next table
-gives the chains, as the stitch stage of run close-3 built them for runs
-close-3, close-4 and close-5 (26,130 scan flops).
+gives the chains, as the stitch stage of run mend-1 built them for runs
+mend-1 and mend-2 (26,139 scan flops), with the relation of ``scan_out`` to
+the shifted data that the scan shift simulation read on run mend-2.
 
 .. table:: Scan chains
 
    ========  ==========  ======  =============  ============
    chains    clock       flops   shift cycles   scan_out
    ========  ==========  ======  =============  ============
-   0 to 2    clk         1,732   1,732          equal
-   3 to 14   clk         1,731   1,731          equal
-   15        ring_clk    162     161            equal
+   0 to 3    clk         1,732   1,732          equal
+   4 to 14   clk         1,731   1,731          inverted
+   15        ring_clk    170     169            equal
    ========  ==========  ======  =============  ============
 
 In shift mode ``scan_en`` is high and both clocks run at 10 ns. The tester
@@ -376,12 +373,12 @@ Chain 15 starts on one rising-edge flop, the one nearest ``scan_in[15]``,
 followed by the ring's falling-edge delay line and then the other
 rising-edge flops. ``scan_in[15]`` is therefore captured on a rising edge a
 whole cycle after the tester's launch. The first two flops pass a bit on in
-one cycle, so the chain shifts in one cycle fewer than it has flops, 161
-cycles for its 162 flops. In run final-1 the chain still started on the
+one cycle, so the chain shifts in one cycle fewer than it has flops, 169
+cycles for its 170 flops. In run final-1 the chain still started on the
 delay line, which captured ``scan_in[15]`` half a cycle after the launch and
 missed setup by 344.5 ps at SS in shift (run signoff-1). The scan shift
 simulation of the own checks (``scripts/scan_shift.py``) shifts every chain
-of the final database; it passed 16 of 16 on run close-5 (README).
+of the final database; it passed 16 of 16 on run mend-2 (README).
 
 11 Estimates from Typical-only SRAM Models
 ==========================================

@@ -57,6 +57,7 @@ reached. Each run has a record of the same name in this folder.
    mend-1   d3cbb5a  global route        0.0                0         +5.0       none reported    not run  0.2%  140,404, 237.6 x 181.4 um
    mend-1   d3cbb5a  detailed routing    \-                 \-        \-         none (mend-1)    0        0.2%  140,404, 237.6 x 181.4 um
    mend-1   292c1d9  final and GDS       +5.6               0         -1.2       none (mend-1)    0        0.2%  140,409, 237.6 x 181.4 um
+   mend-2   c2d9c59  final and GDS       +5.6               0         +3.0       none (mend-1)    0        0.2%  140,409, 237.6 x 181.4 um
    =======  =======  ==================  =================  ========  =========  ===============  =======  ====  =========================
 
 Note 1: synth-1 and place-1 ran on the RTL of the working tree between
@@ -156,3 +157,8 @@ is the report stage, byte-equal to close-5's.
 Note 13: mend-1 lays out the RTL of commit d3cbb5a, which mends three
 breaks of the specifications, from synthesis on a new machine with the flow
 and constraints of close-5 (record mend-1).
+
+Note 14: mend-2 reruns the ECO stage with commit 48f6fd8, which lets its
+hold rule step SLVT cells back to LVT, on mend-1's routed database, and the
+final stage and views after it (record mend-2). Its sign-off run at
+c2d9c59 ended SIGNOFF PASS.

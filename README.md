@@ -15,64 +15,69 @@ flat level, `gerenuk_cpe`, hardened on ASAP7 at 1.0 GHz with six SRAM macros.
 
 ![Final database, coloured by unit](runs/layout_route.png)
 
-The picture shows the final database of run `mend-1`, drawn from its
-cells by `scripts/layout_picture.py` (wires, fillers and taps are not
+The picture shows the final database of run `mend-2`, drawn from its
+cells by `scripts/layout_picture.py` (byte-equal to the drawing of run
+`mend-1`'s, since the ECO stage's threshold swaps change no outline) (wires, fillers and taps are not
 drawn): the lane registers in their slots along the north edge (yellow),
 the datapath (blue), the control group (green), the periphery (magenta),
 cells without a unit name, hold buffers among them (grey), and the six
 SRAMs in their columns (white).
 
-**Status: not signed off (slack open).** Commit d3cbb5a mends three
-breaks of the functional and interface specifications in the RTL (RTL
-freeze section); the database signed off before it (run `close-5`, release
-1.1) holds RTL that the specifications reject. Run `mend-1` (record
-`runs/mend-1.rst`) laid out the mended RTL from synthesis with the flow
-and constraints unchanged, on 2026-12-26. Detailed routing ended with no
-violation; the ECO stage left three scan hops into `u_satd_sum.result_satd`
-with hold -1.2 ps at FF, for which no threshold swap keeps the 5 ps setup
-floor. `make signoff THREADS=8 SIGNOFF_JOBS="12 --record"` at commit
-292c1d9 ran the reports and own checks (all pass) beside the full sign-off
-run, whose slack check reads hold -1.22 ps at FF in both modes (3 end
-points), open in `signoff/pending`. Every other check passed (table), and the
-verdict was SIGNOFF OPEN with 29
-checks passing; `runs/signoff.csv` was recorded from it.
+**Status: signed off (SIGNOFF PASS), run `mend-2` at commit c2d9c59.**
+Commit d3cbb5a mends three breaks of the functional and interface
+specifications in the RTL (RTL freeze section); the database signed off
+before it (run `close-5`, release 1.1) holds RTL that the specifications
+reject. Run `mend-1` (record `runs/mend-1.rst`) laid out the mended RTL
+from synthesis with the flow and constraints unchanged, on 2026-12-26;
+detailed routing ended with no violation, but its ECO stage left three scan
+hops with hold -1.2 ps at FF (sign-off: SIGNOFF OPEN, slack open). Their
+launching flops were SLVT, which the ECO stage's hold rule did not take.
+Commit 48f6fd8 lets it step SLVT cells back to LVT, and run `mend-2`
+(record `runs/mend-2.rst`) reran the ECO stage on mend-1's routed
+database: func setup +5.6 ps at SS, hold +3.0 ps at FF. `make signoff
+THREADS=8 SIGNOFF_JOBS="12 --record"` at commit c2d9c59 ran the reports and
+own checks (all pass) beside the full sign-off run, which ended **SIGNOFF
+PASS** with 30 checks passing and frozen, antenna, levels and record not
+applicable (`runs/signoff-mend-2.txt`); `runs/signoff.csv` was recorded
+from it. `signoff/pending` is empty.
 
 ## Targets and results
 
 The table below gives each target against the measured figure of the
-mended RTL (commit d3cbb5a) and its database, run `mend-1` (record
-`runs/mend-1.rst`), with the commit that produced it. Figures of earlier
+mended RTL (commit d3cbb5a) and its database: run `mend-1` from synthesis
+through routing (record `runs/mend-1.rst`), and run `mend-2` from the ECO
+stage on (record `runs/mend-2.rst`), with the commit that produced it. Figures of earlier
 databases are in their run records under `runs/`.
 
 | target | requirement | measured | run | commit |
 |---|---|---|---|---|
-| sustained CTU interval | at most 16,000 clk cycles | 14,912 (`bench_ctu_cycles`) | mend-1 sign-off | 292c1d9 |
-| bench against the model | every run passes | 16 of 16 items (12 runs); the cases `edge_roots`, `core_reset` and `ring_reset` fail on the RTL before d3cbb5a (a total of 4 East words, a write met by a core reset answered DONE, a read at a new address not answered) | mend-1 sign-off; `make bench` for the RTL before | 292c1d9, 54cc75e |
-| mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30 and 19 of 20 (the survivor of the verification plan, section 7) | mend-1 sign-off | 292c1d9 |
-| RTL coverage | 90% of lines and branches | lines 99.53%, branches 98.76% | mend-1 sign-off | 292c1d9 |
-| four-state reset simulation | no unknown control output | XCHECK PASS | mend-1 own checks | 292c1d9 |
+| sustained CTU interval | at most 16,000 clk cycles | 14,912 (`bench_ctu_cycles`) | mend-2 sign-off | c2d9c59 |
+| bench against the model | every run passes | 16 of 16 items (12 runs); the cases `edge_roots`, `core_reset` and `ring_reset` fail on the RTL before d3cbb5a (a total of 4 East words, a write met by a core reset answered DONE, a read at a new address not answered) | mend-2 sign-off; `make bench` for the RTL before | c2d9c59, 54cc75e |
+| mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30 and 19 of 20 (the survivor of the verification plan, section 7) | mend-2 sign-off | c2d9c59 |
+| RTL coverage | 90% of lines and branches | lines 99.53%, branches 98.76% | mend-2 sign-off | c2d9c59 |
+| four-state reset simulation | no unknown control output | XCHECK PASS | mend-2 own checks | c2d9c59 |
 | test command (`.ci/run`, `make test`) | passes with an empty HOME | pass in 14 min in a clean clone (run mend-1's global route beside it) | CI clone | 54cc75e |
 | size | at most 1.5 x 96,000 cells, buffers and ties aside | size 2 of 2 in sign-off; 122,122 cells synthesized, 140,409 in the final database with buffers and ties | mend-1 | d3cbb5a |
 | outline | 54% at 1.3:1 on the row grid, die at most 45,000 um2 | core 237.60 x 181.44 um, die 44,939.1 um2 | mend-1 | d3cbb5a |
-| floorplan, lane slots, north registers, scan replacement | check_floorplan | 22 of 22 on the final database (utilization at floorplan 54.2%, 2,384 lane registers in their slots and FIRM, 21 of 21 north output registers within 24.3 um, 16 chains of 170 to 1,732 flops) | mend-1 | d3cbb5a |
-| scan shift through every chain | every chain shifts | 16 of 16 on the final database (1,796 shift cycles at 10 ns) | mend-1 | d3cbb5a |
-| SLVT share | at most 28% of cells | 0.2% (288 of 140,409 cells; 143 RVT from the ECO) | mend-1 | d3cbb5a |
+| floorplan, lane slots, north registers, scan replacement | check_floorplan | 22 of 22 on the final database (utilization at floorplan 54.2%, 2,384 lane registers in their slots and FIRM, 21 of 21 north output registers within 24.3 um, 16 chains of 170 to 1,732 flops) | mend-2 | c2d9c59 |
+| scan shift through every chain | every chain shifts | 16 of 16 on the final database (1,796 shift cycles at 10 ns) | mend-2 | c2d9c59 |
+| SLVT share | at most 28% of cells | 0.2% (284 of 140,409 cells; 142 RVT from the ECO) | mend-2 | c2d9c59 |
 | setup and hold, global route | WNS >= 0 | setup 0.0 ps at SS, hold +5.0 ps at FF (flow SDC), no overflow reported; the report stage with the func sign-off SDC read hold -12.6 ps at FF (its 300 ps ring_clk hold uncertainty), left to the ECO stage | mend-1 | d3cbb5a |
 | detailed routing | no violation | 0 after pass 7 (39,426 after pass 0), 3 h 19 min, 966,024 um, 1,512,327 vias, router peak 42,729 MB, no swap used | mend-1 | d3cbb5a |
-| timing ECO on the routed database | repairs slack and clock slew | 163 swaps: 20 cells to SLVT (setup -17.2 to +5.6 ps at SS), 143 to RVT (hold at FF -4.0 to -1.2 ps); worst register clock pin slew 50.5 ps at TT, no clock driver swapped; three scan hops into `u_satd_sum.result_satd[95]`, `[67]` and `[68]` SI had no candidate that keeps the 5 ps setup floor (not met) | mend-1 | d3cbb5a |
-| flow's own timing, final database | WNS >= 0 | func setup +5.6 ps SS, hold -1.2 ps FF (3 end points, TNS -2.9 ps, not met); shift +194.8 / +3.1 ps; every port within its budget (worst: north input setup +20.3 ps, ring input hold +4.6 ps) | mend-1 | d3cbb5a |
-| hold buffers | counted by class | 15,446: 12,097 scan hops, 768 port inputs, 639 SRAM inputs, 240 ring, 1,664 data, 38 port outputs (hold_buffers 3 of 3) | mend-1 | d3cbb5a |
-| clock arrival by group | together | clock_groups 2 of 2: 26,369 sinks in 7 groups, worst pair 68.3 ps at SS and 51.1 ps at FF | mend-1 | d3cbb5a |
-| sign-off slack | not negative in every mode and corner | 40 of 42: hold -1.22 ps at FF in func and in shift (3 end points, -2.95 ps in all; worst `u_control.u_cost_compare.term[50]` QN to `u_datapath.u_satd_sum.result_satd[95]` SI), open in `signoff/pending`; every other mode and corner met | mend-1 sign-off | 292c1d9 |
-| clock pin slew, port skew | at most 60 ps at TT | clocks 16 of 16 | mend-1 sign-off | 292c1d9 |
-| signal slew, capacitance | within limits | electrical 13 of 13 | mend-1 sign-off | 292c1d9 |
-| gate-level bench, equivalence, RTL against the final netlist | pass | gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7 | mend-1 sign-off | 292c1d9 |
-| IR drop | at most 3% per rail | 1.07% VDD, 1.28% VSS (static, ir 2 of 2) | mend-1 sign-off | 292c1d9 |
-| power | computed at TT from the workload | power 4 of 4, 61.076 mW at TT (estimate, typical-only SRAM views) | mend-1 sign-off | 292c1d9 |
-| DRC, LVS, routing, placement, grid, macros, crossings, structure, SDC, exceptions | no violation | DRC 3 of 3, LVS 7 of 7, placement 4 of 4, grid 7 of 7, macros 15 of 15, crossings 8 of 8, structure 6 of 6, SDC 23 of 23, exceptions 3 of 3, routing 5 of 5 | mend-1 sign-off | 292c1d9 |
-| hand-off views held equal to a rebuild | rebuilt passes | 3 of 3 (both Liberty files renewed at 292c1d9, the LEF unchanged) | mend-1 sign-off | 292c1d9 |
-| full sign-off run, both modes | SIGNOFF PASS | SIGNOFF OPEN: 29 checks pass, slack open (hold -1.22 ps), frozen, antenna, levels and record not applicable (`runs/signoff-mend-1.txt`) | mend-1 sign-off | 292c1d9 |
-| make signoff from a clean checkout | reproduces the README's figures | not run on the mended RTL; run clean-3 reproduced close-5 (the RTL before the mend) from a clean clone of 3087c45 in 5 h 54 min | clean-3 | 3087c45 |
+| timing ECO on the routed database | repairs slack and clock slew | 166 swaps: 20 cells to SLVT (setup -17.2 to +5.6 ps at SS), 4 SLVT to LVT and 142 LVT to RVT (hold at FF -4.0 to +3.0 ps); worst register clock pin slew 50.5 ps at TT, no clock driver swapped; no path left without a candidate (mend-1's rule, LVT to RVT alone, left three scan hops at -1.2 ps) | mend-2 | 48f6fd8 |
+| flow's own timing, final database | WNS >= 0 | func setup +5.6 ps SS, hold +3.0 ps FF, TNS 0; shift +194.8 / +3.1 ps; every port within its budget (worst: north input setup +20.3 ps, ring input hold +4.6 ps) | mend-2 | c2d9c59 |
+| hold buffers | counted by class | 15,446: 12,097 scan hops, 768 port inputs, 639 SRAM inputs, 240 ring, 1,664 data, 38 port outputs (hold_buffers 3 of 3) | mend-2 | c2d9c59 |
+| clock arrival by group | together | clock_groups 2 of 2: 26,369 sinks in 7 groups, worst pair 68.3 ps at SS and 51.1 ps at FF | mend-2 | c2d9c59 |
+| sign-off slack | not negative in every mode and corner | 42 of 42: func setup +5.607 ps at SS, hold +3.002 ps at FF; shift setup +87.0 ps at SS, hold +3.002 ps at FF (the same end point); mend-1's three scan hops read hold +4.36, +4.73 and +4.80 ps at FF (`flow/probes/hold_twin.tcl` on this run's sign-off parasitics) | mend-2 sign-off | c2d9c59 |
+| clock pin slew, port skew | at most 60 ps at TT | clocks 16 of 16 | mend-2 sign-off | c2d9c59 |
+| signal slew, capacitance | within limits | electrical 13 of 13 | mend-2 sign-off | c2d9c59 |
+| gate-level bench, equivalence, RTL against the final netlist | pass | gatesim 24 of 24, equiv 6 of 6, rtl 7 of 7 | mend-2 sign-off | c2d9c59 |
+| IR drop | at most 3% per rail | 1.07% VDD, 1.28% VSS (static, ir 2 of 2) | mend-2 sign-off | c2d9c59 |
+| power | computed at TT from the workload | power 4 of 4, 61.076 mW at TT (estimate, typical-only SRAM views) | mend-2 sign-off | c2d9c59 |
+| DRC, LVS, routing, placement, grid, macros, crossings, structure, SDC, exceptions | no violation | DRC 3 of 3, LVS 7 of 7, placement 4 of 4, grid 7 of 7, macros 15 of 15, crossings 8 of 8, structure 6 of 6, SDC 23 of 23, exceptions 3 of 3, routing 5 of 5 | mend-2 sign-off | c2d9c59 |
+| hand-off views held equal to a rebuild | rebuilt passes | 3 of 3 (both Liberty files renewed at c2d9c59, the LEF unchanged) | mend-2 sign-off | c2d9c59 |
+| full sign-off run, both modes | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass, frozen, antenna, levels and record not applicable (`runs/signoff-mend-2.txt`) | mend-2 sign-off | c2d9c59 |
+| make signoff from a clean checkout | reproduces the README's figures | not run on the mended RTL: run mend-1 built from an empty build folder at d3cbb5a, and run mend-2 reran the ECO stage and what follows in the same folder with commit 48f6fd8; run clean-3 reproduced close-5 (the RTL before the mend) from a clean clone of 3087c45 in 5 h 54 min | clean-3 | 3087c45 |
 | release run (`--release`) | nothing open | not run on the mended RTL | \- | \- |
 
 ## RTL freeze
@@ -198,8 +203,9 @@ off and release 1.1 replaces it.
 
 ## Open items
 
-`signoff/pending` holds the slack check open for run `mend-1`'s hold misses (status). The next table
-lists what else is known to be open.
+`signoff/pending` is empty (status). The next table lists what is known to
+be open, and items closed since the last release with the commit that closed
+them.
 
 | item | state |
 |---|---|
@@ -207,17 +213,18 @@ lists what else is known to be open.
 | duplicated reference storage | The reference data are held three times: in the reference store, in the staging set of the reference preparation and in the two component reference sets. In run synth-1 these held 17,064 of 28,048 flip-flops (61%), in the synthesis of run close-2 14,197 of 26,134 (54%). Holding them once is the largest known area recovery; the frozen RTL does not take it. |
 | scan hop hold buffers | 12,761 of the 15,971 hold buffers of run close-1 lie on scan hops between neighbouring flops (1,415 of them on the 159 ring_clk hops). Stitching each chain by clock leaf after the tree would remove most of them; not tried. |
 | combinational cells by unit | not recorded by any run; flat synthesis names most combinational cells anonymously. Flip-flops by unit of the frozen netlist are in the functional specification, section 11.1 (close-2's synthesis) |
-| ECO by inserted buffers | The ECO that inserted hold buffers and rerouted their nets did not converge: in run clean-2 detailed placement moved 5,370 cells and the router reached 2,175,818 violations in pass 0; in run eco-1 only 169 cells moved, yet the router reached 1,665,674 violations at 30% of pass 0 with the memory full (records clean-2, eco-1). The ECO stage now only swaps cells for their twins of another threshold voltage (SLVT for setup and clock slew, RVT for hold), which cannot repair a miss that needs more delay than a slower twin gives. |
+| ECO by inserted buffers | The ECO that inserted hold buffers and rerouted their nets did not converge: in run clean-2 detailed placement moved 5,370 cells and the router reached 2,175,818 violations in pass 0; in run eco-1 only 169 cells moved, yet the router reached 1,665,674 violations at 30% of pass 0 with the memory full (records clean-2, eco-1). The ECO stage now only swaps cells for their twins of another threshold voltage (SLVT for setup and clock slew; for hold, SLVT to LVT and LVT to RVT), which cannot repair a miss that needs more delay than a slower twin gives. |
 | ring scan hold through routing | The hold path from `scan_in[15]` into the ring chain's first flop, repaired to +5.0 ps at global route in shift mode, read -13.9 ps in the flow's report on the routed database of run close-1 (19 ps moved by routing); `scan_out[15]` and `ring_in` into `u_ring.ring_index[0]` miss hold by 8.2 and 4.9 ps in func there. Global route's 5 ps hold margin does not cover what routing moves on these ring paths. |
 | rtl error, cause | Found in synthesis (record rtl-probe, runs rtl-12 and rtl-13): `wreduce` cut `pair_top[3]` and `pair_port[3]` of u_prep into bit 2 and `opt_dff` tied `last_step[0]` to 1, despite keep, so three RTL registers had no partner and stood under [[retimed]]. The synthesis of commit a855268 keeps them, the [[retimed]] entry is gone, and the check passed 7 of 7 on the stitched database of that synthesis; why the error appeared only from the scan stitch on was not found. |
 | ECO setup guard | Closed by commit 08c8134 (record eco-4): the guard of the hold rounds read shift's setup in shift's rounds; it now always reads func setup. |
 | views and reports without RVT models | Closed: since commit 0c9b8e6 `flow/views.tcl`, `flow/report.tcl`, `scripts/clock_groups.py` and, since 08c8134, `flow/eco.tcl` read the RVT views through `flow/rvt_libs.tcl`; run close-4's sign-off ran with Liberty models written that way. |
 | ECO session's database | `extract_parasitics` rewrites every routed net's wire in the session that runs it (run eco-2: all 141,292 nets differed, and the GDS failed DRC). `flow/eco_apply.tcl` therefore applies the ECO's list of swaps to the routed database read afresh; any later script that extracts must not write its database either. |
 | global route's hold estimate | The global route stage repairs hold and reports +5.0 ps with an estimate that puts wire on the nets between neighbouring hold buffers; a fresh read of its saved database gives those nets their load pin alone and reads -25.5 ps on ring_clk scan hops (run hold-probe, record hold-probe). The repair at the cause needs a new global route; the ECO stage's RVT swaps take what is left after routing. |
+| scan hops from SLVT flops | Closed by commit 48f6fd8 (record mend-2): run mend-1's three scan hops from `u_cost_compare.term[48]`, `[49]` and `[50]` QN into `u_satd_sum.result_satd` SI missed hold by 0.83 to 1.22 ps at FF; their launching flops were SLVT from setup repair before routing, and the ECO stage took only LVT cells for hold. It now steps SLVT cells back to LVT under the same setup guard; the hops read +4.36 to +4.80 ps in mend-2. Setup repair before routing still makes flops on scan hops SLVT, which eats hold margin that global route's repair has counted. |
 | lane band scan hop hold | Closed by commit f519e69 (record close-5): the hop from lane 14's `tap_operand[0]` QN into `tap_operand[1]` SI missed hold by 0.315 ps at FF in close-4, with the capture clock 50.6 ps after the launch clock; the launching flop as RVT, refused by the 20 ps setup guard, keeps 10.7 ps of setup, and the ECO stage now takes such a swap over a 5 ps floor. Hops whose clocks arrive that far apart remain; stitching the lane band's chains by clock leaf would avoid them (not tried). |
 | ECO with rerouting on the routed database | A routed-database version of the SRAM clock leaves (a probe in the session of run close-4: one buffer, two nets' wires removed, incremental global route, `detailed_route`) had the router assign tracks to every net again and run pass 0 at the pace of a whole routing (10% after 4 min 44 s on 8 threads), so it was stopped and the change went before detailed routing. |
 | incremental global route of the sram_clock stage | The stage's `global_route -end_incremental` gave new guides to 14,126 of 141,630 nets, not only to the 8 changed ones, and moved the global-route setup estimate from +0.1 to -4.1 ps (record close-4); the routed design then met setup after 13 SLVT swaps. Keeping the other nets' guides was not tried. |
-| one make signoff from a clean checkout | Closed by run clean-3 (record clean-3): `make signoff THREADS=8` in a clone of commit 3087c45 with an empty build folder, started at the beginning of the session of 2026-12-25, ended in 5 h 54 min with exit status 0 and SIGNOFF PASS, every database byte-equal to close-5's and sign-off's figures equal to those in this README. The lock check was not applicable there (no specification folder beside the clone). The recipe changed after the run, to start sign-off before the reports (13.9 min lost in clean-3); it ran as a whole on run mend-1's database, with `SIGNOFF_JOBS="12 --record"`, but not from a clean checkout. |
+| one make signoff from a clean checkout | Closed by run clean-3 (record clean-3): `make signoff THREADS=8` in a clone of commit 3087c45 with an empty build folder, started at the beginning of the session of 2026-12-25, ended in 5 h 54 min with exit status 0 and SIGNOFF PASS, every database byte-equal to close-5's and sign-off's figures equal to those in this README. The lock check was not applicable there (no specification folder beside the clone). The recipe changed after the run, to start sign-off before the reports (13.9 min lost in clean-3); it ran as a whole on the databases of runs mend-1 and mend-2, with `SIGNOFF_JOBS="12 --record"`, but not from a clean checkout of the mended RTL (open). |
 | router memory margin | With jemalloc the router's peak was 42.2 GiB of the 47.2 GiB that the kernel reports (run close-3), so a larger design or more threads would leave the machine's memory again. |
 | extraction via resistances | `extract_routed` sets the platform's via resistances on the cut layers, which was seen to leave the SPEF unchanged; the lines are still there after commit 30abeb8 changed `flow/load.tcl` for another reason (record tree-probe) |
 
