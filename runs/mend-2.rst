@@ -114,7 +114,13 @@ flops on mend-1's database.
 Release run
 ===========
 
-RELEASE_PLACEHOLDER
+``signoff run signoff/gerenuk_cpe.toml -j 12 --release --out
+build/signoff/release`` ran on the same database at commit 238dedd (the
+sign-off run's ``runs/signoff.csv`` committed) from 08:57 to 09:50 UTC,
+while the README, the integration notes and this record were edited. It
+ended **SIGNOFF PASS**: 31 checks passed, record 16 of 16 among them, and
+frozen, antenna and levels were not applicable. Its output is
+``runs/release-1.2.txt``.
 
 Not done
 ========

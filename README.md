@@ -39,7 +39,8 @@ THREADS=8 SIGNOFF_JOBS="12 --record"` at commit c2d9c59 ran the reports and
 own checks (all pass) beside the full sign-off run, which ended **SIGNOFF
 PASS** with 30 checks passing and frozen, antenna, levels and record not
 applicable (`runs/signoff-mend-2.txt`); `runs/signoff.csv` was recorded
-from it. `signoff/pending` is empty.
+from it. `signoff/pending` is empty. The release run on the same database
+ended SIGNOFF PASS, and release 1.2 is declared (Release section).
 
 ## Targets and results
 
@@ -78,7 +79,7 @@ databases are in their run records under `runs/`.
 | hand-off views held equal to a rebuild | rebuilt passes | 3 of 3 (both Liberty files renewed at c2d9c59, the LEF unchanged) | mend-2 sign-off | c2d9c59 |
 | full sign-off run, both modes | SIGNOFF PASS | SIGNOFF PASS: 30 checks pass, frozen, antenna, levels and record not applicable (`runs/signoff-mend-2.txt`) | mend-2 sign-off | c2d9c59 |
 | make signoff from a clean checkout | reproduces the README's figures | not run on the mended RTL: run mend-1 built from an empty build folder at d3cbb5a, and run mend-2 reran the ECO stage and what follows in the same folder with commit 48f6fd8; run clean-3 reproduced close-5 (the RTL before the mend) from a clean clone of 3087c45 in 5 h 54 min | clean-3 | 3087c45 |
-| release run (`--release`) | nothing open | not run on the mended RTL | \- | \- |
+| release run (`--release`) | nothing open | SIGNOFF PASS, 31 checks pass (record 16 of 16), nothing open (`runs/release-1.2.txt`); release 1.2 | mend-2 release run | 238dedd |
 
 ## RTL freeze
 
@@ -162,32 +163,43 @@ beside it).
 
 ## Release
 
-No release of the mended RTL (commit d3cbb5a) is declared. Release 1.1
-below holds the RTL before that commit, which the functional and interface
-specifications reject in the three cases of the RTL freeze section, so it
-is superseded once a release of run `mend-1`'s database passes its release
-run.
+Release 1.2 is the commit that adds this section. Its design, flow,
+constraints, views and sign-off configuration are those of commit c2d9c59,
+and between the two only `README.md`, `doc/integration.rst`,
+`runs/` files and the committed record `runs/signoff.csv` changed. Its
+hand-off views come from the final database of run `mend-2` (the mended RTL
+of commit d3cbb5a). The full sign-off run at commit c2d9c59 signed that
+database off (**SIGNOFF PASS**, record `runs/mend-2.rst`). `signoff run
+signoff/gerenuk_cpe.toml -j 12 --release --out build/signoff/release` ran
+on the same database at commit 238dedd from 08:57 to 09:50 UTC on
+2026-12-26, with the edits of commit 9ebb933 (README, integration notes,
+run records) made in the working tree during it. It ended **SIGNOFF
+PASS**: 31 checks passed (record 16 of 16 against `runs/signoff.csv`
+among them), frozen, antenna and levels were not applicable, and nothing
+was open (`runs/release-1.2.txt`, the run's output). `make signoff` from a
+clean checkout of release 1.2 has not been run (open items).
 
-Release 1.1 is the commit that adds this section, whose design, flow,
+Release 1.1 (commit 86f2d30) holds the RTL before commit d3cbb5a, which
+the functional and interface specifications reject in the three cases of
+the RTL freeze section; release 1.2 supersedes it. Its design, flow,
 constraints, views and sign-off configuration are those of commit 986b99d
 (between the two only `README.md`, `doc/integration.rst`,
 `flow/README.md` and `runs/` files changed). Its hand-off views come from
 the final database of run `close-5`, which the full sign-off run at commit
 f519e69 signed off (**SIGNOFF PASS**, record `runs/close-5.rst`). `signoff
 run signoff/gerenuk_cpe.toml -j 12 --release --out build/signoff/release`
-ran on the same database at commit 986b99d, with the edits of this section
-and of the integration notes and flow README in the working tree, from
+ran on the same database at commit 986b99d, with the edits of its release
+section and of the integration notes and flow README in the working tree, from
 05:30 to 06:22 UTC on 2026-12-25, and ended **SIGNOFF PASS**: 31 checks
 passed (record 16 of 16 against `runs/signoff.csv` among them), frozen,
 antenna and levels not applicable, nothing open (`runs/release-1.1.txt`).
-The design of release 1.1 is signed off, and `make signoff` from a clean
-checkout (run `clean-3`) rebuilt the same databases and views and ended
-SIGNOFF PASS.
+Release 1.1 was signed off, and `make signoff` from a clean checkout (run
+`clean-3`) rebuilt the same databases and views and ended SIGNOFF PASS.
 
 Release 1.0 is commit 64a1577, whose views came from run `clean-2`; its
 release run ended SIGNOFF FAIL with rtl, slack, clocks, electrical and
 record failing (record `runs/clean-2.rst`), so release 1.0 is not signed
-off and release 1.1 replaces it.
+off and release 1.1 replaced it.
 
 | item | made by | kept |
 |---|---|---|
