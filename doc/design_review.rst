@@ -96,5 +96,5 @@ signoff-1 and signoff-2), so no row is covered on a final netlist yet.
    * - SR-3
      - high
      - While clk is in reset, ring writes are consumed and the next one is lost, since the clk side cannot acknowledge and the ring has no ready.
-     - Frames addressed to the node return REFUSED while the core is in reset or a handshake is open, and the host repeats them.
+     - Frames addressed to the node return REFUSED when the core reset meets them or a handshake is open (interface specification, section 6.3), and the host repeats them.
      - bench ``core_reset`` (reads during the reset) and ``ring``, run signoff-2

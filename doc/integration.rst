@@ -194,8 +194,8 @@ so clk must run while ``rst_n`` is low. The bench holds ``rst_n`` low for 25
 or 40 clk cycles in mid-traffic, and the four-state reset simulation for 100
 clk cycles from power-up. Shorter pulses are not tested. While the reset is
 asserted, and for up to three clk cycles after its release, ``lmap_ready``
-and ``dec_valid`` are low. Ring writes and reads addressed to the block are
-answered REFUSED while the core is in reset.
+and ``dec_valid`` are low. Which ring writes and reads the core reset
+refuses is given in the interface specification, section 6.3.
 
 After the release the SoC must drop every CTU whose total word was not
 transferred, write again every register that it had set and arm an apply
@@ -225,8 +225,9 @@ The rules above are met at power-up when both resets are held low with both
 clocks running and then released, the ring is enumerated, the registers are
 written and applied, slot 0 is filled and the luma map starts with a picture
 start. The two resets may be released in either order.
-Enumeration works while the core is in reset, but write and read frames sent
-before the core leaves reset are refused.
+Enumeration works while the core is in reset. Write and read frames near or
+during the core reset can be refused as the interface specification, section
+6.3, gives, and the host repeats them.
 
 7 Duties of the SoC
 ===================

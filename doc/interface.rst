@@ -227,10 +227,17 @@ acknowledged. The node answers it in place:
 
 - DONE: the access completed before STATUS left the node. For a read, DATA_LO
   and DATA_HI carry the register value.
-- REFUSED: the access was not taken. This happens when clk's logic is in reset
-  at the frame's OP byte or when the access reaches the clk side, when an
-  earlier handshake is still open, or when the acknowledge does not arrive in
-  time. The host must repeat the access.
+- REFUSED: the access was not taken. This happens when ``rst_n`` has been low
+  for at least three ring_clk cycles at the frame's OP byte, when clk's logic
+  is in reset as the access reaches it (a read one ring_clk cycle after OP, a
+  write after CHECK), when an earlier handshake is still open, or when the
+  acknowledge does not arrive in time. The host must repeat the access.
+
+The node sees ``rst_n`` up to three ring_clk cycles late. A frame whose OP
+byte arrives less than three ring_clk cycles after ``rst_n`` falls can still
+be taken. It is then REFUSED only if its access meets the reset, and a write
+taken this way takes effect after the release. A frame whose OP byte arrives
+less than three ring_clk cycles after ``rst_n`` rises can be REFUSED.
 
 A write frame, and a read frame answered REFUSED, leave with DATA_LO and
 DATA_HI unchanged.
@@ -357,8 +364,9 @@ and APPLY_INDEX given in section 6.3.
 8.3 Ring Access during Core Reset
 ---------------------------------
 
-While clk's logic is in reset, write and read frames addressed to the node are
-forwarded with REFUSED set, and nothing is written. A write refused because of
-a core reset never takes effect, also not after the release. A write completed
-before the reset may return DONE, and the reset then clears it. Enumeration
-still works.
+From three ring_clk cycles after ``rst_n`` falls until it rises, write and
+read frames addressed to the node are forwarded with REFUSED set, and nothing
+is written. Section 6.3 gives the rule for frames near the fall and the rise
+of ``rst_n``. A write refused because of a core reset never takes effect,
+also not after the release. A write completed before the reset may return
+DONE, and the reset then clears it. Enumeration still works.

@@ -201,10 +201,13 @@ drops the request, and the clk side then drops the acknowledge.
 
 An access that the clk side meets while its logic is in reset is not
 performed. It is acknowledged with ``ring_refused`` high, and the ring node
-answers the frame REFUSED. ``core_active`` is high in the clk domain outside
-reset and is synchronized into the ring domain, where the ring node refuses
-an access at its OP byte while it is low. A write performed before a reset is
-answered DONE, and the reset then clears it.
+answers the frame REFUSED. ``core_active`` is a clk flop that is high outside
+reset. Two ring_clk flops synchronize it into the ring domain, and the ring
+node refuses an access at its OP byte while the synchronized copy is low. The
+copy follows ``rst_n`` up to two ring_clk cycles plus three clk cycles late,
+so the refusal that a frame meets near the fall or the rise of ``rst_n`` is
+the one that the interface specification, section 6.3, gives. A write
+performed before a reset is answered DONE, and the reset then clears it.
 
 7 Port Lists
 ============

@@ -126,7 +126,10 @@ The node samples OP at the fourth ring_clk edge after START is driven, REG
 at CHECK. The request passes two clk flops, so the clk side performs the
 access 2.1 to 2.9 ns after the ring_clk edge that raises it, depending on the
 clock offset of the seed. The node's synchronized copy of the core state lags
-rst_n by 10 to 21 ns. ACCESS_RESET is run with the offsets in the next table.
+the fall of rst_n by 10 to 21 ns and its rise by 12 to 23 ns, and the node
+refuses at OP only what the copy showed before that edge (interface
+specification, section 6.3). ACCESS_RESET is run with the offsets in the next
+table.
 
 .. table:: ACCESS_RESET runs
 
@@ -188,10 +191,11 @@ Besides the comparison with the model, the testbench checks in every run:
 - a frame addressed to another node returns unchanged (THROUGH);
 - a write whose handshake is still open when the core reset is asserted
   returns DONE (WRITE_RESET);
-- a write or read returns REFUSED with its DATA bytes unchanged when its OP
-  byte meets the core reset, also when the reset ends before the access would
-  reach the clk side, and when the reset is asserted after OP but before the
-  clk side performs the access (ACCESS_RESET);
+- a write or read returns REFUSED with its DATA bytes unchanged when rst_n
+  falls 5 or 15 ns before its OP byte and is held past the access, when rst_n
+  has been low 35 ns at OP and rises before the access would reach the clk
+  side, and when rst_n falls after OP but before the clk side performs the
+  access (ACCESS_RESET);
 - a read right behind an enumerate frame is answered at the new address and
   passes unchanged at the old one (ENUMERATE_READ);
 - ``ring_out`` carries only IDLE while ring_rst_n is low.

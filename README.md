@@ -177,7 +177,8 @@ run records) made in the working tree during it. It ended **SIGNOFF
 PASS**: 31 checks passed (record 16 of 16 against `runs/signoff.csv`
 among them), frozen, antenna and levels were not applicable, and nothing
 was open (`runs/release-1.2.txt`, the run's output). `make signoff` from a
-clean checkout of release 1.2 has not been run (open items).
+clean checkout of release 1.2 has not been run (open items). Since release
+1.2 only documents under `doc/` and this README changed on main.
 
 Release 1.1 (commit 86f2d30) holds the RTL before commit d3cbb5a, which
 the functional and interface specifications reject in the three cases of
