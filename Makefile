@@ -8,7 +8,7 @@ THREADS ?= 8
 CONFIG  := signoff/gerenuk_cpe.toml
 OUT     := build/signoff
 
-.PHONY: all cases selftest bench mutants coverage xcheck scan-shift test ci-flow early floorplan-check \
+.PHONY: all cases selftest bench mutants coverage faults xcheck scan-shift test ci-flow early floorplan-check \
         signoff own-checks clean
 
 all: place
@@ -35,6 +35,10 @@ mutants:
 
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage -j $(THREADS) --out $(OUT)/coverage
+
+# Each planted fault under tests/faults must fail the check that it names.
+faults:
+	$(SIGNOFF) run $(CONFIG) --only faults -j $(THREADS) --out $(OUT)/faults
 
 # ----------------------------------------------------------------------------
 # Implementation flow
@@ -101,7 +105,7 @@ CI_FLOW_DIR := build/ci
 ci-flow:
 	$(MAKE) early floorplan-check FLOW_DIR=$(CI_FLOW_DIR) PLACE_TIMING_DRIVEN=0 OUT=build/signoff/ci
 
-test: selftest bench mutants coverage xcheck ci-flow
+test: selftest bench mutants coverage faults xcheck ci-flow
 
 # ----------------------------------------------------------------------------
 # Sign-off

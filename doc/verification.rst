@@ -260,7 +260,14 @@ The runs are given in the next table. Each names its case with
                    with 16x4 and 4x16 luma, two CTUs at B = 8 in which every
                    16x16 node is split HOR twice or VER twice, so that the
                    luma choice of every 16x4 or 4x16 node is read, malformed
-                   words, and a misplaced ctu_start flag
+                   words, and a misplaced ctu_start flag. It ends with a word
+                   with pic_start set and ctu_start clear in each loader
+                   state outside the search for a picture, each the only
+                   framing error before a read of STATUS: alone between two
+                   CTUs, at word 50 of a CTU followed by 206 more words
+                   (enough to complete the CTU if the word were dropped
+                   without ending it), and while the loader drops words
+                   after an error, with STATUS cleared in between
    pictures        pictures with an odd number of CTUs back to back (slots run
                    on), late source fills, and a picture one CTU wide and
                    one CTU row high followed by 129 CTUs below it, so that

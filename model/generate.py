@@ -873,6 +873,38 @@ def case_directed(case):
     content = Content(rng)
     send(tree_words(cheap_tree(rng, content, big_leaf=0.8)), content.planes())
     case.check_status()
+
+    # A pic_start flag without ctu_start outside the search for a picture is
+    # a framing error on its own, with no other error in the same check: a
+    # lone such word between two CTUs, such a word at word 50 of a CTU that
+    # is followed by 206 more words, enough to complete the CTU if the word
+    # were dropped without ending it, and such a word while the words of a
+    # broken CTU are dropped, after STATUS has been cleared.
+    stray = tree_words(cheap_tree(rng, Content(rng)))
+    case.send([stray[7] | system.PIC_START])
+    content = Content(rng)
+    send(tree_words(cheap_tree(rng, content, big_leaf=0.8)), content.planes())
+    case.check_status()
+
+    content = Content(rng)
+    case.command("FILL", sequence=case.mapped, source=case.source(content.planes()))
+    long = tree_words(cheap_tree(rng, content)) + [stray[9]]
+    long[0] |= system.CTU_START
+    long[50] |= system.PIC_START
+    case.send(long)
+    content = Content(rng)
+    send(tree_words(cheap_tree(rng, content, big_leaf=0.8)), content.planes())
+    case.check_status()
+
+    content = Content(rng)
+    send(tree_words(cheap_tree(rng, content, big_leaf=0.8)), content.planes())
+    case.send([stray[11]])
+    case.wait_dec()
+    case.write(REG["STATUS"], 0xF)
+    case.send([stray[13] | system.PIC_START])
+    content = Content(rng)
+    send(tree_words(cheap_tree(rng, content, big_leaf=0.8)), content.planes())
+    case.check_status()
     case.end()
 
 

@@ -169,3 +169,7 @@ says    = "XCHECK FAIL"
 [[fault]]
 patch = "tests/faults/quad_after_binary.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/stray_pic_start_ignored.patch"
+fails = "bench"
