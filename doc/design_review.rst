@@ -52,7 +52,7 @@ signoff-1 and signoff-2), so no row is covered on a final netlist yet.
      - high
      - A core reset while CTU 7 is evaluated and CTU 8 is half loaded leaves every later CTU offset or read from the wrong slot.
      - ctu_start and pic_start flags in the map word. After a core reset the block restarts at the next picture start in slot 0, and the loader resynchronizes on a flag mismatch.
-     - bench ``core_reset`` (a map word in the first cycle after the release) and ``directed`` (a misplaced ctu_start), run signoff-2
+     - bench ``core_reset`` (a map word in the first cycle after the release) and ``directed`` (a misplaced ctu_start), run signoff-2; ``directed`` also sends a word with pic_start set and ctu_start clear between two CTUs, inside a CTU and while words are dropped, each the only framing error before a read of STATUS (``make bench`` at commit 9ed0866)
    * - DR-6
      - high
      - A ring reset mid-frame breaks the frame for the downstream copy, loses the bytes that follow the release, and returns registers to defaults while clk keeps the written values.

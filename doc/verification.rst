@@ -375,6 +375,43 @@ design.
                            differs for any input.
    ======================  =======================================================
 
+The runs of ``make mutants`` and ``make coverage`` on the cases of commit
+9ed0866, which end the ``directed`` case with the three framing sequences of
+section 5, read the same figures: 30 of 30, 19 of 20 with the same
+survivor, 99.53% of the lines and 98.76% of the branches.
+
+Planted faults
+--------------
+
+Besides the draw, the sign-off command's faults check (``make faults``, part
+of ``make test``) plants each patch under ``tests/faults`` in a copy of the
+project and requires the check that the patch names to fail.
+
+.. table:: Planted faults
+
+   =============================  ==================================================
+   patch                          fault and the check that catches it
+   =============================  ==================================================
+   lmap_ready_unreset.patch       the luma map bank flags lose their reset;
+                                  scripts/reset_xcheck.py prints XCHECK FAIL
+   quad_after_binary.patch        the search offers quad children below a binary
+                                  split; the RTL assertion in the resolver fails
+                                  the bench
+   stray_pic_start_ignored.patch  a word with pic_start set and ctu_start clear
+                                  outside the search for a picture is no framing
+                                  error (bad_word stays low); the ``directed``
+                                  case fails the bench at its read of STATUS
+                                  after the lone such word between two CTUs.
+                                  The other two framing sequences fail the bench
+                                  on this fault too, each in a copy of the case
+                                  in which the other sequences' stray pic_start
+                                  flags were cleared or their words removed:
+                                  the one inside a CTU on East words, the one
+                                  while words are dropped on STATUS.
+   =============================  ==================================================
+
+``make faults`` on commit 9ed0866 passed 3 of 3.
+
 8 Own Checks
 ============
 

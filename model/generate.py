@@ -879,7 +879,9 @@ def case_directed(case):
     # lone such word between two CTUs, such a word at word 50 of a CTU that
     # is followed by 206 more words, enough to complete the CTU if the word
     # were dropped without ending it, and such a word while the words of a
-    # broken CTU are dropped, after STATUS has been cleared.
+    # broken CTU are dropped, after STATUS has been cleared. The clear is
+    # written once the CTU ahead of the error word has sent its total word,
+    # thousands of cycles after the loader has taken the error word.
     stray = tree_words(cheap_tree(rng, Content(rng)))
     case.send([stray[7] | system.PIC_START])
     content = Content(rng)

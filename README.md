@@ -41,6 +41,9 @@ PASS** with 30 checks passing and frozen, antenna, levels and record not
 applicable (`runs/signoff-mend-2.txt`); `runs/signoff.csv` was recorded
 from it. `signoff/pending` is empty. The release run on the same database
 ended SIGNOFF PASS, and release 1.2 is declared (Release section).
+Commit 9ed0866 adds bench sequences and a planted fault, which passed the
+bench, mutants, coverage and faults checks run alone but have not been
+through a full sign-off run (open items).
 
 ## Targets and results
 
@@ -53,9 +56,10 @@ databases are in their run records under `runs/`.
 | target | requirement | measured | run | commit |
 |---|---|---|---|---|
 | sustained CTU interval | at most 16,000 clk cycles | 14,912 (`bench_ctu_cycles`) | mend-2 sign-off | c2d9c59 |
-| bench against the model | every run passes | 16 of 16 items (12 runs); the cases `edge_roots`, `core_reset` and `ring_reset` fail on the RTL before d3cbb5a (a total of 4 East words, a write met by a core reset answered DONE, a read at a new address not answered) | mend-2 sign-off; `make bench` for the RTL before | c2d9c59, 54cc75e |
-| mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30 and 19 of 20 (the survivor of the verification plan, section 7) | mend-2 sign-off | c2d9c59 |
-| RTL coverage | 90% of lines and branches | lines 99.53%, branches 98.76% | mend-2 sign-off | c2d9c59 |
+| bench against the model | every run passes | 16 of 16 items (12 runs), and 16 of 16 with the three framing sequences that end the `directed` case since 9ed0866 (`make bench`); the cases `edge_roots`, `core_reset` and `ring_reset` fail on the RTL before d3cbb5a (a total of 4 East words, a write met by a core reset answered DONE, a read at a new address not answered) | mend-2 sign-off; `make bench`; `make bench` for the RTL before | c2d9c59, 9ed0866, 54cc75e |
+| mutants caught | 26 of 30, and 14 of 20 in control | 30 of 30 and 19 of 20 (the survivor of the verification plan, section 7), the same with the cases of 9ed0866 (`make mutants`) | mend-2 sign-off; `make mutants` | c2d9c59, 9ed0866 |
+| planted faults | each fails the check that it names | faults 3 of 3: `stray_pic_start_ignored.patch` (no framing error for a word with pic_start set and ctu_start clear) caught by the `directed` case, `quad_after_binary.patch` by the bench, `lmap_ready_unreset.patch` by the four-state reset simulation (verification plan, section 7; `runs/tests-9ed0866.txt`) | `make faults` | 9ed0866 |
+| RTL coverage | 90% of lines and branches | lines 99.53%, branches 98.76%, the same with the cases of 9ed0866 (`make coverage`) | mend-2 sign-off; `make coverage` | c2d9c59, 9ed0866 |
 | four-state reset simulation | no unknown control output | XCHECK PASS | mend-2 own checks | c2d9c59 |
 | test command (`.ci/run`, `make test`) | passes with an empty HOME | pass in 14 min in a clean clone (run mend-1's global route beside it) | CI clone | 54cc75e |
 | size | at most 1.5 x 96,000 cells, buffers and ties aside | size 2 of 2 in sign-off; 122,122 cells synthesized, 140,409 in the final database with buffers and ties | mend-1 | d3cbb5a |
@@ -142,11 +146,14 @@ The test command, which CI runs, is:
 
     make test
 
-It runs the model's self-test, the bench, mutants and coverage through
-`signoff`, the four-state reset simulation, and then, in `build/ci`, the
+It runs the model's self-test, the bench, mutants, coverage and the
+planted faults (each patch under `tests/faults` must fail the check that it
+names) through `signoff`, the four-state reset simulation, and then, in `build/ci`, the
 flow through global placement without timing-driven placement,
 `signoff --early` on the stitched database and the floorplan check.
 Other targets: `make cases` regenerates the bench cases from the model,
+`make bench`, `make mutants`, `make coverage` and `make faults` run those
+sign-off checks alone,
 `make place` runs the flow through detailed placement, `make views` writes
 the hand-off views, `make views-update` copies the LEF and Liberty files
 into `views/`, `make clock-groups`, `make hold-buffers` and `make check-views`
@@ -178,7 +185,12 @@ PASS**: 31 checks passed (record 16 of 16 against `runs/signoff.csv`
 among them), frozen, antenna and levels were not applicable, and nothing
 was open (`runs/release-1.2.txt`, the run's output). `make signoff` from a
 clean checkout of release 1.2 has not been run (open items). Since release
-1.2 only documents under `doc/` and this README changed on main.
+1.2 main has changed only documents under `doc/`, this README and the tests:
+commit 9ed0866 ends the bench case `directed` with three framing sequences,
+adds the planted fault `tests/faults/stray_pic_start_ignored.patch` with its
+entry in `signoff/gerenuk_cpe.toml`, and makes `make test` run the faults
+check. No RTL, flow, constraint or view changed; the full sign-off run has
+not been made with these cases (open items).
 
 Release 1.1 (commit 86f2d30) holds the RTL before commit d3cbb5a, which
 the functional and interface specifications reject in the three cases of
@@ -222,6 +234,7 @@ them.
 
 | item | state |
 |---|---|
+| full sign-off with the cases of 9ed0866 | `make bench`, `make mutants`, `make coverage` and `make faults` passed on the RTL with the cases of commit 9ed0866 (16 of 16, 30 of 30 and 19 of 20, 99.53% and 98.76%, 3 of 3). The full sign-off run, whose gatesim check runs every bench run on the synthesized and the final netlist, has not been made with these cases: this machine holds no final database, and rebuilding it takes about 6 h. Run mend-2's sign-off at c2d9c59 passed gatesim 24 of 24 with the `directed` case before them. |
 | tests of the mended breaks, limits | Found by the testbench helpers' probes on the RTL before d3cbb5a (commits 48e645e, 2b4ccfd, 1c67bce). No case shows a stale above line or left column read by a later CTU: the first node of a CTU is offered only after the previous CTU has finished, and in about 1,700 trial CTUs every failing CTU had a stale commit of its own. Bottom CTUs one unit high did not fail there either. `edge_roots` biases its maps, so it fails in 18 of 72 CTUs on the old RTL rather than the 2 to 4% of random legal maps. `core_reset` is at the testbench's 16 phases, so only one write offset inside the window between CHECK and the clk side's write (2 ns after CHECK) and one read offset between OP and REG are run. The read that kills mutant 20 (`u_core_active_sync.stage1` stuck at 1) has about 3 ns of margin against the reset synchronizer's release. |
 | duplicated reference storage | The reference data are held three times: in the reference store, in the staging set of the reference preparation and in the two component reference sets. In run synth-1 these held 17,064 of 28,048 flip-flops (61%), in the synthesis of run close-2 14,197 of 26,134 (54%). Holding them once is the largest known area recovery; the frozen RTL does not take it. |
 | scan hop hold buffers | 12,761 of the 15,971 hold buffers of run close-1 lie on scan hops between neighbouring flops (1,415 of them on the 159 ring_clk hops). Stitching each chain by clock leaf after the tree would remove most of them; not tried. |
