@@ -61,7 +61,7 @@ databases are in their run records under `runs/`.
 | planted faults | each fails the check that it names | faults 3 of 3: `stray_pic_start_ignored.patch` (no framing error for a word with pic_start set and ctu_start clear) caught by the `directed` case, `quad_after_binary.patch` by the bench, `lmap_ready_unreset.patch` by the four-state reset simulation (verification plan, section 7; `runs/tests-9ed0866.txt`) | `make faults` | 9ed0866 |
 | RTL coverage | 90% of lines and branches | lines 99.53%, branches 98.76%, the same with the cases of 9ed0866 (`make coverage`) | mend-2 sign-off; `make coverage` | c2d9c59, 9ed0866 |
 | four-state reset simulation | no unknown control output | XCHECK PASS | mend-2 own checks | c2d9c59 |
-| test command (`.ci/run`, `make test`) | passes with an empty HOME | pass in 14 min in a clean clone (run mend-1's global route beside it) | CI clone | 54cc75e |
+| test command (`.ci/run`, `make test`) | passes with an empty HOME | pass in 15 min in a clean clone, faults check included (02:16 to 02:31 UTC on 2026-12-27, nothing else running); 14 min at 54cc75e | CI clone | 9ed0866, 54cc75e |
 | size | at most 1.5 x 96,000 cells, buffers and ties aside | size 2 of 2 in sign-off; 122,122 cells synthesized, 140,409 in the final database with buffers and ties | mend-1 | d3cbb5a |
 | outline | 54% at 1.3:1 on the row grid, die at most 45,000 um2 | core 237.60 x 181.44 um, die 44,939.1 um2 | mend-1 | d3cbb5a |
 | floorplan, lane slots, north registers, scan replacement | check_floorplan | 22 of 22 on the final database (utilization at floorplan 54.2%, 2,384 lane registers in their slots and FIRM, 21 of 21 north output registers within 24.3 um, 16 chains of 170 to 1,732 flops) | mend-2 | c2d9c59 |
@@ -164,9 +164,9 @@ fails when sign-off's run or the reports and own checks fail. The ECO stage (`fl
 by default between the routed and the final database; `make ECO=0 ...`
 leaves it out. It only swaps cells for their twins of another threshold
 voltage, so no cell moves and no wire changes. `.ci/run`, which calls
-`make test THREADS=8`, passed in a clean clone of commit a855268 with an
-empty HOME in 19 min on 2026-12-24 (the flow of run `close-2` was running
-beside it).
+`make test THREADS=8`, passed in a clean clone of commit 9ed0866 with an
+empty HOME in 15 min on 2026-12-27, and in a clean clone of commit a855268
+in 19 min on 2026-12-24 (the flow of run `close-2` was running beside it).
 
 ## Release
 
