@@ -185,11 +185,13 @@ PASS**: 31 checks passed (record 16 of 16 against `runs/signoff.csv`
 among them), frozen, antenna and levels were not applicable, and nothing
 was open (`runs/release-1.2.txt`, the run's output). `make signoff` from a
 clean checkout of release 1.2 has not been run (open items). Since release
-1.2 main has changed only documents under `doc/`, this README and the tests:
-commit 9ed0866 ends the bench case `directed` with three framing sequences,
-adds the planted fault `tests/faults/stray_pic_start_ignored.patch` with its
-entry in `signoff/gerenuk_cpe.toml`, and makes `make test` run the faults
-check. No RTL, flow, constraint or view changed; the full sign-off run has
+1.2 main has changed only documents under `doc/`, this README,
+`runs/tests-9ed0866.txt` and the tests: commit 9ed0866 ends the bench case
+`directed` with three framing sequences (`model/generate.py`,
+`tests/cases/directed`), adds the planted fault
+`tests/faults/stray_pic_start_ignored.patch` with its entry in
+`signoff/gerenuk_cpe.toml`, and makes `make test` run the faults check
+(`Makefile`). No RTL, flow, constraint or view changed; the full sign-off run has
 not been made with these cases (open items).
 
 Release 1.1 (commit 86f2d30) holds the RTL before commit d3cbb5a, which
